@@ -10,6 +10,9 @@ SHELL       := /bin/bash
 
 THREADS ?= 4
 export THREADS
+# Seed of the global placer: another seed draws another layout of the same netlist
+PLACE_SEED ?= 1
+export PLACE_SEED
 
 # Partition and folders. A partition keeps its make variables, layout
 # settings, macro placement and pin placement in its own folder, and the only
@@ -83,10 +86,10 @@ $(BUILD):
 # Technology set-up
 # ------------------------------------------------------------------------------
 
-TECH_SETUP = python3 flow/tech_setup.py --out $(TECH_DIR) $(addprefix --macro ,$(MACROS))
+TECH_SETUP = python3 flow/tech_setup.py --out $(TECH_DIR) $(addprefix --macro ,$(MACROS)) --grid-settings $(BLOCK_DIR)/settings.tcl
 
 $(TECH_OUT).sha256: flow/tech_setup.py FORCE | $(BUILD)
-	$(call stamp,flow/tech_setup.py,FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(TECH_SETUP))
+	$(call stamp,flow/tech_setup.py $(BLOCK_DIR)/settings.tcl,FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(TECH_SETUP))
 
 $(TECH_OUT): $(TECH_OUT).sha256
 	$(TECH_SETUP)
@@ -102,7 +105,7 @@ rtl/files.f:
 	@exit 1
 
 $(SYNTH_NETLIST).sha256: rtl/files.f $(TECH_OUT) FORCE
-	$(call stamp,rtl/files.f $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl $(TECH_FILES),$(SYNTH) $(shell $(SYNTH_TOOL)))
+	$(call stamp,rtl/files.f $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl $(LAYOUT_COMMON) $(TECH_FILES),$(SYNTH) $(shell $(SYNTH_TOOL)))
 
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	@mkdir -p $(LOG_DIR)
@@ -131,7 +134,7 @@ check-grid: $(FLOORPLAN_DB)
 	python3 scripts/check_grid.py --def $(DESIGN_DIR)/1_floorplan.def | tee $(DESIGN_DIR)/1_floorplan.grid.rpt
 
 $(PLACE_DB).sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) flow/place.tcl flow/scan.tcl $(LAYOUT_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
+	$(call stamp,$(FLOORPLAN_DB) flow/place.tcl flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_OPTIONS) $(CONSTRAINTS) $(TECH_FILES),PLACE_SEED=$(PLACE_SEED) $(LAYOUT) $(shell $(LAYOUT_TOOL)))
 
 $(PLACE_DB): $(PLACE_DB).sha256
 	@mkdir -p $(LOG_DIR)
@@ -163,7 +166,7 @@ route: $(ROUTE_DB)
 # Fill, the final netlist, DEF and database, the merged GDS and the routed
 # timing at both corners in both modes.
 $(FINAL_DB).sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/finish.tcl flow/merge_gds.py $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
+	$(call stamp,$(ROUTE_DB) flow/finish.tcl flow/merge_gds.py flow/extract.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(EXTRACTOR) $(shell $(LAYOUT_TOOL)))
 
 $(FINAL_DB): $(FINAL_DB).sha256
 	@mkdir -p $(LOG_DIR)
@@ -320,13 +323,25 @@ check-routed:
 	@test -s $(FINAL_DEF) || { echo "check-routed: missing $(FINAL_DEF)" >&2; exit 1; }
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --routed $(FLOORPLAN_TARGETS) | tee $(DESIGN_DIR)/final.floorplan.rpt
 
+# The estimate is judged against sign-off's own SS extraction of the final
+# layout. The layout tool's extraction is tabled beside it and not judged; a
+# report that cannot be made fails either way.
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(BLOCK)
+RC_REFERENCE = $(SIGNOFF_RUN)/parasitics/SS.spef
+
 rc-correlation:
 	@test -s $(FINAL_DB) || { echo "rc-correlation: missing $(FINAL_DB)" >&2; exit 1; }
+	@test -s $(RC_REFERENCE) || { echo "rc-correlation: missing sign-off parasitics $(RC_REFERENCE)" >&2; exit 1; }
 	@mkdir -p $(CHECK_DIR)/rc_correlation
 	RC_INPUT=$(FINAL_DB) RC_OUT=$(CHECK_DIR)/rc_correlation $(LAYOUT) scripts/rc_correlation.tcl \
 	    2>&1 | tee $(CHECK_DIR)/rc_correlation/rc_correlation.log
+	status=0; \
 	python3 scripts/rc_correlation.py --def $(FINAL_DEF) --estimated $(CHECK_DIR)/rc_correlation/estimated.spef \
-	    --extracted $(CHECK_DIR)/rc_correlation/extracted.spef | tee $(CHECK_DIR)/rc_correlation/rc_correlation.rpt
+	    --extracted $(CHECK_DIR)/rc_correlation/extracted.spef \
+	    > $(CHECK_DIR)/rc_correlation/layout_extraction.rpt || status=$$?; \
+	test $$status -le 1 || { cat $(CHECK_DIR)/rc_correlation/layout_extraction.rpt; exit 1; }
+	python3 scripts/rc_correlation.py --def $(FINAL_DEF) --estimated $(CHECK_DIR)/rc_correlation/estimated.spef \
+	    --extracted $(RC_REFERENCE) --newer-than $(FINAL_DEF) | tee $(CHECK_DIR)/rc_correlation/rc_correlation.rpt
 
 # Hold buffers of the final netlist by the pins they end on, and those that
 # the routing stage added
@@ -352,7 +367,7 @@ stage-slack:
 	done
 	@mkdir -p $(STAGE_DIR)
 	SLACK_INPUT=$(FINAL_DB) SLACK_PARASITICS=extracted SLACK_CLOCKS=propagated SLACK_OUT=$(STAGE_DIR)/signoff.txt \
-	    SLACK_ENDPOINTS= $(LAYOUT) scripts/endpoint_slack.tcl 2>&1 | tee $(STAGE_DIR)/signoff.log
+	    SLACK_ENDPOINTS= SLACK_SIGNOFF=$(SIGNOFF_RUN) $(LAYOUT) scripts/endpoint_slack.tcl 2>&1 | tee $(STAGE_DIR)/signoff.log
 	python3 scripts/stage_margins.py --signoff $(STAGE_DIR)/signoff.txt --write-endpoints $(STAGE_DIR)/endpoints.txt
 	SLACK_INPUT=$(PLACE_DB) SLACK_PARASITICS=placement SLACK_CLOCKS=ideal SLACK_OUT=$(STAGE_DIR)/place.txt \
 	    $(SLACK_RUN) 2>&1 | tee $(STAGE_DIR)/place.log

@@ -5,7 +5,8 @@
 # The caller sets stage_input to the database to read.
 
 # Layout tool options beyond OpenROAD's, where the make include names a file
-set cts_options {}
+set cts_options          {}
+set setup_repair_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
   source $::env(LAYOUT_OPTIONS)
 }

@@ -278,7 +278,7 @@ report_macro_clock $reports_dir/3_cts_macro_clock.rpt
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin $late_slew_margin -cap_margin $late_cap_margin
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/3_cts_check.rpt

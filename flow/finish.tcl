@@ -50,10 +50,18 @@ puts [exec {*}$merge 2>@1]
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so both corners read the same
-# parasitics.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results_dir/final.spef
+# The layout tool's own extraction read 9% more capacitance in sum, and 15%
+# more on the median net, than OpenROAD's extraction with the same rules,
+# which sign-off runs. OpenROAD therefore extracts the final layout. The kit
+# has one set of extraction rules, so both corners read the same parasitics.
+set ::env(EXTRACT_TECH) $tech_dir
+set ::env(EXTRACT_DEF)  $results_dir/final.def
+set ::env(EXTRACT_SPEF) $results_dir/final.spef
+file delete $results_dir/final.spef
+puts [exec {*}$::env(EXTRACTOR) [file join [file dirname [info script]] extract.tcl] 2>@1]
+if {![file exists $results_dir/final.spef]} {
+  error "finish: the extraction wrote no $results_dir/final.spef"
+}
 foreach scene {ss ff shift_ss shift_ff} {
   read_spef -corner $scene $results_dir/final.spef
 }

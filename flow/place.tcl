@@ -60,7 +60,11 @@ puts "Planned latency: [llength $planned_gates] clock gates at -$gate_clock_lead
 # The scan enable gets its own tree once the flops are placed, so the timing
 # repair inside global placement leaves it alone.
 set_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
-global_placement -timing_driven -routability_driven -density $place_density
+set placement_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+  source $::env(LAYOUT_OPTIONS)
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$placement_options
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 read_modes
 
 repair_design -slew_margin $late_slew_margin -cap_margin $late_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/4_route_check.rpt

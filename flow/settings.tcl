@@ -25,22 +25,23 @@ set threads          [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # ------------------------------------------------------------------------------
 
 # Each margin covers the most that its stage read above sign-off's own slack
-# over the 1,000 worst sign-off endpoints, less the 15 ps that the
-# specification allows. The figures and their runs are in the stage margin
-# document.
+# over the 1,000 worst sign-off endpoints of three layouts (three placement
+# seeds), less the 15 ps that the specification allows. The means, spreads
+# and runs are in the stage margin document.
 
-# Synthesis leaves the buffer tree of a signal with many loads to layout and
-# times it as one wire. The request bits written into all 64 slot entries
-# read up to 360 ps above sign-off. Synthesis itself reads no margin.
-set synth_setup_margin   345
-# Placement times ideal clocks with the planned leads below. The clock tree
-# stage's repair gives slack far above its own target away for area, and
-# took up to 370 ps from the write enables of the key FIFO.
-set place_setup_margin   370
-# The routing stage adds hold buffers on input paths, whose minimum delay
-# counts from the mean register arrival. They took up to 51 ps from the
-# request skid entries.
-set cts_setup_margin     40
+# Synthesis has no placement. Wires across the die and the skew at each
+# register are unknown to it, and it read up to 369 ps above sign-off. It
+# builds its own buffer trees and times the planned clock leads, and reads
+# no margin itself.
+set synth_setup_margin   360
+# Placement times ideal clocks with the planned leads below, so the tree's
+# derated insertion and skew are missing. It read 57 to 71 ps above sign-off
+# on the mean and up to 171 ps at the tail.
+set place_setup_margin   165
+# The clock tree stage prices wires from the placement. Nets with many loads
+# extracted up to 45% more capacitance once routed, which took up to 100 ps
+# from the drain's head entry.
+set cts_setup_margin     85
 # After global routing, the detailed router and the extraction remain.
 set route_setup_margin   10
 
@@ -80,6 +81,9 @@ set power_cut_pitch      0.114
 # ------------------------------------------------------------------------------
 
 set place_density        0.60
+# Seed of the global placer. Another seed draws another layout of the same
+# netlist, which the stage margins are judged over.
+set place_seed           [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 set max_wire_length      150
 set place_slew_margin    20
 set place_cap_margin     20

@@ -35,8 +35,10 @@ SLVT_MAX_FRACTION = 0.28
 
 # Share of a wire's sides, and of the layer above, that hold another wire.
 NEIGHBOUR_OCCUPANCY = 0.30
-# Share of M7 covered by the M8 supply straps.
-SUPPLY_STRAP_COVER = 0.15
+# The share of M7 under the M8 supply straps follows from the partition's grid
+# settings (m8_width, m8_pitch), which flow/floorplan.tcl draws as one VDD and
+# one VSS strap in each pitch.
+GRID_SETTINGS = ("m8_width", "m8_pitch")
 
 CLOCK_BUFFERS = ["BUFx4_ASAP7_75t_L", "BUFx6f_ASAP7_75t_L", "BUFx8_ASAP7_75t_L",
                  "BUFx12_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L", "BUFx16f_ASAP7_75t_L"]
@@ -228,7 +230,22 @@ def side_capacitance(rows, spacing, occupancy):
     return occupancy * (coupling + fringe) + (1.0 - occupancy) * lone
 
 
-def layer_rc(rules, layers, number):
+def supply_strap_cover(path):
+    """Share of M7 under the M8 straps of the grid settings."""
+    values = {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+([0-9.]+)\s*(#.*)?$", line)
+        if match and match.group(1) in GRID_SETTINGS:
+            values[match.group(1)] = float(match.group(2))
+    missing = [name for name in GRID_SETTINGS if name not in values]
+    if missing:
+        die(f"{path} sets no {' or '.join(missing)}")
+    if values["m8_pitch"] <= 0 or 2.0 * values["m8_width"] > values["m8_pitch"]:
+        die(f"{path}: M8 straps of {values['m8_width']} um at a pitch of {values['m8_pitch']} um")
+    return 2.0 * values["m8_width"] / values["m8_pitch"]
+
+
+def layer_rc(rules, layers, number, strap_cover):
     name = f"M{number}"
     width = float(layers[name]["width"])
     spacing = float(layers[name]["pitch"]) - width
@@ -238,7 +255,7 @@ def layer_rc(rules, layers, number):
     over = rules[("over", number, number - 1, None)]
     covered = rules[("overunder", number, number - 1, number + 1)]
     occupancy = NEIGHBOUR_OCCUPANCY
-    above = NEIGHBOUR_OCCUPANCY if number < int(SIGNAL_LAYERS[1][1:]) else SUPPLY_STRAP_COVER
+    above = NEIGHBOUR_OCCUPANCY if number < int(SIGNAL_LAYERS[1][1:]) else strap_cover
     if number == 2:
         # Two of the six M2 tracks of a row lie next to a rail.
         occupancy += (1.0 - occupancy) / 6.0
@@ -305,6 +322,8 @@ def main():
     parser = argparse.ArgumentParser(description="Generate build/tech from the kit.")
     parser.add_argument("--out", default="build/tech")
     parser.add_argument("--macro", action="append", default=[], help="macro master of the block, once each")
+    parser.add_argument("--grid-settings", required=True,
+                        help="the partition's layout settings, whose M8 straps cover M7")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME")
@@ -437,7 +456,8 @@ def main():
     rules = read_rules(rules_path)
     layers = lef_layers(platform / "lef" / "asap7_tech_1x_201209.lef")
     calibrated = platform_rc(platform / "setRC.tcl")
-    rc = [layer_rc(rules, layers, number) for number in range(2, 8)]
+    strap_cover = supply_strap_cover(Path(args.grid_settings))
+    rc = [layer_rc(rules, layers, number, strap_cover) for number in range(2, 8)]
     supply_rc = {f"M{number}": rules[("res", number, 0, None)][0][3] for number in (8, 9)}
 
     # ---- tech.tcl
@@ -523,8 +543,8 @@ def main():
         "# R is the rules' RESOVER value at the minimum width (kohm/um).",
         "# C is twice the rules' per-side value (fF/um) at the minimum spacing, over the",
         f"# layer below, with a neighbour on {NEIGHBOUR_OCCUPANCY:.0%} of the sides and the layer above",
-        f"# {NEIGHBOUR_OCCUPANCY:.0%} covered (M7: {SUPPLY_STRAP_COVER:.0%}, the M8 straps). The platform's calibrated",
-        "# value from setRC.tcl is given for comparison.",
+        f"# {NEIGHBOUR_OCCUPANCY:.0%} covered (M7: {strap_cover:.0%}, under the M8 straps of {args.grid_settings}).",
+        "# The platform's calibrated value from setRC.tcl is given for comparison.",
         "",
         "# Signal layers",
     ]

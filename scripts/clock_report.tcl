@@ -10,10 +10,13 @@ set corners          $env(CLOCK_CORNER)
 set clock_tree_built 1
 source [file join [file dirname [info script]] read_design.tcl]
 
+# The extracted parasitics are those of the finish stage, which extracts as
+# sign-off does.
 if {$env(CLOCK_PARASITICS) eq "extracted"} {
-  set spef [file rootname $env(CLOCK_OUT)].spef
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef
+  set spef [file rootname $design_input].spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $design_input]} {
+    error "clock_report: no parasitics $spef as new as $design_input"
+  }
   read_spef $spef
 } else {
   estimate_parasitics -placement

@@ -119,6 +119,7 @@ def main():
     parser.add_argument("--lengths", help="lengths by layer of the global routes and wires "
                         "(default: lengths.txt beside the estimate)")
     parser.add_argument("--values", default="build/tech/rc.tcl", help="set_layer_rc file of the estimate")
+    parser.add_argument("--newer-than", help="a file (the final DEF) that the extracted SPEF must not be older than")
     args = parser.parse_args()
 
     try:
@@ -127,10 +128,12 @@ def main():
         lengths = layer_lengths(args.layout)
         routes = route_lengths(args.lengths or Path(args.estimated).with_name("lengths.txt"))
         layer_rc = layer_values(args.values)
+        if args.newer_than and Path(args.extracted).stat().st_mtime < Path(args.newer_than).stat().st_mtime:
+            raise CheckError(f"{args.extracted} is older than {args.newer_than}")
     except (CheckError, AttributeError, OSError) as error:
         print(f"FAIL  inputs: {error}")
         print("rc_correlation: FAIL (could not run)")
-        return 1
+        return 2
 
     # Each net counts on the layer that carries most of its length. Its error
     # splits into a length part, the estimate against the layer values on the
@@ -159,6 +162,7 @@ def main():
             length_parts[layer].append(estimated[net] / on_routes - 1.0)
             value_parts[layer].append(on_routes / extracted[net] - 1.0)
 
+    print(f"Estimate {args.estimated} against extraction {args.extracted}.")
     print(f"Nets over {MIN_LENGTH_UM:.0f} um by the layer with most of their length. The error is estimated "
           f"over extracted capacitance, less one. Its length part is the estimate over the layer values on "
           f"the routed length of each layer, and its capacitance-per-length part those values over extracted.")

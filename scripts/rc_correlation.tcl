@@ -41,8 +41,11 @@ with_output_to_variable lengths_log {
 }
 
 # ------------------------------------------------------------------------------
-# Extraction with the platform's rules
+# The layout tool's extraction with the platform's rules
 # ------------------------------------------------------------------------------
+
+# The check judges the estimate against sign-off's extraction. This one is
+# reported beside it, since the layout tool reads about 9% more capacitance.
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $env(RC_OUT)/extracted.spef

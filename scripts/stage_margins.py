@@ -144,7 +144,7 @@ def main():
           f"{len(worst)} judged")
     print(f"rule      stage slack - stage margin - sign-off slack at most {OPTIMISM_LIMIT_PS:.0f} ps "
           f"at every one of the {ENDPOINTS} worst sign-off endpoints")
-    print(f"{'stage':<7} {'margin':>6}  {'matched':>7}  {'worst':>8}  {'mean':>7}  {'median':>7}  "
+    print(f"{'stage':<7} {'margin':>6}  {'matched':>7}  {'worst':>8}  {'mean':>7}  {'sd':>6}  {'median':>7}  "
           f"{'p90':>7}  {'max':>7}  result")
 
     faults = []
@@ -156,7 +156,7 @@ def main():
         try:
             slacks, _ = read_slacks(getattr(args, stage))
         except CheckError as error:
-            print(f"{stage:<7} {margins[stage]:>6.0f}  {'':>7}  {'':>8}  {'':>7}  {'':>7}  {'':>7}  {'':>7}  FAIL")
+            print(f"{stage:<7} {margins[stage]:>6.0f}  {'':>7}  {'':>8}  {'':>7}  {'':>6}  {'':>7}  {'':>7}  {'':>7}  FAIL")
             faults.append(f"{stage}: {error}")
             continue
         judged = worst
@@ -168,7 +168,7 @@ def main():
                              f"and are judged from placement on: {' '.join(stitched)}")
         matched = [name for name in judged if name in slacks]
         if not matched:
-            print(f"{stage:<7} {margins[stage]:>6.0f}  {0:>7}  {'':>8}  {'':>7}  {'':>7}  {'':>7}  {'':>7}  FAIL")
+            print(f"{stage:<7} {margins[stage]:>6.0f}  {0:>7}  {'':>8}  {'':>7}  {'':>6}  {'':>7}  {'':>7}  {'':>7}  FAIL")
             faults.append(f"{stage}: none of the sign-off endpoints is in its report")
             continue
         optimism = sorted(slacks[name] - margins[stage] - reference[name] for name in matched)
@@ -186,7 +186,7 @@ def main():
         over = sum(1 for value in optimism if value > OPTIMISM_LIMIT_PS)
         good = over == 0 and len(matched) == len(judged)
         print(f"{stage:<7} {margins[stage]:>6.0f}  {len(matched):>7}  {min(slacks[n] for n in matched):>8.1f}  "
-              f"{mean:>7.1f}  {statistics.median(optimism):>7.1f}  {p90:>7.1f}  {optimism[-1]:>7.1f}  "
+              f"{mean:>7.1f}  {statistics.pstdev(optimism):>6.1f}  {statistics.median(optimism):>7.1f}  {p90:>7.1f}  {optimism[-1]:>7.1f}  "
               f"{'PASS' if good else 'FAIL'}")
         if len(matched) < len(judged):
             faults.append(f"{stage}: {len(judged) - len(matched)} of the sign-off endpoints are not in its report")

@@ -14,6 +14,7 @@ BLOCK = os.environ.get("BLOCK") or sys.exit("rc_correlation_bad: BLOCK is not se
 RC_VALUES = Path("build/tech/rc.tcl")
 ROUTED = Path(f"build/{BLOCK}/final.odb")
 LAYOUT = Path(f"build/{BLOCK}/final.def")
+REFERENCE = Path(os.environ.get("SIGNOFF_RUN") or f"build/signoff/{BLOCK}") / "parasitics" / "SS.spef"
 SCRATCH = Path("build/cases/rc_correlation")
 # Every layer's capacitance is raised by this factor in the estimate
 SCALE = 1.3
@@ -21,7 +22,7 @@ SCALE = 1.3
 layout_command = os.environ.get("LAYOUT", "")
 if not layout_command:
     sys.exit("rc_correlation_bad: no layout tool command (LAYOUT, from the Makefile)")
-for path in (RC_VALUES, ROUTED, LAYOUT):
+for path in (RC_VALUES, ROUTED, LAYOUT, REFERENCE):
     if not path.is_file():
         sys.exit(f"rc_correlation_bad: missing {path}")
 
@@ -37,12 +38,23 @@ with open(SCRATCH / "rc_correlation.log", "w") as log:
 if run.returncode != 0:
     sys.exit(f"rc_correlation_bad: the layout tool stopped (see {SCRATCH / 'rc_correlation.log'})")
 
-result = subprocess.run([sys.executable, "scripts/rc_correlation.py", "--def", str(LAYOUT),
-                         "--estimated", str(SCRATCH / "estimated.spef"),
-                         "--extracted", str(SCRATCH / "extracted.spef"), "--values", str(SCRATCH / "rc_scaled.tcl")],
-                        capture_output=True, text=True)
+command = [sys.executable, "scripts/rc_correlation.py", "--def", str(LAYOUT),
+           "--estimated", str(SCRATCH / "estimated.spef"), "--extracted", str(REFERENCE),
+           "--values", str(SCRATCH / "rc_scaled.tcl")]
+result = subprocess.run(command + ["--newer-than", str(LAYOUT)], capture_output=True, text=True)
 print(result.stdout, end="")
-if result.returncode == 0:
-    print(f"rc_correlation_bad: FAIL, the correlation passed capacitance scaled by {SCALE}")
+if result.returncode != 1:
+    print(f"rc_correlation_bad: FAIL, the correlation gave exit {result.returncode}, not a FAIL verdict (1), "
+          f"on capacitance scaled by {SCALE}")
     sys.exit(1)
-print(f"rc_correlation_bad: PASS, the correlation failed capacitance scaled by {SCALE}, as expected")
+print(f"rc_correlation_bad: the correlation failed capacitance scaled by {SCALE}, as expected")
+
+# A reference older than the layout it should describe
+newer = SCRATCH / "newer_layout.def"
+newer.write_text(LAYOUT.read_text()[:1000])
+result = subprocess.run(command + ["--newer-than", str(newer)], capture_output=True, text=True)
+print(result.stdout, end="")
+if result.returncode != 2:
+    print(f"rc_correlation_bad: FAIL, a reference older than the layout gave exit {result.returncode}, not 2")
+    sys.exit(1)
+print("rc_correlation_bad: PASS, both bad inputs failed")
