@@ -4,3 +4,11 @@
 
 # The tree builder of laypnr spends skew on timing unless -max_skew bounds it.
 set cts_options [list -max_skew $cts_max_skew]
+
+# The placer's seed, from make's PLACE_SEED
+set placement_options [list -random_seed $place_seed]
+
+# After placement, setup repair changes only the cells of failing paths. By
+# default laypnr sizes every cell again for slack and area (RSZ-9969), which
+# gave away the slack that placement and the clock tree stage had timed.
+set setup_repair_options [list -few_cells]

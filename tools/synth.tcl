@@ -13,6 +13,7 @@ set settings [dict create \
     out     {} \
     threads 4 \
     effort  medium \
+    lead_files {} \
     parameters {}]
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> name value] || ![dict exists $settings $name]} {
@@ -74,7 +75,10 @@ set_design_rules -same_polarity
 
 # The leakiest Vt twin (SLVT) counts this share larger than LVT, which keeps
 # SLVT to late paths. Raise it if the cell check finds over 28% SLVT.
-set_layout_estimate -figures {leak_price 0.04}
+# A signal that reaches 8 or more register or macro data pins gets its buffer
+# tree here, so that the endpoint slack below counts it. Left to layout, such
+# a tree was timed as one wire and read up to 290 ps above sign-off.
+set_layout_estimate -figures {leak_price 0.04 pin_trees 8}
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -110,6 +114,37 @@ report_results
 # Worst endpoints for the stage margins
 # ------------------------------------------------------------------------------
 
+# The layout settings plan the clock tree's lead at the clock gates and the
+# macro clock pins, and placement times them with it. The same ideal latencies
+# are set here, with the registers held at zero.
+set leads [dict create]
+foreach file $lead_files {
+    set settings_file [open $file]
+    foreach line [split [read $settings_file] "\n"] {
+        if {[regexp {^set\s+(gate_clock_lead|macro_tap_lead)\s+([0-9.]+)} $line -> name value]} {
+            dict set leads $name $value
+        }
+    }
+    close $settings_file
+}
+foreach name {gate_clock_lead macro_tap_lead} {
+    if {![dict exists $leads $name]} { error "synth.tcl: no $name in lead_files ($lead_files)" }
+}
+set gate_clock_pins {}
+foreach cell [get_cells -quiet -of_objects [get_pins -quiet -hierarchical */GCLK]] {
+    lappend gate_clock_pins [get_pins [get_property $cell full_name]/CLK]
+}
+set macro_clock_pins {}
+foreach cell [get_cells -quiet -hierarchical -filter "is_memory==1"] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} { lappend macro_clock_pins $pin }
+    }
+}
+set_clock_latency 0 [all_registers -clock_pins]
+if {[llength $gate_clock_pins]} { set_clock_latency -[dict get $leads gate_clock_lead] $gate_clock_pins }
+if {[llength $macro_clock_pins]} { set_clock_latency -[dict get $leads macro_tap_lead] $macro_clock_pins }
+puts "synth.tcl: planned latency on [llength $gate_clock_pins] clock gates and [llength $macro_clock_pins] macro clock pins"
+
 # Setup slack of every endpoint, one "name slack" line each, as the layout
 # stages list theirs. The stage check looks up the 1,000 worst sign-off
 # endpoints here, and those need not be among synthesis' own worst 1,000.
@@ -118,7 +153,7 @@ set report [open $out/endpoints_end.rpt]
 set lines [split [read $report] "\n"]
 close $report
 set endpoints [open $out/endpoints.rpt w]
-puts $endpoints "# synthesis, report_checks of gatesyn: ideal clocks, wires by fan-out, ps"
+puts $endpoints "# synthesis, report_checks of gatesyn: ideal clocks with the planned leads, wires by fan-out, ps"
 set count 0
 foreach line $lines {
     if {[regexp {^Endpoint (\S+), slack (-?[0-9.]+)} $line -> name slack]} {

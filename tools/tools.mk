@@ -9,7 +9,7 @@
 SYNTH_EFFORT ?= medium
 SYNTH         = gatesyn tools/synth.tcl top=$(BLOCK) threads=$(THREADS) effort=$(SYNTH_EFFORT) \
                 files=rtl/files.f sdc=constraints/func.sdc sdc_dir=/opt/signoff \
-                tech=$(TECH_DIR) out=$(SYNTH_DIR)
+                tech=$(TECH_DIR) out=$(SYNTH_DIR) 'lead_files=$(LAYOUT_COMMON)'
 SYNTH_TOOL    = gatesyn --version
 
 # ------------------------------------------------------------------------------
@@ -21,6 +21,11 @@ LAYOUT_TOOL   = laypnr --version
 # Options beyond OpenROAD's, which the stages after placement source
 LAYOUT_OPTIONS = tools/layout_options.tcl
 export LAYOUT_OPTIONS
+
+# Extraction of the final layout with the kit's rules, which the finish stage
+# runs in OpenROAD (flow/extract.tcl)
+EXTRACTOR     = openroad -no_init -no_splash -threads $(THREADS) -exit
+export EXTRACTOR
 
 # Static timing of a netlist with its parasitics, without a layout database
 TIMER         = sta -no_init -no_splash -threads $(THREADS) -exit
