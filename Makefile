@@ -410,19 +410,23 @@ ci-signoff:
 ci: ci-signoff flow-ci equivalence early scan-shift reset-x
 
 # ------------------------------------------------------------------------------
-# Picture of the latest layout
+# Floorplan picture
 # ------------------------------------------------------------------------------
 
-PICTURE_DEF = $(lastword $(sort $(wildcard $(DESIGN_DIR)/[0-9]_*.def)))
-PICTURE     = doc/layout.png
-PICTURE_RESOLUTION ?= 0.5
+# Drawn from the final DEF when there is one, else from the latest stage's,
+# with the macro and pin groups of the partition's own table
+PICTURE_DEF    = $(or $(wildcard $(FINAL_DEF)),$(lastword $(sort $(wildcard $(DESIGN_DIR)/[0-9]_*.def))))
+PICTURE_GROUPS = $(BLOCK_DIR)/picture.toml
+PICTURE        = doc/layout.png
+PICTURE_WIDTH ?= 1600
 
 picture: $(TECH_OUT)
 	@test -n "$(PICTURE_DEF)" || { echo "picture: no layout DEF in $(DESIGN_DIR)" >&2; exit 1; }
+	@test -s $(PICTURE_GROUPS) || { echo "picture: missing $(PICTURE_GROUPS)" >&2; exit 1; }
 	@mkdir -p $(LOG_DIR)
 	rm -f $(PICTURE)
-	LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(PICTURE) LAYOUT_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit scripts/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+	python3 scripts/picture.py --def $(PICTURE_DEF) --tech $(TECH_DIR) --groups $(PICTURE_GROUPS) \
+	    --width $(PICTURE_WIDTH) --out $(PICTURE) 2>&1 | tee $(LOG_DIR)/picture.log
 	test -s $(PICTURE)
 
 # ------------------------------------------------------------------------------
