@@ -9,12 +9,14 @@ misses wait in a 16-entry queue for the MMU; a 64-slot replay buffer returns the
 results in order. The block is hardened flat as `tru` on ASAP7 at 800 MHz, with
 about 69,000 placed cells and 23 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Floorplan of the routed block](doc/layout.png)
 
 The picture is the routed block of Run 20 (commit 937d70e) on the frozen
 264.06 x 176.04 um outline: bank units along the north and south edges, the region
 block at the west, the replay macros at the east, the miss and fill logic in the
 north gap, and the monitor keep-out north of the hub, crossed only on M5 and above.
+`make picture` draws it from the final DEF with the macro and pin groups of
+`blocks/tru/picture.toml`, and leaves out the signal routing and the supply grid.
 
 ## Status
 
