@@ -43,21 +43,22 @@ module tru_tb;
   always @(negedge clk)
     tru_tb_model::cycle++;
 
-  // The unit enters reset at the second clk edge after rst_n falls, so the model
-  // drops what is left in it once the results and requests of that edge are in
-  int reset_edges   = 0;
-  bit reset_dropped = 1'b0;
+  // The unit enters reset at the second clk edge after rst_n falls, also for a
+  // pulse of one edge, so the model drops what is left in it once the results
+  // and requests of that edge are in
+  bit [2:0] reset_history = 3'b111;
+  bit       reset_due     = 1'b0;
 
-  always @(posedge clk)
-    reset_edges = rst_n ? 0 : reset_edges + 1;
+  always @(posedge clk) begin
+    reset_history = sample_reset(reset_history, rst_n);
+    reset_due     = !reset_history[1] && reset_history[2];
+  end
 
   always @(negedge clk) begin
-    if (!rst_n && reset_edges >= RESET_WINDOW && !reset_dropped) begin
+    if (reset_due) begin
       tru_tb_model::core_reset();
-      reset_dropped = 1'b1;
+      reset_due = 1'b0;
     end
-    if (rst_n)
-      reset_dropped = 1'b0;
   end
 
   // ---------------------------------------------------------------------------
@@ -1606,6 +1607,7 @@ module tru_tb;
   longint    low_edges                   [$];
   longint    taken_edges                 [$];
   longint    key_miss_edges              [$];
+  longint    key_fill_edges              [$];
   bit        gaps_seen                   [int];
   bit        gaps_missed                 [int];
   int        credit_offsets_at_slot      = 0;
@@ -1619,6 +1621,8 @@ module tru_tb;
         taken_edges.push_back(tru_tb_model::cycle);
       if (miss_valid && !miss_data[63] && miss_data[40:0] == watch_key)
         key_miss_edges.push_back(tru_tb_model::cycle);
+      if (fill_valid && fill_data[127:124] == OPCODE_FILL && fill_data[40:0] == watch_key)
+        key_fill_edges.push_back(tru_tb_model::cycle);
     end
   end
 
@@ -1865,6 +1869,13 @@ module tru_tb;
       case_repeated_fill(offset, offset + 6);
     if (!gaps_seen.exists(4) || !gaps_missed.exists(3))
       tru_tb_model::fail("bench error: the repeated fill sweep missed the write-back slot");
+
+    // A lookup joining an entry in its refill's write-back slot, swept across the slot
+    for (int offset = -16; offset <= 2; offset++)
+      case_join_at_slot(offset, offset + 16);
+    for (int gap = -1; gap <= 2; gap++)
+      if (!join_gaps_seen.exists(gap))
+        tru_tb_model::fail($sformatf("bench error: the join sweep took no Q %0d edges before the refill", gap));
   endtask
 
   // Third of the first three consecutive edges with req_ready low
@@ -2003,6 +2014,144 @@ module tru_tb;
     if (gap >= 4 && misses != 1)
       tru_tb_model::fail($sformatf("repeated fill offset %0d: key %011h missed %0d times with its entry in use at the write-back slot",
                                    offset, key, misses));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lookup that joins an entry in its write-back slot
+  // ---------------------------------------------------------------------------
+
+  // A miss of the key beyond the count given, and its FILL taken
+  task automatic wait_miss_taken(bit [40:0] key, int earlier);
+    int waited;
+    waited = 0;
+    while (mmu.misses_for(key) == earlier || !mmu.idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        tru_tb_model::fail($sformatf("bench error: no miss for key %011h", key));
+        finish_run();
+      end
+    end
+  endtask
+
+  // An INVALIDATE of K whose write-back slot falls on the drain merge of K's last
+  // waiters returns K's entry to miss to send with no waiter left. K then misses
+  // again while no quad looks it up. The refill of K is held in the MMU model.
+  // Returns whether that state was reached: a second miss of K, with every quad
+  // returned while the refill waits.
+  task automatic entry_without_waiters(quad_t older, quad_t first, int offset, output bit reached);
+    bit [40:0] key;
+    int        misses;
+    key = quad_key(first);
+    source.push(older);
+    wait_idle();
+    misses = mmu.misses_for(key);
+
+    sink.hold(1000000);
+    source.push(older);
+    source.push(first);
+    wait_miss_taken(key, misses);
+    cycles(10);
+
+    mmu.fill_hold = 1'b1;
+    if (offset < 0) begin
+      mmu.invalidate(key, 1'b0, '0);
+      cycles(-offset);
+      sink.hold(0);
+    end else begin
+      sink.hold(0);
+      cycles(offset);
+      mmu.invalidate(key, 1'b0, '0);
+    end
+    cycles(60);
+    reached = mmu.misses_for(key) == misses + 2 && tru_tb_model::outstanding() == 0;
+    $display("entry without waiters, offset %0d: %0d misses of K, %0d quads in the unit", offset,
+             mmu.misses_for(key) - misses, tru_tb_model::outstanding());
+    if (!reached) begin
+      mmu.fill_hold = 1'b0;
+      wait_idle();
+    end
+  endtask
+
+  bit join_gaps_seen [int];
+  int join_reach_offset = -14;
+
+  // With K's entry in miss to send, no waiter and its refill held, a lone quad Q on K is
+  // taken at a swept offset against the refill. Taken at the edge that takes the refill,
+  // Q issues two slots before the bank write and classifies in its write-back slot, so
+  // it joins the entry in the next cycle, while the entry settles.
+  // A quad on a new key K2 follows, and results are held until K2's FILL is taken. The
+  // entry must still hold K with Q waiting on it, so Q must leave with K's tile.
+  task automatic case_join_at_slot(int offset, int index);
+    quad_t     older;
+    quad_t     first;
+    quad_t     second;
+    bit [40:0] key;
+    bit [40:0] second_key;
+    bit [8:0]  layer;
+    bit        reached;
+    longint    accepted;
+    int        gap;
+    int        attempt;
+    int        misses;
+    older   = tile_quad(12'd5, 9'd298, 4'd5, 2, 1, 0);
+    reached = 1'b0;
+    attempt = 0;
+    while (!reached && attempt < 25) begin
+      layer = 9'(20 + 25 * index + attempt);
+      first = tile_quad(12'd5, layer, 4'd5, 6, 9, 0);
+      entry_without_waiters(older, first, join_reach_offset, reached);
+      if (!reached)
+        join_reach_offset = (join_reach_offset >= 10) ? -14 : join_reach_offset + 1;
+      attempt++;
+    end
+    if (!reached) begin
+      tru_tb_model::fail($sformatf("bench error: join offset %0d: no entry without waiters", offset));
+      return;
+    end
+    key    = quad_key(first);
+    misses = mmu.misses_for(key);
+
+    // Q behind a result held at the port, against the held refill
+    sink.hold(1000000);
+    source.push(older);
+    cycles(10);
+    low_edges.delete();
+    key_fill_edges.delete();
+    watch_key   = key;
+    watch_edges = 1'b1;
+    if (offset < 0) begin
+      mmu.fill_hold = 1'b0;
+      cycles(-offset);
+      source.push(tile_quad(12'd5, layer, 4'd5, 6, 9, 0));
+    end else begin
+      source.push(tile_quad(12'd5, layer, 4'd5, 6, 9, 0));
+      cycles(offset);
+      mmu.fill_hold = 1'b0;
+    end
+    while (!mmu.idle() || source.pending() > 0)
+      @(posedge clk);
+    watch_edges = 1'b0;
+    accepted = tru_tb_model::last_accept;
+    gap      = (key_fill_edges.size() == 1) ? int'(key_fill_edges[0] - accepted) : 1000;
+
+    // K2 allocates while the results are held
+    cycles(10);
+    second     = tile_quad(12'd5, layer, 4'd5, 7, 9, 0);
+    second_key = quad_key(second);
+    source.push(second);
+    wait_miss_taken(second_key, 0);
+    cycles(10);
+    sink.hold(0);
+    wait_idle();
+
+    join_gaps_seen[gap] = 1'b1;
+    $display("join at the slot, offset %0d: Q taken %0d edges before the refill, %0d misses of K after the refill",
+             offset, gap, mmu.misses_for(key) - misses);
+    if (gap == 1000)
+      tru_tb_model::fail($sformatf("bench error: join offset %0d: %0d refills of K", offset, key_fill_edges.size()));
+    if (mmu.misses_for(key) != misses)
+      tru_tb_model::fail($sformatf("join offset %0d: key %011h missed again after its refill", offset, key));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2653,6 +2802,152 @@ module tru_tb;
       source.push(tile_quad(12'(quad % 2), 9'(quad % 3), 4'd3, quad % 6, 2, quad % 2));
     wait_idle();
     read_expect(REG_SHAPE + 7'd3, shape, "SHAPE[3] written before rst_n");
+
+    run_short_resets();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rst_n pulses of one and two edges
+  // ---------------------------------------------------------------------------
+
+  // The interface asks for three edges, but the synchronizer passes a shorter
+  // pulse as a core reset of as many cycles, so the unit must drop and sweep
+  // as after a full one. The pin falls and rises at one phase after an edge.
+  task automatic short_core_reset(int edges, realtime phase);
+    @(posedge clk);
+    #(phase);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    core_release = tru_tb_model::cycle;
+    #(phase);
+    rst_n = 1'b1;
+    tru_tb_model::core_reset_config();
+  endtask
+
+  int short_cases = 0;
+
+  // Traffic at the pulse: 0 lookups, misses and replays in flight, 1 a FILL taken a few
+  // edges before, 2 a pending COMMIT and a ring read of the register it copies
+  task automatic short_reset_case(int edges, int phase_index, int kind);
+    realtime   phase;
+    quad_t     cached;
+    quad_t     waiting;
+    bit [40:0] key;
+    bit [31:0] counts [8];
+    bit [7:0]  shape;
+    int        misses;
+    int        read_id;
+    int        waited;
+    int        delay;
+    longint    ready_cycle;
+    string     what;
+    phase = (phase_index == 0) ? INPUT_DELAY : (phase_index == 1) ? clk_period * 0.5 : clk_period - RESET_LEAD;
+    what  = $sformatf("rst_n pulse of %0d edges at %0.2f ns after an edge, %s", edges, phase,
+                      (kind == 0) ? "lookups in flight" : (kind == 1) ? "a FILL in the unit" :
+                      "a commit pending and a ring read in flight");
+
+    // A key cached before the pulse
+    cached = tile_quad(12'd1, 9'(100 + 9 * kind + 3 * phase_index + edges), 4'd2, 3, 2, 0);
+    key    = quad_key(cached);
+    source.push(cached);
+    wait_idle();
+    misses = mmu.misses_for(key);
+
+    mmu.round_trip       = 30 + 7 * phase_index;
+    source.valid_percent = 100;
+    sink.ready_percent   = 80;
+    case (kind)
+      0: begin
+        push_random(120, 2, 2, 2, 6);
+        cycles(40 + 5 * phase_index + edges);
+        before_edge();
+      end
+      1: begin
+        push_random(120, 2, 2, 2, 6);
+        waited = 0;
+        do begin
+          @(posedge clk);
+          waited++;
+        end while (!(fill_valid && fill_data[127:124] == OPCODE_FILL) && waited < 2000);
+        if (waited >= 2000)
+          tru_tb_model::fail($sformatf("bench error: %s: no FILL sent", what));
+        delay = 2 * phase_index + edges;
+        cycles(delay);
+      end
+      default: begin
+        shape = {4'(4 + (phase_index + edges) % 4), 4'(7 - phase_index)};
+        write_shape(4, shape);
+        push_random(60, 2, 2, 2, 6);
+        cycles(30);
+        sink.hold(100000);
+        cycles(30);
+        tru_tb_model::commit_started();
+        ring_write(REG_CONTROL, CONTROL_COMMIT);
+        read_id = ring.post(RING_READ, 8'h00, {1'b0, REG_SHAPE + 7'd4}, shape, 1'b1, what);
+        cycles(4 + 8 * phase_index + 4 * edges);
+      end
+    endcase
+
+    // The waiting quad must be taken at the first edge with req_ready high
+    if (source.pending() == 0)
+      push_random(1, 2, 2, 2, 6);
+    short_core_reset(edges, phase);
+    source.watch_first = 1'b1;
+    source.first_after_reset_accept = -1;
+    sink.hold(0);
+
+    // The unit takes no transfer before the second edge after the release
+    waited = 0;
+    repeat (3) @(posedge clk);
+    while (!(req_ready === 1'b1)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        tru_tb_model::fail($sformatf("%s: req_ready did not rise", what));
+        finish_run();
+      end
+    end
+    ready_cycle = tru_tb_model::cycle;
+    @(negedge clk);
+    if (source.first_after_reset_accept != ready_cycle)
+      tru_tb_model::fail($sformatf("%s: the waiting quad was not taken at the first edge with req_ready high (%0d, taken %0d)",
+                                   what, ready_cycle, source.first_after_reset_accept));
+    waited = int'(ready_cycle - core_release);
+    if (waited > 302)
+      tru_tb_model::fail($sformatf("%s: req_ready rose %0d cycles after rst_n was released, the limit is 302",
+                                   what, waited));
+    if (kind == 2) begin
+      while (ring.completed < read_id)
+        @(negedge clk);
+      wait_status_clear(0, what);
+      tru_tb_model::commit_finished();
+      tru_tb_model::require_newest_from(tru_tb_model::cycle);
+      for (int quad = 0; quad < 20; quad++)
+        source.push(tile_quad(12'(quad % 2), 9'(quad % 3), 4'd4, 1 + quad % 4, 1 + quad % 3, quad % 3));
+    end
+    push_random(60, 2, 2, 2, 6);
+    wait_idle();
+    tru_tb_model::require_newest_from(FOREVER);
+
+    // The sweep cleared the cache, and the counters restarted at the pulse
+    source.push(cached);
+    wait_idle();
+    if (mmu.misses_for(key) != misses + 1)
+      tru_tb_model::fail($sformatf("%s: a key cached before the pulse hit after it", what));
+    snapshot(counts);
+    check_exact_counters(counts, what);
+    short_cases++;
+    $display("%s: req_ready high %0d cycles after release", what, waited);
+  endtask
+
+  task automatic run_short_resets();
+    sink.ready_percent = 80;
+    for (int edges = 1; edges <= 2; edges++)
+      for (int phase_index = 0; phase_index < 3; phase_index++)
+        for (int kind = 0; kind < 3; kind++)
+          short_reset_case(edges, phase_index, kind);
+    if (short_cases != 18)
+      tru_tb_model::fail($sformatf("bench error: %0d of 18 short rst_n cases ran", short_cases));
   endtask
 
   // ---------------------------------------------------------------------------

@@ -46,7 +46,7 @@ module tru_tb_mmu
 
   bit            in_reset       = 1'b1;
   int            since_release  = 0;
-  int            reset_edges    = 0;
+  bit [2:0]      reset_history  = 3'b111;
   inbox_kind_t   inbox          [$];
   bit [40:0]     miss_buffer    [$];
   longint        miss_arrival   [$];
@@ -210,8 +210,8 @@ module tru_tb_mmu
     bit        window;
 
     since_release = rst_n ? since_release + 1 : 0;
-    reset_edges   = rst_n ? 0 : reset_edges + 1;
-    window        = !rst_n && reset_edges <= RESET_WINDOW;
+    reset_history = sample_reset(reset_history, rst_n);
+    window        = in_reset_window(reset_history);
 
     // Unit's side: what it sent before this edge
     if (judging) begin

@@ -24,7 +24,7 @@ module tru_tb_monitor
 
   bit judging      = 1'b0;
   bit ring_judging = 1'b0;
-  int reset_edges  = 0;
+  bit [2:0] reset_history = 3'b111;
   int ring_edges   = 0;
 
   // ---------------------------------------------------------------------------
@@ -34,7 +34,7 @@ module tru_tb_monitor
   // The outputs may stay high up to the second edge after rst_n falls, and are
   // low from the value they take at that edge
   always @(posedge clk) begin
-    reset_edges = rst_n ? 0 : reset_edges + 1;
+    reset_history = sample_reset(reset_history, rst_n);
     if (judging) begin
       if ($isunknown({req_ready, res_valid, miss_valid, fill_credit}))
         tru_tb_model::fail($sformatf("unknown handshake or credit output: req_ready %b res_valid %b miss_valid %b fill_credit %b",
@@ -43,9 +43,9 @@ module tru_tb_monitor
         tru_tb_model::fail("unknown bits in a valid result");
       if (miss_valid === 1'b1 && $isunknown(miss_data))
         tru_tb_model::fail("unknown bits in a valid miss");
-      if (reset_edges > RESET_WINDOW && (req_ready || res_valid || miss_valid || fill_credit))
-        tru_tb_model::fail($sformatf("handshake or credit output high at edge %0d after rst_n fell: req_ready %b res_valid %b miss_valid %b fill_credit %b",
-                                     reset_edges, req_ready, res_valid, miss_valid, fill_credit));
+      if (unit_was_held(reset_history) && (req_ready || res_valid || miss_valid || fill_credit))
+        tru_tb_model::fail($sformatf("handshake or credit output high while the unit is held in reset (rst_n at the last three edges %b): req_ready %b res_valid %b miss_valid %b fill_credit %b",
+                                     reset_history, req_ready, res_valid, miss_valid, fill_credit));
       if ($isunknown(scan_out))
         tru_tb_model::fail("unknown scan_out");
     end

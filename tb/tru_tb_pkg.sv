@@ -23,6 +23,23 @@ package tru_tb_pkg;
   // taken by logic that is then reset
   localparam int  RESET_WINDOW  = 2;
 
+  // rst_n as sampled at the last three clk edges, bit 0 at this edge. The two
+  // synchronizer flops make the unit follow the pin two edges later, also for a
+  // pulse shorter than the three edges that the interface asks for.
+  function automatic bit [2:0] sample_reset(bit [2:0] history, logic pin);
+    return {history[1:0], pin === 1'b1};
+  endfunction
+
+  // This edge is the first or second after the pin fell
+  function automatic bit in_reset_window(bit [2:0] history);
+    return (!history[0] && history[1]) || (!history[1] && history[2]);
+  endfunction
+
+  // The unit was held in reset in the cycle that ends at this edge
+  function automatic bit unit_was_held(bit [2:0] history);
+    return !history[2];
+  endfunction
+
   localparam bit [2:0] STATUS_RESIDENT    = 3'd0;
   localparam bit [2:0] STATUS_COARSER     = 3'd1;
   localparam bit [2:0] STATUS_TAIL        = 3'd2;

@@ -23,7 +23,7 @@ module tru_tb_sink
   bit       judging       = 1'b0;
   longint   taken         = 0;
   longint   last_taken    = -1;
-  int       reset_edges   = 0;
+  bit [2:0] reset_history = 3'b111;
 
   logic         offered;
   logic [191:0] offered_quad;
@@ -44,8 +44,8 @@ module tru_tb_sink
 
   // A result taken at the first or second edge after rst_n falls is a real one
   always @(posedge clk) begin
-    reset_edges = rst_n ? 0 : reset_edges + 1;
-    if (judging && (rst_n || reset_edges <= RESET_WINDOW)) begin
+    reset_history = sample_reset(reset_history, rst_n);
+    if (judging && reset_history != 3'b000) begin
       if (rst_n && offered && !(res_valid && res_quad == offered_quad))
         tru_tb_model::fail("result withdrawn or changed before it was taken");
       if (res_valid && res_ready) begin
@@ -54,7 +54,8 @@ module tru_tb_sink
         last_taken = tru_tb_model::cycle;
       end
     end
-    offered      <= judging && rst_n && res_valid && !res_ready;
+    // An offer at the second edge after rst_n falls is withdrawn by the reset
+    offered      <= judging && reset_history == 3'b111 && res_valid && !res_ready;
     offered_quad <= res_quad;
 
     if (tru_tb_model::cycle < hold_until)

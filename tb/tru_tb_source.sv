@@ -21,8 +21,7 @@ module tru_tb_source
   bit [255:0] queue [$];
   int         valid_percent            = 100;
   bit         judging                  = 1'b0;
-  int         since_release            = 100;
-  int         reset_edges              = 0;
+  bit [2:0]   reset_history            = 3'b111;
   bit         watch_first              = 1'b0;
   longint     first_after_reset_accept = -1;
 
@@ -49,17 +48,16 @@ module tru_tb_source
 
   always @(posedge clk) begin
     bit taken;
-    since_release = rst_n ? since_release + 1 : 0;
-    reset_edges   = rst_n ? 0 : reset_edges + 1;
+    reset_history = sample_reset(reset_history, rst_n);
     taken = 1'b0;
     if (judging && req_valid && req_ready) begin
       // The reset synchronizer takes two edges to act, for assertion and release
-      if (!rst_n && reset_edges <= RESET_WINDOW) begin
+      if (in_reset_window(reset_history)) begin
         tru_tb_model::note_dropped();
         taken = 1'b1;
-      end else if (!rst_n || since_release <= 2) begin
-        tru_tb_model::fail($sformatf("request handshake while the unit is in reset (edge %0d after rst_n %s)",
-                                     rst_n ? since_release : reset_edges, rst_n ? "rose" : "fell"));
+      end else if (reset_history != 3'b111) begin
+        tru_tb_model::fail($sformatf("request handshake while the unit is in reset (rst_n at the last three edges %b)",
+                                     reset_history));
       end else begin
         tru_tb_model::note_accept(req_quad);
         taken = 1'b1;
