@@ -202,7 +202,8 @@ $(VIEWS_DIR)/$(BLOCK)_%.lib: $(FINAL_DB) flow/views.tcl $(LAYOUT_COMMON) $(CONST
 # The views are read back as the chip reads them: the abstract and the timing
 # models into an empty layout session with the kit, the netlist with its
 # parasitics into the layout tool's timer at SS in both modes and at FF in
-# func, and into the open timer at SS in func, and the GDS into KLayout.
+# func, and into the open timer at SS in func, and the GDS into KLayout. Each
+# model is then held to the flat block's port timing.
 views: read-views
 
 READ_VIEWS = $(VIEWS_DIR)/work
@@ -220,7 +221,31 @@ read-views: $(VIEW_LIBS)
 	    | tee $(READ_VIEWS)/timer_func_ss.log || status=1; \
 	python3 scripts/read_gds.py --gds $(VIEWS_DIR)/$(BLOCK).gds --def $(FINAL_DEF) --top $(BLOCK) --tech $(TECH_OUT) \
 	    2>&1 | tee $(READ_VIEWS)/gds.log || status=1; \
+	( $(COMPARE_MODELS) ) || status=1; \
 	exit $$status
+
+# Each corner's timing model against the flat block under the delivered func
+# constraints, in the layout tool's timer with one session a side and corner.
+# Fails on an arc beyond the tolerance in ps (Texture Residency Unit
+# Integration Notes, section 2.4), an arc on one side only, or a corner that
+# gives no figures.
+MODEL_TOLERANCE ?= 5
+COMPARE_DIR      = $(VIEWS_DIR)/compare
+COMPARE_MODELS   = mkdir -p $(COMPARE_DIR); rm -f $(COMPARE_DIR)/*.txt; status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    for side in flat model; do \
+	        COMPARE_SIDE=$$side COMPARE_CORNER=$$corner COMPARE_OUT=$(COMPARE_DIR)/$${side}_$$corner.txt \
+	            $(LAYOUT) scripts/compare_models.tcl 2>&1 | tee $(COMPARE_DIR)/$${side}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	python3 scripts/compare_models.py --work $(COMPARE_DIR) --corners $(VIEW_CORNERS) --tolerance $(MODEL_TOLERANCE) \
+	    | tee $(COMPARE_DIR)/compare_models.rpt || status=1; \
+	test $$status -eq 0
+
+.PHONY: compare-models
+
+compare-models: $(VIEW_LIBS)
+	$(COMPARE_MODELS)
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design
