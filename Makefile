@@ -422,6 +422,7 @@ cases:
 	    python3 tests/cases/clock_report_bad.py $(CHECK_DIR)/clock_report || status=1; \
 	LAYOUT="$(LAYOUT)" python3 tests/cases/rc_correlation_bad.py || status=1; \
 	LAYOUT="$(LAYOUT)" TIMER="$(TIMER)" CLOCKS="$(CLOCKS)" python3 tests/cases/read_views_bad.py || status=1; \
+	LAYOUT="$(LAYOUT)" MODEL_TOLERANCE=$(MODEL_TOLERANCE) python3 tests/cases/compare_models_bad.py || status=1; \
 	python3 tests/cases/workload_seeds_bad.py || status=1; \
 	exit $$status
 
