@@ -55,7 +55,8 @@ holds the 23 macro instances as empty cells named ``fakeram7_256x32``, ``fakeram
 
 ``make views`` ends by reading each view back with the tool that consumes it at the chip, in
 the step ``make read-views``. The checks listed below were run on the views of the Run 20
-database, and all passed.
+database (the release 1.0 layout). All passed except the comparison of the timing models with
+the flat block, which section 2.4 describes.
 
 =================== =================================== ===============================================
 Views               Read by                             Checked
@@ -76,19 +77,23 @@ netlist and SPEF    the layout tool's timer at SS and   every driver with a load
 GDS                 KLayout                             one top cell ``tru`` over the die, every placed
                                                         master as often as in the routed DEF, every
                                                         master drawn except the three SRAM masters
+Liberty against     the layout tool's timer, one        every port arc and clock insertion of each
+netlist and SPEF    session for each corner and side    model within 5 ps of the flat block
+                                                        (section 2.4)
 =================== =================================== ===============================================
 
 The following were not read back. No view was placed or routed in a chip, and the Liberty
-models were not compared with flat timing of the block inside a top. The TT model was read but
-not compared with any timing run. The GDS was not run through DRC or LVS after the copy, which
-is the same file that the sign-off run checks. The netlist was not simulated by the chip, and
+models were compared with the block on its own, not with flat timing of the block inside a top.
+The GDS was not run through DRC or LVS after the copy, which is the same file that the sign-off
+run checks. The netlist was not simulated by the chip, and
 the delivered ``shift`` constraints were not read at FF. The layout tool's timer reads 206.5 ps
 of setup and 20.1 ps of hold slack at SS in ``func``, 392.3 ps and 5.0 ps at FF, and 916.1 ps and
 20.1 ps at SS in ``shift``, as the finish report does. OpenSTA gives 207.1 ps and 20.0 ps at SS
 in ``func``. In ``shift`` OpenSTA carries the scan enable's case analysis through the scan flops
 and drops their functional inputs, so ``shift`` is judged in the layout tool's timer only.
 ``make cases`` shows that the read-back fails on a broken copy of the abstract, of the FF model,
-of the functional constraints and of the routed DEF.
+of the functional constraints and of the routed DEF, and that the model comparison fails on an
+arc shifted by 6 ps, on an arc taken out and on a missing model.
 
 2.3 Estimates
 -------------
@@ -104,6 +109,96 @@ macros' own delays. The following figures rest on those views and are estimates.
 
 The parasitics of every corner come from the one extraction corner of the kit, so the SS and FF
 views carry no wire spread.
+
+2.4 Models against the Flat Block
+---------------------------------
+
+``make compare-models``, which ``make read-views`` runs last, holds each timing model to the
+routed block. The block is timed flat from the delivered netlist and SPEF, and the model as the
+one instance of a top with the same ports. Both are timed in the layout tool's timer with
+propagated clocks under the delivered ``func`` constraints, with the same driving cell, output
+load and derates, one corner and one side a session. The models serve ``func`` only. No model
+is written for ``shift``, so nothing is compared in that mode, and its port timing is read back
+flat at SS (section 2.2). The comparison of the three corners takes about 15 seconds.
+
+The figures below are compared for each port and each transition at the port, and they differ
+between the two sides exactly as the model's arcs differ from the block's paths.
+
+* Input setup and hold: the setup and hold requirement of each input at its capturing registers,
+  clock gates and macros, taken from the worst slack at the port.
+* Clock to output: the late and the early arrival at each output.
+* Clock insertion: the earliest and latest arrival of each clock at its register and macro clock
+  pins, against the clock tree delays of the model, both without derates.
+
+The port delays lose their reference pin on both sides, which shifts both by the same amount.
+The models' clock-to-output arcs carry no derate, and the delivered derates act on them as they
+will at the chip, while their setup and hold arcs already hold the block's derates, which a cell
+delay derate at the chip leaves alone. The clock tree delays of the models carry no derate
+either, so the chip must derate them itself. The resets are bounded by one period without clock
+latency in the delivered constraints, which a model arc cannot express. The models give them
+clocked setup arcs, so both sides drop that bound and compare the clocked requirement, and the
+chip must take the bound from the delivered constraints.
+
+Every arc must agree within 5 ps. An arc found on one side only, or a corner that gives no
+figures, also fails. The tolerance covers what the model abstraction loses at the boundary. The
+model holds each input's net as a lumped pin capacitance. The ``fill_data`` nets carry up to
+18 fF from the north edge into the block (``fill_data[45]`` has 14.9 fF of wire to a single hold
+buffer), so the slew and delay along the wire are lost and those arcs move by up to 4.7 ps, the
+largest difference that the boundary explains.
+Clock to output agrees within 0.8 ps at the 10 fF load, and clock insertion within 0.5 ps. The
+check arcs hold the block's own derates, so a chip with other derates is not covered by the
+tolerance.
+
+The worst difference of each port group, corner and arc is listed below, as the model's figure
+less the block's, with the port and its transition (r rising, f falling). A negative setup or
+hold difference, a negative maximum or a positive minimum clock-to-output difference means that
+the model is optimistic. The figures come from the views of the Run 20 database (the release
+1.0 layout). ``ring`` holds ``ring_rst_n`` as well as the ring ports, and ``scan_in[7]`` and
+``scan_out[7]`` are timed on ``ring_clk``.
+
+=========== ======== ======================== ======================== ========================
+Arc         Group    SS (ps)                  TT (ps)                  FF (ps)
+=========== ======== ======================== ======================== ========================
+setup       fill     +4.68 fill_data[45] f    +4.37 fill_data[45] f    +3.84 fill_data[45] f
+setup       miss     -11.73 miss_credit r     -6.21 miss_credit f      -5.98 miss_credit f
+setup       req      +0.99 req_quad[197] f    +0.87 req_quad[197] f    +0.82 req_quad[197] f
+setup       res      -0.05 res_ready r        -0.03 res_ready r        -0.03 res_ready r
+setup       ring     +0.75 ring_in_data[0] f  +0.69 ring_in_data[0] f  +0.68 ring_in_data[0] f
+setup       rst      -0.14 rst_n r            -0.11 rst_n f            -0.09 rst_n r
+setup       scan     -0.32 scan_in[7] r       -0.26 scan_in[7] f       -0.21 scan_in[7] r
+hold        fill     -4.09 fill_data[45] f    -3.83 fill_data[45] f    -3.42 fill_data[45] f
+hold        miss     +0.21 miss_credit r      -1.73 miss_credit f      -0.65 miss_credit f
+hold        req      -0.77 req_quad[197] f    -0.70 req_quad[197] f    -0.67 req_quad[197] f
+hold        res      +0.17 res_ready r        +0.11 res_ready r        +0.09 res_ready r
+hold        ring     +0.43 ring_in_data[4] f  -0.40 ring_in_data[0] f  -0.40 ring_in_data[0] f
+hold        scan     +0.43 scan_in[7] f       +0.36 scan_in[7] r       +0.33 scan_in[7] r
+output, max fill     +0.65 fill_credit r      +0.39 fill_credit f      +0.31 fill_credit r
+output, max miss     +0.68 miss_data[23] r    +0.49 miss_valid f       +0.38 miss_valid f
+output, max req      +0.67 req_ready r        +0.38 req_ready f        +0.33 req_ready r
+output, max res      +0.73 res_quad[4] f      +0.52 res_valid r        +0.37 res_quad[4] r
+output, max ring     +0.79 ring_out_valid f   +0.74 ring_out_valid r   +0.52 ring_out_data[3] r
+output, max scan     +0.74 scan_out[5] f      +0.55 scan_out[7] r      +0.52 scan_out[7] r
+output, min fill     -0.17 fill_credit r      +0.02 fill_credit f      -0.19 fill_credit f
+output, min miss     -0.51 miss_valid r       -0.19 miss_valid r       -0.27 miss_valid r
+output, min req      -0.19 req_ready r        -0.01 req_ready r        -0.15 req_ready r
+output, min res      -0.49 res_quad[5] r      -0.19 res_quad[146] r    -0.30 res_quad[47] r
+output, min ring     +0.33 ring_out_data[3] f +0.20 ring_out_data[6] r +0.21 ring_out_data[5] r
+output, min scan     -0.46 scan_out[5] r      +0.19 scan_out[7] r      -0.27 scan_out[5] r
+insertion   clk      +0.22 max                +0.17 max                +0.14 max
+insertion   ring_clk +0.43 max                +0.37 max                +0.34 max
+=========== ======== ======================== ======================== ========================
+
+Of the 2,296 arcs compared at each corner, only the setup arcs of ``miss_credit`` exceed 5 ps:
+one at SS (11.7 ps), both at TT (6.2 ps) and one at FF (6.0 ps), so the comparison and
+``make read-views`` fail on the Run 20 views. The model is optimistic there. The error lies in
+the written model, not in the comparison. In a session set up as for writing the SS model, with
+ideal input edges, a rising ``miss_credit`` needs 8.8 ps of setup at ``credits[0]`` of the miss
+sender, while the SS model gives -2.8 ps, which matches none of the three registers that the
+port reaches.
+The port has 256 ps of setup slack at SS, so no path is at risk, but the miss stays open until
+the model writer is mended or its models are corrected. The ``fill_data`` hold arcs are up to
+4.1 ps optimistic, within the tolerance, against 5.0 ps of hold slack at FF on that bus
+(section 7), so the chip must keep its own hold margin on ``fill_data``.
 
 3 Outline, Pins and Layers
 ==========================
