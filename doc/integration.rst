@@ -190,11 +190,41 @@ insertion   ring_clk +0.43 max                +0.37 max                +0.34 max
 
 Of the 2,296 arcs compared at each corner, only the setup arcs of ``miss_credit`` exceed 5 ps:
 one at SS (11.7 ps), both at TT (6.2 ps) and one at FF (6.0 ps), so the comparison and
-``make read-views`` fail on the Run 20 views. The model is optimistic there. The error lies in
-the written model, not in the comparison. In a session set up as for writing the SS model, with
-ideal input edges, a rising ``miss_credit`` needs 8.8 ps of setup at ``credits[0]`` of the miss
-sender, while the SS model gives -2.8 ps, which matches none of the three registers that the
-port reaches.
+``make read-views`` fail on the Run 20 views. The model is optimistic there, and the error lies
+in the layout tool's model writer, not in the flow's inputs to it or in the comparison.
+
+The port reaches only the three bits of the miss sender's ``credits`` counter. They are plain
+flops on an ungated leaf of ``clk``, and no exception, case analysis or derate of their own acts
+on the paths. The worst path runs through a full adder (``FAx1``) from ``A`` to ``CON`` and then
+through the cell's arc from its ``CON`` output to its ``SN`` output, which the kit gives as a
+conditional arc between two outputs. The writer leaves that arc out and times the shorter arc
+from ``A`` to ``SN`` in its place. With the ``CON`` to ``SN`` arcs of the full adders disabled,
+the flat block gives each model's figure exactly. Every figure of the flat block comes from
+``credits[0]``, and so do those without the arc except the falling ones at SS and TT, which come
+from ``credits[1]``. The comparison itself keeps the driving cell, so its differences are
+slightly larger. The setup requirements at the port below were read in a session set up as for
+writing each model, with ideal input edges and without uncertainty.
+
+====== ====== =============== ===================== ==========
+Corner Edge   Flat block (ps) Flat without arc (ps) Model (ps)
+====== ====== =============== ===================== ==========
+SS     rise   +8.77           -2.82                 -2.82
+SS     fall   -3.19           -5.15                 -5.15
+TT     rise   -15.00          -20.83                -20.83
+TT     fall   -15.56          -21.67                -21.67
+FF     rise   -23.85          -26.70                -26.70
+FF     fall   -22.15          -28.05                -28.05
+====== ====== =============== ===================== ==========
+
+OpenSTA's ``write_timing_model`` was tried in the writer's place at each corner, from the
+delivered netlist and SPEF under the same constraints. OpenROAD writes the same file. It follows
+the ``CON`` to ``SN`` arc, since its rising ``miss_credit`` setup at SS (-17.3 ps) is the flat
+path through that arc with the derates taken off. Its check arcs are single values that hold
+none of the block's derates, and each clock-to-output arc has one table for both the late and
+the early arrival. Its models put 2,292 arcs at SS and 2,290 at TT and FF beyond 5 ps, the
+``miss_credit`` setup arcs among them by 26.8 ps, 19.5 ps and 15.5 ps, and the early arrivals at
+the outputs up to 280 ps late. The views therefore keep the layout tool's models.
+
 The port has 256 ps of setup slack at SS, so no path is at risk, but the miss stays open until
 the model writer is mended or its models are corrected. The ``fill_data`` hold arcs are up to
 4.1 ps optimistic, within the tolerance, against 5.0 ps of hold slack at FF on that bus

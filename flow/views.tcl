@@ -57,6 +57,9 @@ read_sdc $model_sdc
 # Timing model
 # ------------------------------------------------------------------------------
 
+# The writer leaves out the full adder's arc from CON to SN, so the setup arcs
+# of miss_credit come out up to 11.7 ps optimistic. OpenSTA's writer misses
+# by more (Texture Residency Unit Integration Notes, section 2.4).
 write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
 
 # The slow corner's session writes the other views.
