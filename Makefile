@@ -205,7 +205,8 @@ $(VIEWS_DIR)/$(BLOCK)_%.lib: $(FINAL_DB) flow/views.tcl $(LAYOUT_COMMON) $(CONST
 # The views are read back as the chip reads them: the abstract and the timing
 # models into an empty layout session with the kit, the netlist with its
 # parasitics into the layout tool's timer at SS in both modes and at FF in
-# func, and into the open timer at SS in func, and the GDS into KLayout.
+# func, and into the open timer at SS in func, and the GDS into KLayout. Each
+# model is then held to the flat block's port timing.
 views: read-views
 
 READ_VIEWS = $(VIEWS_DIR)/work
@@ -223,7 +224,31 @@ read-views: $(VIEW_LIBS)
 	    | tee $(READ_VIEWS)/timer_func_ss.log || status=1; \
 	python3 scripts/read_gds.py --gds $(VIEWS_DIR)/$(BLOCK).gds --def $(FINAL_DEF) --top $(BLOCK) --tech $(TECH_OUT) \
 	    2>&1 | tee $(READ_VIEWS)/gds.log || status=1; \
+	( $(COMPARE_MODELS) ) || status=1; \
 	exit $$status
+
+# Each corner's timing model against the flat block under the delivered func
+# constraints, in the layout tool's timer with one session a side and corner.
+# Fails on an arc beyond the tolerance in ps (Texture Residency Unit
+# Integration Notes, section 2.4), an arc on one side only, or a corner that
+# gives no figures.
+MODEL_TOLERANCE ?= 5
+COMPARE_DIR      = $(VIEWS_DIR)/compare
+COMPARE_MODELS   = mkdir -p $(COMPARE_DIR); rm -f $(COMPARE_DIR)/*.txt; status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    for side in flat model; do \
+	        COMPARE_SIDE=$$side COMPARE_CORNER=$$corner COMPARE_OUT=$(COMPARE_DIR)/$${side}_$$corner.txt \
+	            $(LAYOUT) scripts/compare_models.tcl 2>&1 | tee $(COMPARE_DIR)/$${side}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	python3 scripts/compare_models.py --work $(COMPARE_DIR) --corners $(VIEW_CORNERS) --tolerance $(MODEL_TOLERANCE) \
+	    | tee $(COMPARE_DIR)/compare_models.rpt || status=1; \
+	test $$status -eq 0
+
+.PHONY: compare-models
+
+compare-models: $(VIEW_LIBS)
+	$(COMPARE_MODELS)
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design
@@ -412,6 +437,7 @@ cases:
 	    python3 tests/cases/clock_report_bad.py $(CHECK_DIR)/clock_report || status=1; \
 	LAYOUT="$(LAYOUT)" python3 tests/cases/rc_correlation_bad.py || status=1; \
 	LAYOUT="$(LAYOUT)" TIMER="$(TIMER)" CLOCKS="$(CLOCKS)" python3 tests/cases/read_views_bad.py || status=1; \
+	LAYOUT="$(LAYOUT)" MODEL_TOLERANCE=$(MODEL_TOLERANCE) python3 tests/cases/compare_models_bad.py || status=1; \
 	python3 tests/cases/workload_seeds_bad.py || status=1; \
 	exit $$status
 
@@ -425,19 +451,23 @@ ci-signoff:
 ci: ci-signoff flow-ci equivalence early scan-shift reset-x
 
 # ------------------------------------------------------------------------------
-# Picture of the latest layout
+# Floorplan picture
 # ------------------------------------------------------------------------------
 
-PICTURE_DEF = $(lastword $(sort $(wildcard $(DESIGN_DIR)/[0-9]_*.def)))
-PICTURE     = doc/layout.png
-PICTURE_RESOLUTION ?= 0.5
+# Drawn from the final DEF when there is one, else from the latest stage's,
+# with the macro and pin groups of the partition's own table
+PICTURE_DEF    = $(or $(wildcard $(FINAL_DEF)),$(lastword $(sort $(wildcard $(DESIGN_DIR)/[0-9]_*.def))))
+PICTURE_GROUPS = $(BLOCK_DIR)/picture.toml
+PICTURE        = doc/layout.png
+PICTURE_WIDTH ?= 1600
 
 picture: $(TECH_OUT)
 	@test -n "$(PICTURE_DEF)" || { echo "picture: no layout DEF in $(DESIGN_DIR)" >&2; exit 1; }
+	@test -s $(PICTURE_GROUPS) || { echo "picture: missing $(PICTURE_GROUPS)" >&2; exit 1; }
 	@mkdir -p $(LOG_DIR)
 	rm -f $(PICTURE)
-	LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(PICTURE) LAYOUT_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit scripts/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+	python3 scripts/picture.py --def $(PICTURE_DEF) --tech $(TECH_DIR) --groups $(PICTURE_GROUPS) \
+	    --width $(PICTURE_WIDTH) --out $(PICTURE) 2>&1 | tee $(LOG_DIR)/picture.log
 	test -s $(PICTURE)
 
 # ------------------------------------------------------------------------------
