@@ -25,23 +25,23 @@ set threads          [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # ------------------------------------------------------------------------------
 
 # Each margin covers the most that its stage read above sign-off's own slack
-# over the 1,000 worst sign-off endpoints of three layouts (three placement
-# seeds), less the 15 ps that the specification allows. The means, spreads
-# and runs are in the stage margin document.
+# over the 1,000 worst sign-off endpoints of six layouts (two rounds of three
+# placement seeds), less the 15 ps that the specification allows. The means,
+# spreads and runs are in the stage margin document.
 
-# Synthesis has no placement. Wires across the die and the skew at each
-# register are unknown to it, and it read up to 369 ps above sign-off. It
-# builds its own buffer trees and times the planned clock leads, and reads
-# no margin itself.
-set synth_setup_margin   360
+# Synthesis has no placement, so wires across the die and the skew at each
+# register are unknown to it. It builds its own buffer trees and times the
+# planned clock leads, and read up to 416 ps above sign-off. Synthesis itself
+# reads no margin.
+set synth_setup_margin   405
 # Placement times ideal clocks with the planned leads below, so the tree's
-# derated insertion and skew are missing. It read 57 to 71 ps above sign-off
-# on the mean and up to 171 ps at the tail.
-set place_setup_margin   165
+# derated insertion and skew are missing. It read 53 to 63 ps above sign-off
+# on the mean and up to 188 ps at the tail.
+set place_setup_margin   175
 # The clock tree stage prices wires from the placement. Nets with many loads
-# extracted up to 45% more capacitance once routed, which took up to 100 ps
-# from the drain's head entry.
-set cts_setup_margin     85
+# extracted up to 45% more capacitance once routed, which took up to 105 ps
+# from the drain's head entries.
+set cts_setup_margin     90
 # After global routing, the detailed router and the extraction remain.
 set route_setup_margin   10
 
