@@ -1872,10 +1872,20 @@ module tru_tb;
 
     // A lookup joining an entry in its refill's write-back slot, swept across the slot
     for (int offset = -16; offset <= 2; offset++)
-      case_join_at_slot(offset, offset + 16);
+      case_join_at_slot(offset, 0);
     for (int gap = -1; gap <= 2; gap++)
       if (!join_gaps_seen.exists(gap))
         tru_tb_model::fail($sformatf("bench error: the join sweep took no Q %0d edges before the refill", gap));
+
+    // The same join with K allocated behind 1 to 15 other new keys, so that K's entry
+    // is not the first free one
+    for (int ahead = 1; ahead < MISS_ENTRIES; ahead++) begin
+      join_gaps_seen.delete();
+      for (int offset = -1; offset <= 2; offset++)
+        case_join_at_slot(offset, ahead);
+      if (!join_gaps_seen.exists(0))
+        tru_tb_model::fail($sformatf("bench error: the join sweep behind %0d keys took no Q at the refill", ahead));
+    end
   endtask
 
   // Third of the first three consecutive edges with req_ready low
@@ -2039,7 +2049,8 @@ module tru_tb;
   // again while no quad looks it up. The refill of K is held in the MMU model.
   // Returns whether that state was reached: a second miss of K, with every quad
   // returned while the refill waits.
-  task automatic entry_without_waiters(quad_t older, quad_t first, int offset, output bit reached);
+  task automatic entry_without_waiters(quad_t older, quad_t ahead [$], quad_t first, int offset,
+                                       output bit reached);
     bit [40:0] key;
     int        misses;
     key = quad_key(first);
@@ -2049,6 +2060,8 @@ module tru_tb;
 
     sink.hold(1000000);
     source.push(older);
+    foreach (ahead[quad])
+      source.push(ahead[quad]);
     source.push(first);
     wait_miss_taken(key, misses);
     cycles(10);
@@ -2075,38 +2088,69 @@ module tru_tb;
 
   bit join_gaps_seen [int];
   int join_reach_offset = -14;
+  int join_attempts     = 0;
+
+  // New keys of one join attempt, four distinct keys a quad, rows below K's
+  function automatic void new_key_quads(bit [8:0] layer, int row, int count, ref quad_t quads [$]);
+    quad_t quad;
+    int    left;
+    quads.delete();
+    left = count;
+    for (int index = 0; left > 0; index++) begin
+      quad = spread_quad(12'd5, layer, 4'd5, 0, 8, row + index, 9, row + index, 10, row + index,
+                         11, row + index);
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane >= left)
+          quad.tap[lane] = quad.tap[0];
+      quads.push_back(quad);
+      left -= LANES;
+    end
+  endfunction
 
   // With K's entry in miss to send, no waiter and its refill held, a lone quad Q on K is
   // taken at a swept offset against the refill. Taken at the edge that takes the refill,
   // Q issues two slots before the bank write and classifies in its write-back slot, so
   // it joins the entry in the next cycle, while the entry settles.
-  // A quad on a new key K2 follows, and results are held until K2's FILL is taken. The
-  // entry must still hold K with Q waiting on it, so Q must leave with K's tile.
-  task automatic case_join_at_slot(int offset, int index);
+  // Sixteen new keys follow, and results are held until at least 15 of them have missed
+  // and their FILLs are taken, so every entry that is free by then is taken. Q must leave
+  // with K's tile, which fails if K's entry freed under Q and a new key took it.
+  // With ahead above 0, that many new keys are looked up just before K first misses, so
+  // that K takes another entry than the first free one.
+  task automatic case_join_at_slot(int offset, int ahead);
     quad_t     older;
     quad_t     first;
-    quad_t     second;
+    quad_t     leading [$];
+    quad_t     trailing [$];
     bit [40:0] key;
-    bit [40:0] second_key;
+    bit [40:0] trailing_keys [$];
+    key_t      new_key;
     bit [8:0]  layer;
+    int        row;
     bit        reached;
     longint    accepted;
     int        gap;
     int        attempt;
     int        misses;
+    int        taken;
+    int        waited;
     older   = tile_quad(12'd5, 9'd298, 4'd5, 2, 1, 0);
     reached = 1'b0;
     attempt = 0;
     while (!reached && attempt < 25) begin
-      layer = 9'(20 + 25 * index + attempt);
-      first = tile_quad(12'd5, layer, 4'd5, 6, 9, 0);
-      entry_without_waiters(older, first, join_reach_offset, reached);
+      // a fresh layer or row block for every attempt, so that every key is new
+      layer = 9'(20 + join_attempts % 480);
+      row   = 9 + 24 * (join_attempts / 480);
+      join_attempts++;
+      first = tile_quad(12'd5, layer, 4'd5, 6, row, 0);
+      new_key_quads(layer, row + 1, ahead, leading);
+      entry_without_waiters(older, leading, first, join_reach_offset, reached);
       if (!reached)
         join_reach_offset = (join_reach_offset >= 10) ? -14 : join_reach_offset + 1;
       attempt++;
     end
     if (!reached) begin
-      tru_tb_model::fail($sformatf("bench error: join offset %0d: no entry without waiters", offset));
+      tru_tb_model::fail($sformatf("bench error: join offset %0d behind %0d keys: no entry without waiters",
+                                   offset, ahead));
       return;
     end
     key    = quad_key(first);
@@ -2123,9 +2167,9 @@ module tru_tb;
     if (offset < 0) begin
       mmu.fill_hold = 1'b0;
       cycles(-offset);
-      source.push(tile_quad(12'd5, layer, 4'd5, 6, 9, 0));
+      source.push(tile_quad(12'd5, layer, 4'd5, 6, row, 0));
     end else begin
-      source.push(tile_quad(12'd5, layer, 4'd5, 6, 9, 0));
+      source.push(tile_quad(12'd5, layer, 4'd5, 6, row, 0));
       cycles(offset);
       mmu.fill_hold = 1'b0;
     end
@@ -2135,19 +2179,36 @@ module tru_tb;
     accepted = tru_tb_model::last_accept;
     gap      = (key_fill_edges.size() == 1) ? int'(key_fill_edges[0] - accepted) : 1000;
 
-    // K2 allocates while the results are held
+    // Sixteen new keys while the results are held
     cycles(10);
-    second     = tile_quad(12'd5, layer, 4'd5, 7, 9, 0);
-    second_key = quad_key(second);
-    source.push(second);
-    wait_miss_taken(second_key, 0);
+    new_key_quads(layer, row + 6, MISS_ENTRIES, trailing);
+    trailing_keys.delete();
+    foreach (trailing[quad]) begin
+      source.push(trailing[quad]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        new_key = lane_key(trailing[quad], lane);
+        trailing_keys.push_back(new_key.key);
+      end
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      taken = 0;
+      foreach (trailing_keys[index])
+        if (mmu.misses_for(trailing_keys[index]) > 0)
+          taken++;
+    end while ((taken < MISS_ENTRIES - 1 || !mmu.idle()) && waited < 5000);
+    if (waited >= 5000)
+      tru_tb_model::fail($sformatf("bench error: join offset %0d behind %0d keys: %0d of the new keys missed",
+                                   offset, ahead, taken));
     cycles(10);
     sink.hold(0);
     wait_idle();
 
     join_gaps_seen[gap] = 1'b1;
-    $display("join at the slot, offset %0d: Q taken %0d edges before the refill, %0d misses of K after the refill",
-             offset, gap, mmu.misses_for(key) - misses);
+    $display("join at the slot, offset %0d behind %0d keys: Q taken %0d edges before the refill, %0d misses of K after the refill, %0d new keys missed with results held",
+             offset, ahead, gap, mmu.misses_for(key) - misses, taken);
     if (gap == 1000)
       tru_tb_model::fail($sformatf("bench error: join offset %0d: %0d refills of K", offset, key_fill_edges.size()));
     if (mmu.misses_for(key) != misses)

@@ -18,6 +18,7 @@ package tru_tb_pkg;
   localparam int  MISS_DEPTH    = 4;
   localparam int  FILL_DEPTH    = 4;
   localparam int  SLOTS         = 64;
+  localparam int  MISS_ENTRIES  = 16;
 
   // A transfer at the first or second clock edge after a reset pin falls is
   // taken by logic that is then reset
