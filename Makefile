@@ -68,7 +68,7 @@ define stamp
 endef
 
 .PHONY: all ci ci-signoff tech synth floorplan place cts route finish eco views flow-ci check-grid check-placed \
-        check-cells check-floorplan check-final-cells early equivalence model bench signoff picture versions \
+        check-cells check-floorplan check-final-cells early equivalence model mutant-proofs bench signoff picture versions \
         clean FORCE hold-buffers \
         scan-shift reset-x check-routed rc-correlation stage-margins stage-slack clock-report cases read-views \
         workload-seeds
@@ -261,6 +261,10 @@ equivalence: $(PLACE_DB)
 model:
 	python3 model/tru_model.py --self-test
 	model/murphi/run.sh
+
+# Equivalence proofs of single units against sign-off's surviving mutants, outside CI
+mutant-proofs:
+	tests/formal/run.sh
 
 bench:
 	@test -x tb/run.sh || { echo "bench: tb/run.sh is missing" >&2; exit 1; }
