@@ -15,7 +15,8 @@ to R21 come from a second reading of the plan after the RTL was written. Each wa
 a test on the RTL as it then stood, and the design was changed only where that test failed.
 Findings R22 and R23 come from a reading of the specification, the interface and the RTL after
 the changes of R17 to R21, which found no fault in completions, the reset sweep, the reset
-assertion or the budgets.
+assertion or the budgets. Findings R24 to R27 come from a reading of release 1.0, its flow and
+its records.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +287,62 @@ assertion or the budgets.
        the RTL before the fix the release at F's data byte sent 01 80 12 33 out of the node,
        and the data byte of 0x00 wrote 0x85 into the node's own SHAPE[0]. The reference model's
        self-test passes the stream through three nodes and fails with the node as it was.
+   * - R24
+     - The stage margins bound sign-off but do not predict it. Synthesis and placement pass only
+       by margins of 345 and 370 ps, far above the spread of their stage, because synthesis
+       times wide data nets as one wire and clock gates with ideal clocks, and because the
+       repairs after placement size every cell again and give placement's slack away for area.
+       A tighter partition would over-repair at placement by the same amount.
+     - moderate
+     - Synthesis builds the trees of signals with eight or more data loads and times the
+       planned clock leads. Setup repair after placement changes only the cells of failing
+       paths. The margins (405, 175, 90 and 10 ps) are set from two rounds of three placement
+       seeds, with each stage's mean, spread and worst error, and the causes left are named
+       (Texture Residency Unit Stage Margins, sections 1 and 4).
+     - Run 22: Stage Margins 4, Modelled Causes over Three Seeds, twelve layouts, and the stage
+       check of Run 24: Fifth Whole Sign-Off. On the Run 20 layout the flow as it was gave
+       placement an error of +99.1 ps on the mean and +320.9 ps at the worst. Seed 2 of the last
+       round of Run 22 still misses at the clock tree stage on two replay macro write enables
+       (70.3 ps beyond the margin), which stays open.
+   * - R25
+     - The RC correlation check compares the estimate with the layout tool's extraction, while
+       the block is signed off on OpenROAD's, which reads about 12% less capacitance. The
+       deliverable is thus judged against an extraction the block is not signed off with. The
+       technology set-up also assumes 15% of M7 under the M8 straps where the grid builds 27%.
+     - moderate
+     - The finish stage extracts with OpenROAD and the kit's rules, as sign-off does. The check
+       judges the estimate against sign-off's SS parasitics of the final layout and fails when
+       they are missing or older than the final DEF. The cover of M7 comes from the grid
+       settings (Texture Residency Unit Stage Margins, section 6).
+     - Run 23: RC Correlation, Attempt 4: Sign-Off's Extraction, where the layout tool's
+       extraction read 8.9% more capacitance in sum and 14.7% more on the median net of the Run
+       20 layout, OpenROAD's equalled sign-off's, and the check's bad case fails a stale
+       reference. The correlation still misses the 90% target (51.1 to 66.3% in Run 23) and
+       stays open.
+   * - R26
+     - Three mutants of sign-off's draw survive (5, 100 and 108), each on reading and one trace.
+       Mutants 5 and 100 act only while ``rst_n`` is asserted, and 108 frees a miss queue entry
+       without its settle cycle.
+     - minor
+     - None in the design, which is never changed to remove a mutant. The testbench gets
+       ``rst_n`` pulses of one and two edges at three phases against traffic, a FILL and a
+       pending commit, and a lookup that joins an entry in its refill's write-back slot
+       (Texture Residency Unit Testbench, section 5.1).
+     - ``+test=core_reset`` and ``+test=fill_race`` with the new cases, sign-off's mutants check
+       (29 of 30 caught, 19 of 20 in control logic, at commit e9eeb05) and ``make
+       mutant-proofs``. Mutant 108 is caught by the refill write-back join case, which places
+       the joined key in each of the 16 entries. A unit proof shows mutant 100 equal to the design
+       at the key stage's ports. Mutant 5 survives: its proof shows the change at the classify
+       stage's ports in the first cycle after reset, and no proof over a unit that also holds the
+       replay buffer was run.
+   * - R27
+     - The hand-off timing models were read back but not compared with the block's flat timing,
+       so a model that misstates a port would reach the chip unseen.
+     - moderate
+     - ``make compare-models`` compares every port arc of the SS, TT and FF models with flat
+       timing of the routed block under the delivered constraints, within 5 ps, and
+       ``read-views`` runs it (Texture Residency Unit Integration Notes, section 2.4).
+     - The comparison on the views of each final layout. All 2,296 arcs of each corner agree
+       within 5 ps but the setup arc of ``miss_credit``, which the model writer makes up to
+       11.7 ps optimistic because it drops the full adder's arc from CON to SN. That miss stays
+       open, and its bad case fails a shifted, a missing and an absent model.

@@ -596,26 +596,34 @@ Variable               Meaning                                        Value for 
 --------------------------
 
 The stage margins stand in the common settings, and their reasons are listed in Texture Residency
-Unit Stage Margins, section 1. They assume an ASAP7 block at 800 MHz at SS, with crossbars of up
-to 150 um between hub and macros, a macro clock branch hung about 80 ps ahead of the mean
-register at FF, and routing detours around a keep-out. A partition whose paths are shorter may find them pessimistic but must
-not lower them without its own correlation record.
+Unit Stage Margins, section 1. They are 405 ps for synthesis, 175 ps for placement, 90 ps for the
+clock tree stage and 10 ps for routing, set from twelve layouts of this block, two rounds of
+three placement seeds among them (Run 22: Stage Margins 4, Modelled Causes over Three Seeds).
+They assume an ASAP7 block at 800 MHz at SS, with crossbars of up to 150 um between hub and
+macros, a clock tree of about 280 ps insertion at SS, clock gates and macro clock pins about 80
+ps ahead of the mean register, and routing detours around a keep-out. Synthesis builds the
+buffer trees of signals with eight or more data loads and times the planned leads, and the
+repairs after placement change only the cells of failing paths, so what placement times is what
+ships. A partition whose paths are shorter may find the margins pessimistic but must not lower
+them without its own correlation record, drawn over several placement seeds (``make finish
+PLACE_SEED=n``). Note that one seed of this block still missed at the clock tree stage, on macro
+write enables that the routing stage's hold repair lengthened.
 
 The per-layer RC values of M2 to M7 are written into the technology set-up by its generator at
 build time, derived from the kit's extraction rules at the minimum width and spacing of each
 layer. They assume a neighbour on 30% of a wire's sides and 30% of the layer above covered, M7
-under M8 supply straps that cover 15% of it, and, on M2, the rails of the cell rows. A partition
-whose grid covers more of M7, or routes denser, needs its own correlation before it trusts the
-estimates. Note that the grid of this block covers about 27% of M7 with its M8 straps, more than
-the 15% assumed.
+under the partition's own M8 supply straps (27% of M7 for this block, from its grid settings),
+and, on M2, the rails of the cell rows. A partition that routes denser needs its own correlation
+before it trusts the estimates. The finish stage extracts with OpenROAD and the kit's rules, as
+sign-off does, so the routed timing and the hand-off SPEF equal sign-off's parasitics.
 
 A partition makes its own correlation figures on its routed block with ``make rc-correlation`` and
-``make stage-margins``. The correlation records of this block are kept with the run that made
-them, in the run table, and their tables in Texture Residency Unit Stage Margins. In Run 20
-neither held in full: 47.6 to 62.4% of the nets over 20 um on M2 to M7 came within 10% of
-extracted against 90%, with median errors of -7.4 to +4.1%, and the clock tree stage had 2
-endpoints 17.3 ps optimistic, net of its margin, while synthesis, placement and routing held. A
-partition must read both as open until a run of this block closes them.
+``make stage-margins``, both against sign-off's SS parasitics of the final layout. The
+correlation records of this block are kept with the run that made them, in the run table, and
+their tables in Texture Residency Unit Stage Margins. In Run 24: Fifth Whole Sign-Off the stage
+margins held at every stage. The RC correlation did not: 51.1 to 66.3% of the nets over 20 um on M2
+to M7 came within 10% of sign-off's extraction against 90%, with median errors of +3.1 to +7.3%.
+A partition must read the RC correlation as open until a run of this block closes it.
 
 12 Open Items
 =============

@@ -12,47 +12,54 @@ Texture Residency Unit Stage Margins
 Each stage of the flow repairs setup against its own view of the wires and clocks, and keeps a
 margin in hand for what the later stages take away. Texture Residency Unit Requirements (flow
 deliverable 2) allows a stage to read its slack, less its margin, at most 15 ps above sign-off's
-extracted slack, at every one of the 1,000 worst sign-off endpoints. Each margin is therefore
-set to the most that its stage read above sign-off, less those 15 ps, rounded up by up to 15 ps
-for the change from one layout to the next. The margins are set in the flow settings.
+extracted slack, at every one of the 1,000 worst sign-off endpoints. The margins are set in the
+common flow settings.
 
-The table below gives each margin with its reason. The last two columns are the figures of
-Run 20: Fourth Whole Sign-Off, the final run: the most that the stage read above sign-off net of
-its margin, and the count of endpoints over 15 ps. The margins were set on Run 19: Stage
-Margins 3, Clock Tree Margin of 40 ps, where every stage held.
+A stage's error is its slack less sign-off's at one endpoint, before the margin. Each margin is
+set to the worst error over the layouts measured, less the 15 ps allowed, and rounded up. The
+layouts are those of Run 22: Stage Margins 4, Modelled Causes over Three Seeds, two rounds of
+three placement seeds with the flow of this revision. The table below gives each margin with its
+reason, and the mean, spread (standard deviation) and worst error of the last round's three
+seeds.
 
-==========  ======  ================================================================  =======  ======
-Stage       Margin  Reason                                                            Worst    Beyond
-                                                                                      (ps)     15 ps
-==========  ======  ================================================================  =======  ======
-synthesis   345 ps  Synthesis leaves the buffer tree of a signal with many loads to   -52.6    0
-                    layout and times it as one wire. The ``req_quad`` bits that are
-                    written into all 64 slot entries read up to 360 ps above
-                    sign-off.
-placement   370 ps  Placement times ideal clocks with the planned leads of            -49.1    0
-                    section 2. The clock tree stage's repair gives slack far above
-                    its own target away for area. It rebuilt the write enable trees
-                    of the key FIFO, which placement had read up to 370 ps above
-                    sign-off.
-clock tree  40 ps   The routing stage adds hold buffers on input paths whose minimum  17.3     2
-                    delay counts from the mean register arrival. They took up to
-                    51 ps from the request skid entries.
-routing     10 ps   The detailed router and the extraction remain, which took at      -18.6    0
-                    most 9 ps in the runs listed in section 5.
-==========  ======  ================================================================  =======  ======
+==========  ======  ===========================================================  ==============  ===========  ==========
+Stage       Margin  Reason                                                       Mean (ps)       Spread (ps)  Worst (ps)
+==========  ======  ===========================================================  ==============  ===========  ==========
+synthesis   405 ps  Synthesis has no placement, so the length of each wire       -0.2 to +15.3   79 to 103    +361.0
+                    across the die and the clock skew at each register are
+                    unknown to it. It builds the buffer trees of wide data nets
+                    and times the planned clock leads of section 2. It read up
+                    to 416 ps above sign-off (seed 2 of the third round).
+placement   175 ps  Placement times ideal clocks with the planned leads, so the  +53.4 to +62.5  15 to 23     +146.3
+                    tree's derated insertion and its skew are missing. They
+                    put placement about 60 ps above sign-off on the mean, and
+                    the wire spread of the clock tree row adds the tail, up to
+                    188 ps.
+clock tree  90 ps   The stage prices wires from the placement. Nets with many    -27.4 to -21.0  18 to 20     +160.3 [1]
+                    loads extracted up to 45% more capacitance once routed,
+                    which took up to 105 ps from the drain's head entries.
+routing     10 ps   The detailed router and the extraction remain. The stage     -38.0 to -24.9  12 to 20     +15.0
+                    reads sign-off low on the mean, so the margin is a
+                    repair target more than a bound.
+==========  ======  ===========================================================  ==============  ===========  ==========
 
-The synthesis margin serves the check alone, because synthesis reads none. The other three are
-also their stage's repair target (``repair_timing -setup_margin``), so each change to them
-gives a new layout. Placement does not reach its target (298.5 ps at SS), and its slack less
-the margin lies about 285 ps below sign-off's on the mean. A slack at synthesis or placement is
-therefore a safe bound, not an estimate, of the slack at sign-off.
+[1] On the write enables of two replay macros of seed 2, whose paths the routing stage's hold
+repair lengthened by 7 and 11 buffers (section 4). The margin does not cover them. The worst
+of the other endpoints of the round is +105 ps.
 
-In Run 20 the clock tree stage read 2 register paths 17.3 ps above sign-off net of its margin,
-against 15 ps. Their data delay grew by 63 ps after the tree. A margin of 45 ps would cover
-them, but it is also the stage's repair target and gives a new layout, so it was not applied
-to the signed-off block. The deliverable is open with that figure.
+The placement and clock tree margins are also their stage's repair target (``repair_timing
+-setup_margin``), so each change to them gives a new layout. The synthesis margin serves the
+check alone, because synthesis reads none. The repairs after placement change only the cells of
+failing paths, so what placement timed is what ships, and placement repairs toward its margin of
+175 ps rather than the 370 ps of release 1.0.
 
-The repairs of slew and capacitance keep margins on the limits of 250 ps and the kit's pin
+Two margins remain much larger than the spread of their stage. Synthesis cannot know the wire
+length between two registers before they are placed, and the error of one endpoint follows its
+placement, so only a placed estimate would narrow it. Placement carries a mean offset of about
+60 ps from the clock tree still to come. The offset could be entered as a clock uncertainty, but
+that would only move the same figure from the margin into the constraints.
+
+The slew and capacitance repairs keep margins on the limits of 250 ps and the kit's pin
 capacitances, as listed below.
 
 ============  ======  ================================================================
@@ -71,7 +78,8 @@ routing               the slew limit at SS where the flow's own saw them within 
 Placement times ideal clocks, but the clock tree stage reaches some clock pins well ahead of the
 mean register. Placement gives those pins an ideal latency below zero, as listed below, and
 holds every register clock pin at zero, because a clock gate's latency would otherwise pass to
-the registers behind it. The stage check reads placement with the same latencies.
+the registers behind it. Synthesis sets the same latencies before it writes its endpoint report,
+and the stage check reads placement with them too.
 
 =====================  =========  ====================================================================
 Clock pins             Latency    Source
@@ -140,24 +148,43 @@ stage to sign-off. The worst path of each endpoint is written beside its slack
 4 Causes
 ========
 
-On the layout of Run 9, judged against sign-off's own parasitics, the endpoints that synthesis
-and placement read more than 250 ps above sign-off fell into one class each, as listed below.
+The causes below were found on the worst endpoints of each stage, first on the layout of Run 20:
+Fourth Whole Sign-Off and then on the layouts of Run 22. Those listed as modelled are handled at
+their stage, and the rest are carried by the margins of section 1.
 
-=========  =====  ========================================  ============================================
-Stage      Count  Paths                                     Cause
-=========  =====  ========================================  ============================================
-synthesis  105    ``req_quad`` bits to the                  Each bit is written into all 64 entries.
-                  ``u_slot_table`` ``g_info`` entries       Synthesis times it as one wire (82 ps of
-                                                            data against 369 ps at sign-off).
-placement  16     ``u_key`` state to the ``g_fifo`` write   The clock tree stage's repair rebuilt the
-                  enables                                   enable tree of some 300 flops for area
-                                                            (558 ps of data against 835 ps).
-=========  =====  ========================================  ============================================
+==========  ===========================================  ========================================  ========
+Stage       Cause                                        Effect, before the fix                    Handling
+==========  ===========================================  ========================================  ========
+synthesis   A signal with eight or more data loads was   ``req_ready`` 292 ps above sign-off in    modelled
+            left to layout and timed as one wire.        Run 20
+synthesis   Clock gates were timed with ideal clocks,    gate enables up to 242 ps above sign-off  modelled
+            80 ps behind the tree's lead.                in Run 20
+placement,  The later stages' setup repair sized every   counters 321 ps and ``read_leaves[1]``    fixed
+clock tree  cell again for slack and area, and rebuilt   57 ps above sign-off in Run 20
+            the logic of paths that met.
+synthesis   Wire lengths and skew at each register are   up to 416 ps in Run 22                    margin
+            unknown before placement.
+placement   Ideal clocks: the tree's derated insertion   about 60 ps on the mean, 188 ps at the    margin
+            and skew are still to come.                  tail
+clock tree  Single nets' capacitance once routed, 20 to  up to 105 ps on the drain's head          margin
+            45% above the placement estimate.            entries
+clock tree  Hold buffers that the routing stage adds on  160 ps on two replay macro write          open
+            the global route's clock wires.              enables, seed 2 of Run 22
+==========  ===========================================  ========================================  ========
 
-None of them ends at a macro or carries a hold buffer. Below 250 ps, placement also read the
-clock gate enables high (27 endpoints, up to 163 ps), which the leads of section 2 model, and
-the input ports about 25 ps high on the skew, since their delays count from the mean register
-arrival.
+The first two are modelled in synthesis, which builds the buffer tree of every signal that
+reaches eight or more register or macro data pins and sets the planned leads of section 2
+before its endpoint report. On the endpoints of Run 20 they moved the error of synthesis from
+-27.4 ps on the mean, 88.8 ps spread and +292.4 ps at the worst to -13.7, 83.9 and +225.5 ps.
+The third is fixed in the flow: setup repair after placement now changes only the cells of
+failing paths. The write enable trees of the key FIFO, which this section named for Run 9, were
+no longer among the worst endpoints in Run 20. The change of slew and capacitance margin after
+the tree did not rebuild them, since the clock tree stage's design repair added 12 buffers in 9
+nets there.
+
+The last cause could be modelled only by repairing hold after the tree on the routed clock wires
+alone, and is left open. The capacitance spread of single nets is the one that limits the RC
+correlation (section 6).
 
 5 Results
 =========
@@ -166,21 +193,23 @@ The table below gives, for each run, the most that a stage read above sign-off n
 margin (ps) and the count of endpoints beyond 15 ps. Run 9 is judged here against sign-off's
 own parasitics with its own margins, so its figures differ from those of its record.
 
-==========  ==============  ==============  ==============  ==============  ==============
-Stage       Run 9           Run 17          Run 18          Run 19          Run 20
-==========  ==============  ==============  ==============  ==============  ==============
-synthesis   280.0 (181)     -6.9 (0)        -10.2 (0)       -103.3 (0)      -52.6 (0)
-placement   258.6 (184)     69.5 (15)       -77.6 (0)       -77.3 (0)       -49.1 (0)
-clock tree  -20.2 (0)       3.8 (0)         26.0 (5)        -8.7 (0)        17.3 (2)
-routing     -1.0 (0)        -17.8 (0)       -13.2 (0)       -16.3 (0)       -18.6 (0)
-margins     80, 40, 25, 10  345, 300,       345, 370,       345, 370,       345, 370,
-                            25, 10          25, 10          40, 10          40, 10
-==========  ==============  ==============  ==============  ==============  ==============
+==========  ==============  ==============  ==============  ==============  ==============  ==============
+Stage       Run 9           Run 17          Run 18          Run 19          Run 20          Run 24
+==========  ==============  ==============  ==============  ==============  ==============  ==============
+synthesis   280.0 (181)     -6.9 (0)        -10.2 (0)       -103.3 (0)      -52.6 (0)       -78.8 (0)
+placement   258.6 (184)     69.5 (15)       -77.6 (0)       -77.3 (0)       -49.1 (0)       -29.1 (0)
+clock tree  -20.2 (0)       3.8 (0)         26.0 (5)        -8.7 (0)        17.3 (2)        -14.2 (0)
+routing     -1.0 (0)        -17.8 (0)       -13.2 (0)       -16.3 (0)       -18.6 (0)       5.0 (0)
+margins     80, 40, 25, 10  345, 300,       345, 370,       345, 370,       345, 370,       405, 175,
+                            25, 10          25, 10          40, 10          40, 10          90, 10
+==========  ==============  ==============  ==============  ==============  ==============  ==============
 
 The records are Run 17: Stage Margins 1, Planned Clock Leads at Placement, Run 18: Stage Margins
 2, Placement Margin of 370 ps, Run 19: Stage Margins 3, Clock Tree Margin of 40 ps, and Run 20:
-Fourth Whole Sign-Off. Runs 17 to 19 used the synthesized netlist of Run 9, and their sign-off
-runs ran the parasitics check alone. Run 20 is the whole sign-off run of the final RTL and flow.
+Fourth Whole Sign-Off, and Run 24: Fifth Whole Sign-Off. Runs 17 to 19 used the synthesized
+netlist of Run 9, and their sign-off runs ran the parasitics check alone. Runs 20 and 24 are
+whole sign-off runs, the second on the flow of this revision. The twelve layouts of Run 22 are
+tabled in its record.
 
 6 Wire RC Estimate
 ==================
@@ -192,9 +221,10 @@ The placement and global-route estimates price each wire by a resistance and a c
 per um for its layer. The technology set-up writes them from the kit's extraction rules at
 build time. The resistance is the rules' value at the minimum width. The capacitance is twice
 the rules' value per side at the minimum spacing over the layer below, with a neighbour on
-30% of the sides and 30% of the layer above covered (15% on M7, under the M8 straps). The
-values of the Run 9 set-up are listed below. The next partitions take them unchanged, so they
-are never fitted to this block.
+30% of the sides and 30% of the layer above covered. On M7 the cover is the share under the M8
+supply straps, which the set-up takes from the partition's grid settings (two straps of 0.36 um
+in each 2.7 um, 27%, for this block). The values of this revision are listed below. The next
+partitions take the method unchanged, so the values are never fitted to this block.
 
 =====  ====================  =========================
 Layer  Capacitance (fF/um)   Resistance (ohm/um)
@@ -204,14 +234,19 @@ M3     0.1543                31.3
 M4     0.1760                18.0
 M5     0.1651                19.0
 M6     0.1780                11.9
-M7     0.1723                12.5
+M7     0.1742                12.5
 =====  ====================  =========================
 
 6.2 Check
 ---------
 
 ``make rc-correlation`` estimates every net of the routed block from the global-route guides
-that the routing stage saved, and extracts it with the platform's rules. A net over 20 um of
+that the routing stage saved, and compares the estimate with sign-off's own SS extraction of
+the final layout. The check fails when those parasitics are missing or older than the final
+DEF. The layout tool's extraction of the same database is reported beside it and not judged,
+since it reads 9% more capacitance in sum and 15% more on the median net than sign-off's
+(Run 23: RC Correlation, Attempt 4: Sign-Off's Extraction). The finish stage extracts with
+OpenROAD, as sign-off does, and its SPEF equals sign-off's. A net over 20 um of
 routed length counts on the layer that carries most of that length. Each layer from M2 to M7
 passes when 90% of its nets have an estimated capacitance within 10% of the extracted one.
 The report splits each net's error into a length part (the estimate over the layer values on
@@ -221,38 +256,50 @@ extracted capacitance).
 6.3 Result
 ----------
 
-The check fails on every layer of the final database, Run 20: Fourth Whole Sign-Off, as listed
+The check fails on every layer of the final database, Run 24: Fifth Whole Sign-Off, as listed
 below. The share is that of nets within 10%, with the median and the 10th to 90th percentile of
-the error and of its two parts. Run 9 gave 46.1 to 61.8% within 10% on the same layers.
+the error and of its two parts, against sign-off's extraction.
 
 =====  =====  ==============  ==========  ========  ===================
 Layer  Nets   Part            Within 10%  Median    10th to 90th %ile
 =====  =====  ==============  ==========  ========  ===================
-M2     309    total           49.8%       -7.4%     -17.2 to +13.3%
-              length          42.4%       +10.0%    -9.2 to +30.3%
-              cap per length  20.1%       -17.6%    -30.2 to +20.4%
-M3     2,108  total           62.1%       -6.0%     -15.0 to +9.1%
-              length          43.7%       +11.1%    -3.7 to +26.0%
-              cap per length  28.2%       -16.0%    -27.3 to +4.6%
-M4     2,984  total           62.4%       -2.8%     -13.4 to +15.5%
-              length          45.5%       +8.3%     -9.5 to +25.2%
-              cap per length  31.3%       -10.8%    -26.0 to +20.5%
-M5     2,465  total           50.3%       -2.1%     -16.1 to +20.3%
-              length          44.6%       +4.1%     -16.9 to +22.8%
-              cap per length  30.0%       -6.3%     -26.4 to +35.4%
-M6     2,072  total           50.3%       +4.1%     -11.5 to +26.3%
-              length          39.1%       +7.6%     -14.4 to +24.1%
-              cap per length  27.5%       -2.8%     -24.2 to +38.8%
-M7     874    total           47.6%       +3.9%     -12.9 to +25.5%
-              length          44.5%       +2.1%     -17.8 to +20.3%
-              cap per length  27.2%       +2.5%     -24.7 to +43.6%
+M2     358    total           56.7%       +7.3%     -4.7 to +27.4%
+              length          34.9%       +13.3%    -8.1 to +29.8%
+              cap per length  32.1%       -3.7%     -22.0 to +23.1%
+M3     2,010  total           64.1%       +3.8%     -6.7 to +23.1%
+              length          43.7%       +10.6%    -3.7 to +22.5%
+              cap per length  37.9%       -6.7%     -19.2 to +20.6%
+M4     3,371  total           66.3%       +3.1%     -7.5 to +23.7%
+              length          39.8%       +10.8%    -6.9 to +25.4%
+              cap per length  37.2%       -8.0%     -20.3 to +22.5%
+M5     2,323  total           55.1%       +4.6%     -9.8 to +31.1%
+              length          50.2%       +3.0%     -16.4 to +18.2%
+              cap per length  32.6%       -0.2%     -18.5 to +48.3%
+M6     2,195  total           52.4%       +6.3%     -8.0 to +30.0%
+              length          47.3%       +5.1%     -15.7 to +19.8%
+              cap per length  32.6%       +0.7%     -18.7 to +44.9%
+M7     681    total           51.1%       +4.9%     -10.6 to +23.5%
+              length          65.5%       +0.1%     -17.7 to +11.6%
+              cap per length  35.2%       +5.2%     -15.3 to +37.6%
 =====  =====  ==============  ==========  ========  ===================
 
 The spread of the capacitance per length sets the limit. The coupling of a wire to its
 neighbours about doubles its capacitance between a lone track and a full one, and wires over
 the macros extract about a quarter less per um than the rest because the macros block M1 to M4
 and no routed metal lies under those wires. Even values fitted to this block on the exact
-routed lengths would put at most 43% of the nets within 10% on any layer, so no set of values
-per layer can meet the target. An estimate that the layout tool foretells from the extraction
-rules reached 60.2 to 68.2% on a block rerouted with it (Run 15: RC Correlation, Attempt 3), and
-it was not adopted. The miss stands among the open items.
+routed lengths would put at most 43% of the nets within 10% on any layer (Run 13: RC
+Correlation, Attempt 1: Error Split and Saved Guides), so no set of values per layer can meet
+the target. The four attempts are listed below, with the share of nets within 10% on M2 to M7.
+
+=======  ==============================================================  ===============
+Run      Attempt                                                         Within 10%
+=======  ==============================================================  ===============
+13       saved global-route guides in place of a new global route        46.1 to 61.8%
+14       values for lone and crowded wires                               42.8 to 61.7%
+15       the layout tool's forecast from the extraction rules, not       60.2 to 68.2%
+         adopted
+23       sign-off's extraction as the reference, M7 cover from the       51.1 to 66.3%
+         grid settings
+=======  ==============================================================  ===============
+
+The miss stands among the open items, with the best figure of the adopted method from Run 24.
