@@ -9,13 +9,15 @@ The texture residency unit is a hardened block of the texture processor, one for
 processor. It sits between the texture processor's request side on its west edge, the texel
 cache on its east edge and the MMU on its north edge, and it is one node of the chip's register
 ring. It is hardened flat as the single level ``tru`` on ASAP7, with 23 SRAM macros. The routed
-block of Run 20: Fourth Whole Sign-Off holds 69,190 placed cells, 13,528 of them flops, at 53.4%
+block of Run 24: Fifth Whole Sign-Off holds 69,189 placed cells, 13,528 of them flops, at 53.4%
 of the core.
 
-The block is signed off: Run 20 ended with SIGNOFF PASS at commit 937d70e. Two deliverables of
-the flow remain open, the RC correlation and one stage margin, as section 12 lists. Unless
-another run is named, every figure below comes from the routed database of Run 20, and the
-views and their read-back of section 2 were made from that database by ``make views``.
+The block is signed off: Run 24 ended with SIGNOFF PASS at commit 7a79e06. One deliverable of
+the flow remains open, the RC correlation, as section 12 lists. Unless another run is named,
+every figure below comes from the routed database of Run 24. The views, their read-back and
+the model comparison of section 2, the models' clock tree delays of section 6 and the port
+timing of section 7 were made by ``make views`` from the database of Run 20: Fourth Whole
+Sign-Off (commit 937d70e), and have not been made from Run 24.
 
 2 Views
 =======
@@ -236,7 +238,8 @@ the model writer is mended or its models are corrected. The ``fill_data`` hold a
 The die is 264.06 x 176.04 um and the core 260.82 x 173.88 um, both 1.5:1, with the core's
 south-west corner at (1.62, 1.08) from the die origin. Coordinates below are in um from the die
 origin and give the centres of the first and last pin of each group, read from the LEF of the
-Run 9 database. The pin placement has not changed since.
+Run 9 database. The pin placement has not changed since, and the final DEF of Run 24 gives the
+same centres and counts.
 
 ========================= ====== ======= ===================== ======= =========================
 Group                     Edge   Layer   Centres (um)          Pins    Neighbour
@@ -304,15 +307,15 @@ The static IR drop must stay within 2% of the supply on each rail, 14 mV at 0.70
 Residency Unit Specification, section 9.4). The block holds that whole budget, measured from its
 M9 straps with 3 mW assumed for each of the 23 macros. The drops of the levels add, so the chip's
 own drop down to the straps comes on top of the block's and must fit the chip's limit with it.
-The share that the block uses is listed below, from the IR check of Run 20, which feeds every M9
+The share that the block uses is listed below, from the IR check of Run 24, which feeds every M9
 strap as an ideal supply.
 
 ====== ============== ==================== =========================
 Rail   Block's        Block's drop         Left for the chip if its
        budget                              limit is also 2%
 ====== ============== ==================== =========================
-VDD    2% (14 mV)     0.98% (6.83 mV)      1.02% (7.2 mV)
-VSS    2% (14 mV)     0.70% (4.88 mV)      1.30% (9.1 mV)
+VDD    2% (14 mV)     0.94% (6.55 mV)      1.06% (7.5 mV)
+VSS    2% (14 mV)     0.70% (4.87 mV)      1.30% (9.1 mV)
 ====== ============== ==================== =========================
 
 6 Clocks
@@ -321,28 +324,28 @@ VSS    2% (14 mV)     0.70% (4.88 mV)      1.30% (9.1 mV)
 ``clk`` runs at 800 MHz and ``ring_clk`` at 100 MHz, asynchronous to each other. Both run at
 100 MHz during scan shift. The block's clock trees are built inside it from the clock pins. The
 insertion delays below are the late arrivals at the register clock pins from the clock pin, on
-extracted wires with derates and the constraints' driving cell, as the clock report of Run 20
+extracted wires with derates and the constraints' driving cell, as the clock report of Run 24
 gives them. Skew is the spread of those arrivals.
 
 ====== ============ ======== ======== ========== ========== ========== ==========
 Corner Clock        Sinks    Count    Least (ps) Mean (ps)  Most (ps)  Skew (ps)
 ====== ============ ======== ======== ========== ========== ========== ==========
-SS     ``clk``      flops    12,974   279.7      301.0      331.2      51.5
-SS     ``clk``      macros   23       208.3      229.1      258.7      50.4
-SS     ``ring_clk`` flops    554      172.6      182.0      184.5      11.9
-FF     ``clk``      flops    12,974   166.9      181.2      200.8      33.9
-FF     ``clk``      macros   23       128.7      143.3      153.4      24.7
-FF     ``ring_clk`` flops    554      105.5      107.6      115.1      9.7
+SS     ``clk``      flops    12,974   284.5      302.1      319.3      34.7
+SS     ``clk``      macros   23       174.4      216.5      237.1      62.7
+SS     ``ring_clk`` flops    554      215.8      221.6      224.3      8.6
+FF     ``clk``      flops    12,974   165.9      177.1      190.1      24.3
+FF     ``clk``      macros   23       99.0       127.4      141.8      42.8
+FF     ``ring_clk`` flops    554      132.7      134.2      138.2      5.5
 ====== ============ ======== ======== ========== ========== ========== ==========
 
 The macro clock pins take an early branch of the ``clk`` tree, so that they receive their clock
 no later than 20 ps after the flops that drive them, at FF (Texture Residency Unit
-Specification, section 9.3). The least lead was -9.1 ps at FF in Run 20. Hold into the macros is
-met by 50 hold buffers.
+Specification, section 9.3). The least lead was 2.7 ps at FF in Run 24. Hold into the macros is
+met by 6 hold buffers.
 
 The Liberty models give each clock pin a clock tree delay, which the chip must use to balance
-its clocks to the block. At an ideal input edge, without derates, the models give the figures
-below (rising, earliest and latest sink).
+its clocks to the block. At an ideal input edge, without derates, the models of Run 20 give the
+figures below (rising, earliest and latest sink).
 
 ====== ===================== =====================
 Model  ``clk`` (ps)          ``ring_clk`` (ps)
@@ -359,8 +362,8 @@ The earliest ``clk`` sink is a macro clock pin, whose load rests on the typical 
 
 The delivered constraints give each port an external delay against the clock at the block's
 register nearest the mean clock arrival, named in the SDC by ``-reference_pin``. A neighbour's
-budget therefore starts at the block's mean register clock arrival, about 301.0 ps after the
-``clk`` pin at SS and 181.2 ps at FF. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs
+budget therefore starts at the block's mean register clock arrival, about 302.1 ps after the
+``clk`` pin at SS and 177.1 ps at FF. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs
 load 10 fF in the delivered constraints, and the models leave the driving cell out.
 
 The worst slack of the paths from each input and to each output, read back from the delivered
@@ -399,8 +402,9 @@ should budget on the lower figures.
 The minimum external delay is 0 on every port. Chains 0 to 6 take 625 ps on ``clk`` and chain 7
 takes 4,000 ps on ``ring_clk`` in ``func``, and every port takes 4,000 ps in ``shift``. The
 resets have no clocked budget. Each is bounded to one ``clk`` period (1,250 ps) from the pin to
-its synchronizer, with 916.1 ps (``rst_n``) and 1,033.2 ps (``ring_rst_n``) of slack at SS, and
-has no hold check. ``scan_en`` is held low in ``func``. The slack of ``res_ready`` rests on the
+its synchronizer, with 916.1 ps (``rst_n``) and 1,033.2 ps (``ring_rst_n``) of slack at SS in
+the read-back of Run 20, and has no hold check. The finish report of Run 24 gives 875.8 ps and
+994.4 ps. ``scan_en`` is held low in ``func``. The slack of ``res_ready`` rests on the
 replay macros' typical view (section 2.3).
 
 The timing models leave out exceptions given with ``-to``. The block's are the one-period bounds
@@ -473,7 +477,7 @@ to 6, specifies.
 10 Scan
 =======
 
-The block has eight scan chains, each with its own input and output, as stitched in the Run 20
+The block has eight scan chains, each with its own input and output, as stitched in the Run 24
 database and listed below. The clock tree stage orders each chain by the leaves of the clock
 tree, so that consecutive flops mostly share their clock path. Chains never mix the domains.
 
@@ -620,8 +624,8 @@ partition must read both as open until a run of this block closes them.
 12 Open Items
 =============
 
-The following are not delivered at this revision, or are open with the figures of Run 20.
+The following are not delivered at this revision, or are open with the figures of Run 24.
 
-* The RC correlation and one stage margin of section 11.3.
+* The RC correlation of section 11.3.
 * A route for the monitor's connections (section 4).
 * The layouts of the SRAM macros, which the GDS leaves empty (section 2.1).

@@ -546,7 +546,7 @@ its own once the flops are placed: the pins are cut into compact groups of at mo
 group is driven by a BUFx4 at its centre, and the group buffers are grouped again under BUFx8
 buffers. The port then drives 24 of those. Global placement leaves the net unbuffered for it.
 
-The chains as stitched in Run 20: Fourth Whole Sign-Off are listed below.
+The chains as stitched in Run 24: Fifth Whole Sign-Off are listed below.
 
 ======== ============ ============== ============================
 Chain    Clock        Flops          Shift time at 100 MHz
@@ -950,13 +950,18 @@ first placement, eight banks (Run 2)         69,900      13,324    23      40% o
 clock-gated synthesis (commit c561c88)       59,757      13,324    23      20% over
 synthesis after R17 to R21 (commit c06b2cd)  60,264      13,527    23      21% over
 routed, Run 7 (no taps or fill)              74,087      13,527    23      48% over
+synthesis with buffer trees, Run 24          60,089      13,528    23      20% over
+routed, Run 24 (no taps or fill)             69,189      13,528    23      38% over
 ============================================ =========== ========= ======= =====================
 
 The excess of the first synthesis lay mostly in the enabled registers of the slot table and the
 miss queue, each built as a flop, an inverter and a hold multiplexer. Clock gating those groups
-(section 7.4) removed 5,427 cells with the same flops. Placement adds scan flops, taps and repair
-buffers, so the placed count of the clock-gated RTL will be higher than its synthesis count. It
-has not been placed in a recorded run yet. Every count stays far inside the limit of 100,000
+(section 7.4) removed 5,427 cells with the same flops. Placement and routing add repair and hold
+buffers and the scan enable tree, so a routed count stays above its synthesis count. The two
+rows of Run 24 are the sign-off size figures of that run, and the flow's cell check gives the
+same logic counts on the synthesized and the final netlist, without the 23 macros and the 6,546
+taps of the final netlist, which holds no fill. The routed netlist holds 9,100 cells more than
+its synthesis, 3,496 of them hold buffers. Every count stays far inside the limit of 100,000
 cells.
 
 The plan was eight banks, because eight give the required 23 macros. The count could be lowered
