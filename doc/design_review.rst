@@ -342,7 +342,9 @@ its records.
      - ``make compare-models`` compares every port arc of the SS, TT and FF models with flat
        timing of the routed block under the delivered constraints, within 5 ps, and
        ``read-views`` runs it (Texture Residency Unit Integration Notes, section 2.4).
-     - The comparison on the views of each final layout. All 2,296 arcs of each corner agree
-       within 5 ps but the setup arc of ``miss_credit``, which the model writer makes up to
-       11.7 ps optimistic because it drops the full adder's arc from CON to SN. That miss stays
-       open, and its bad case fails a shifted, a missing and an absent model.
+     - The comparison on the views of each final layout. On the views of Run 20 the setup arc
+       of ``miss_credit`` was 11.7 ps optimistic, because the model writer drops the full
+       adder's arc from CON to SN, and its bad case fails a shifted, a missing and an absent
+       model. On the views of Run 24: Fifth Whole Sign-Off every arc of the three corners lies
+       within 4.6 ps, the adder being off that port's worst path there. The writer's fault
+       stays listed.

@@ -38,6 +38,9 @@ Run    Record                   Commit      Stage     WNS (ps)  TNS     Hold    
 19     stage_margins_3          8761d2d     finish    +199.6    0       +4.0      0                  24,591 [1]
 20     fourth_signoff           937d70e     signoff   +206.5    0       +5.0      0      0 [11]      24,208 [1]
 21     release_1_0              e63fcf3     signoff   +206.5    0       +5.0      0      0 [11]      24,208 [1]
+22     stage_margins_4          92d08bc     finish    +177.8    0       +9.7      0      0 [12]      24,238 [1]
+23     rc_correlation_4         92d08bc     finish    +177.8    0       +9.7      0      0 [13]      24,238 [1]
+24     fifth_signoff            7a79e06     signoff   +177.8    0       +9.7      0      0 [14]      24,238 [1]
 =====  =======================  ==========  ========  ========  ======  ========  =====  ==========  ===========
 
 [1] Standard cells and macros together; the macros are 13,342 um2. Run 5 rebuilt run 4's
@@ -74,3 +77,14 @@ check against the SS parasitics of a sign-off run of the parasitics check alone.
 
 [11] Router markers; the sign-off DRC deck found no class beyond a stock block's on its draw of
 98 of 486 windows, and the whole sign-off run passed.
+
+[12] Twelve layouts in four rounds of placement seeds and margins; the row gives seed 1 of the
+last round, whose final DEF Run 24 rebuilt byte for byte. Each layout's sign-off extraction
+was stopped after its SS parasitics, so no sign-off verdict was given.
+
+[13] The layout of seed 1 of the last round of Run 22, with the RC correlation judged against
+sign-off's SS parasitics. The extraction comparison itself read the final layout of Run 20.
+
+[14] Router markers; the sign-off DRC deck found no class beyond a stock block's on its draw of
+98 of 486 windows, and the whole sign-off run passed. From this run on, the flow's own slack
+comes from the same extraction as sign-off's.
