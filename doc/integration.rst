@@ -14,10 +14,8 @@ of the core.
 
 The block is signed off: Run 24 ended with SIGNOFF PASS at commit 7a79e06. One deliverable of
 the flow remains open, the RC correlation, as section 12 lists. Unless another run is named,
-every figure below comes from the routed database of Run 24. The views, their read-back and
-the model comparison of section 2, the models' clock tree delays of section 6 and the port
-timing of section 7 were made by ``make views`` from the database of Run 20: Fourth Whole
-Sign-Off (commit 937d70e), and have not been made from Run 24.
+every figure below comes from the routed database of Run 24, and the views, their read-back and
+the model comparison of section 2 were made from that database by ``make views``.
 
 2 Views
 =======
@@ -56,9 +54,10 @@ holds the 23 macro instances as empty cells named ``fakeram7_256x32``, ``fakeram
 -------------
 
 ``make views`` ends by reading each view back with the tool that consumes it at the chip, in
-the step ``make read-views``. The checks listed below were run on the views of the Run 20
-database (the release 1.0 layout). All passed except the comparison of the timing models with
-the flat block, which section 2.4 describes.
+the step ``make read-views``. The checks listed below were run on the views of Run 24: Fifth
+Whole Sign-Off. All passed except the open timer's slack of ``func`` at SS, which misses the
+finish report by more than 1 ps, as described below, so ``make read-views`` fails on these
+views.
 
 =================== =================================== ===============================================
 Views               Read by                             Checked
@@ -87,15 +86,33 @@ netlist and SPEF    session for each corner and side    model within 5 ps of the
 The following were not read back. No view was placed or routed in a chip, and the Liberty
 models were compared with the block on its own, not with flat timing of the block inside a top.
 The GDS was not run through DRC or LVS after the copy, which is the same file that the sign-off
-run checks. The netlist was not simulated by the chip, and
-the delivered ``shift`` constraints were not read at FF. The layout tool's timer reads 206.5 ps
-of setup and 20.1 ps of hold slack at SS in ``func``, 392.3 ps and 5.0 ps at FF, and 916.1 ps and
-20.1 ps at SS in ``shift``, as the finish report does. OpenSTA gives 207.1 ps and 20.0 ps at SS
-in ``func``. In ``shift`` OpenSTA carries the scan enable's case analysis through the scan flops
-and drops their functional inputs, so ``shift`` is judged in the layout tool's timer only.
-``make cases`` shows that the read-back fails on a broken copy of the abstract, of the FF model,
-of the functional constraints and of the routed DEF, and that the model comparison fails on an
-arc shifted by 6 ps, on an arc taken out and on a missing model.
+run checks. The netlist was not simulated by the chip, and the delivered ``shift`` constraints
+were not read at FF. ``make cases`` shows that the read-back fails on a broken copy of the
+abstract, of the FF model, of the functional constraints and of the routed DEF, and that the
+model comparison fails on an arc shifted by 6 ps, on an arc taken out and on a missing model.
+
+The worst setup and hold slacks read back from the views of Run 24 are listed below, as setup
+and hold, against the finish report of Run 24. FF is not judged. The finish report times both
+corners in one session, with one port reference register chosen over both, while the
+read-back loads one corner, as sign-off does, with the register that the delivered constraints
+take from SS. In ``shift`` OpenSTA carries the scan enable's case analysis through the scan
+flops and drops their functional inputs, so ``shift`` is judged in the layout tool's timer only.
+
+=========================== ================== ================== ==========
+Session                     Read back (ps)     Finish report (ps) Result
+=========================== ================== ================== ==========
+layout tool, ``func``, SS   177.8 / 22.5       177.8 / 21.8       pass
+layout tool, ``shift``, SS  876.8 / 22.5       875.8 / 21.8       pass
+layout tool, ``func``, FF   370.4 / 8.2        367.7 / 9.7        not judged
+OpenSTA, ``func``, SS       179.0 / 22.6       177.8 / 21.8       fail
+=========================== ================== ================== ==========
+
+OpenSTA reads the setup slack 1.2 ps above the finish report, beyond the 1 ps tolerance, and
+the hold slack 0.8 ps above it, so this check and ``make read-views`` fail on the views of
+Run 24. The miss is open (section 12). The layout tool's worst setup path at SS lies inside the
+block, since every port path has at least 179.1 ps in its read-back (section 7), and OpenSTA
+reads no path below 179.0 ps, so the two timers differ by at least 1.2 ps on a path inside the
+block. That path has not been traced.
 
 2.3 Estimates
 -------------
@@ -143,69 +160,74 @@ chip must take the bound from the delivered constraints.
 
 Every arc must agree within 5 ps. An arc found on one side only, or a corner that gives no
 figures, also fails. The tolerance covers what the model abstraction loses at the boundary. The
-model holds each input's net as a lumped pin capacitance. The ``fill_data`` nets carry up to
-18 fF from the north edge into the block (``fill_data[45]`` has 14.9 fF of wire to a single hold
-buffer), so the slew and delay along the wire are lost and those arcs move by up to 4.7 ps, the
-largest difference that the boundary explains.
-Clock to output agrees within 0.8 ps at the 10 fF load, and clock insertion within 0.5 ps. The
-check arcs hold the block's own derates, so a chip with other derates is not covered by the
-tolerance.
+model holds each input's net as a lumped pin capacitance. In the SPEF of Run 24 the
+``fill_data`` nets carry up to 17.1 fF of wire from the north edge into the block
+(``fill_data[1]`` has 16.2 fF of wire to a single hold buffer), so the slew and delay along the
+wire are lost and those arcs move by up to 4.6 ps, the largest difference that the boundary
+explains. Clock to output agrees within 2.9 ps at the 10 fF load, and clock insertion within
+2.3 ps. The check arcs hold the block's own derates, so a chip with other derates is not
+covered by the tolerance.
 
 The worst difference of each port group, corner and arc is listed below, as the model's figure
 less the block's, with the port and its transition (r rising, f falling). A negative setup or
 hold difference, a negative maximum or a positive minimum clock-to-output difference means that
-the model is optimistic. The figures come from the views of the Run 20 database (the release
-1.0 layout). ``ring`` holds ``ring_rst_n`` as well as the ring ports, and ``scan_in[7]`` and
-``scan_out[7]`` are timed on ``ring_clk``.
+the model is optimistic. The figures come from the views of Run 24. ``ring`` holds
+``ring_rst_n`` as well as the ring ports, and ``scan_in[7]`` and ``scan_out[7]`` are timed on
+``ring_clk``.
 
 =========== ======== ======================== ======================== ========================
 Arc         Group    SS (ps)                  TT (ps)                  FF (ps)
 =========== ======== ======================== ======================== ========================
-setup       fill     +4.68 fill_data[45] f    +4.37 fill_data[45] f    +3.84 fill_data[45] f
-setup       miss     -11.73 miss_credit r     -6.21 miss_credit f      -5.98 miss_credit f
-setup       req      +0.99 req_quad[197] f    +0.87 req_quad[197] f    +0.82 req_quad[197] f
-setup       res      -0.05 res_ready r        -0.03 res_ready r        -0.03 res_ready r
-setup       ring     +0.75 ring_in_data[0] f  +0.69 ring_in_data[0] f  +0.68 ring_in_data[0] f
-setup       rst      -0.14 rst_n r            -0.11 rst_n f            -0.09 rst_n r
-setup       scan     -0.32 scan_in[7] r       -0.26 scan_in[7] f       -0.21 scan_in[7] r
-hold        fill     -4.09 fill_data[45] f    -3.83 fill_data[45] f    -3.42 fill_data[45] f
-hold        miss     +0.21 miss_credit r      -1.73 miss_credit f      -0.65 miss_credit f
-hold        req      -0.77 req_quad[197] f    -0.70 req_quad[197] f    -0.67 req_quad[197] f
-hold        res      +0.17 res_ready r        +0.11 res_ready r        +0.09 res_ready r
-hold        ring     +0.43 ring_in_data[4] f  -0.40 ring_in_data[0] f  -0.40 ring_in_data[0] f
-hold        scan     +0.43 scan_in[7] f       +0.36 scan_in[7] r       +0.33 scan_in[7] r
-output, max fill     +0.65 fill_credit r      +0.39 fill_credit f      +0.31 fill_credit r
-output, max miss     +0.68 miss_data[23] r    +0.49 miss_valid f       +0.38 miss_valid f
-output, max req      +0.67 req_ready r        +0.38 req_ready f        +0.33 req_ready r
-output, max res      +0.73 res_quad[4] f      +0.52 res_valid r        +0.37 res_quad[4] r
-output, max ring     +0.79 ring_out_valid f   +0.74 ring_out_valid r   +0.52 ring_out_data[3] r
-output, max scan     +0.74 scan_out[5] f      +0.55 scan_out[7] r      +0.52 scan_out[7] r
-output, min fill     -0.17 fill_credit r      +0.02 fill_credit f      -0.19 fill_credit f
-output, min miss     -0.51 miss_valid r       -0.19 miss_valid r       -0.27 miss_valid r
-output, min req      -0.19 req_ready r        -0.01 req_ready r        -0.15 req_ready r
-output, min res      -0.49 res_quad[5] r      -0.19 res_quad[146] r    -0.30 res_quad[47] r
-output, min ring     +0.33 ring_out_data[3] f +0.20 ring_out_data[6] r +0.21 ring_out_data[5] r
-output, min scan     -0.46 scan_out[5] r      +0.19 scan_out[7] r      -0.27 scan_out[5] r
-insertion   clk      +0.22 max                +0.17 max                +0.14 max
-insertion   ring_clk +0.43 max                +0.37 max                +0.34 max
+setup       fill     +4.60 fill_data[1] f     +3.97 fill_data[1] f     +3.04 fill_data[4] f
+setup       miss     -1.89 miss_credit r      -1.75 miss_credit r      -1.81 miss_credit r
+setup       req      -1.91 req_quad[189] f    -1.78 req_quad[197] r    -1.84 req_quad[135] r
+setup       res      -1.89 res_ready f        -1.74 res_ready r        -1.80 res_ready r
+setup       ring     +2.91 ring_in_data[6] f  +3.14 ring_in_data[6] f  +3.05 ring_in_data[6] f
+setup       rst      -1.38 rst_n r            -1.35 rst_n r            -1.44 rst_n r
+setup       scan     -1.90 scan_in[0] r       -1.77 scan_in[0] r       -1.84 scan_in[0] r
+hold        fill     -3.43 fill_data[1] f     -2.94 fill_data[1] f     -2.13 fill_data[4] f
+hold        miss     +2.38 miss_credit r      +2.16 miss_credit r      +2.22 miss_credit r
+hold        req      +2.40 req_quad[10] r     +2.19 req_quad[34] r     +2.25 req_quad[198] r
+hold        res      +2.38 res_ready f        +2.16 res_ready f        +2.22 res_ready r
+hold        ring     -2.25 ring_in_data[6] f  -2.53 ring_in_data[6] f  -2.49 ring_in_data[6] f
+hold        scan     +2.40 scan_in[0] f       +2.19 scan_in[0] r       +2.25 scan_in[0] f
+output, max fill     +2.76 fill_credit r      +2.63 fill_credit r      +2.68 fill_credit r
+output, max miss     +2.82 miss_data[8] f     +2.54 miss_data[8] f     +2.68 miss_data[15] r
+output, max req      +2.74 req_ready f        +2.61 req_ready f        +2.64 req_ready f
+output, max res      +2.78 res_quad[170] r    +2.60 res_valid f        +2.66 res_quad[149] f
+output, max ring     +0.63 ring_out_valid f   +0.40 ring_out_valid f   +0.31 ring_out_data[0] f
+output, max scan     +2.84 scan_out[1] f      +2.57 scan_out[0] f      +2.73 scan_out[0] f
+output, min fill     +1.84 fill_credit f      +1.72 fill_credit f      +1.75 fill_credit r
+output, min miss     +1.86 miss_data[63] f    +1.75 miss_data[51] f    +1.84 miss_data[49] r
+output, min req      +1.85 req_ready f        +1.74 req_ready f        +1.76 req_ready r
+output, min res      +1.85 res_quad[58] f     +1.73 res_quad[41] f     +1.82 res_quad[39] r
+output, min ring     -0.16 ring_out_data[7] r +0.02 ring_out_data[6] f -0.16 ring_out_data[0] r
+output, min scan     +1.85 scan_out[3] r      +1.64 scan_out[1] f      +1.80 scan_out[0] f
+insertion   clk      +2.27 max                +2.06 max                +2.12 max
+insertion   ring_clk +0.22 max                +0.17 max                +0.14 max
 =========== ======== ======================== ======================== ========================
 
-Of the 2,296 arcs compared at each corner, only the setup arcs of ``miss_credit`` exceed 5 ps:
-one at SS (11.7 ps), both at TT (6.2 ps) and one at FF (6.0 ps), so the comparison and
-``make read-views`` fail on the Run 20 views. The model is optimistic there, and the error lies
-in the layout tool's model writer, not in the flow's inputs to it or in the comparison.
+All 2,296 arcs of each corner agree within 5 ps on the views of Run 24, so the comparison
+passes. The worst is +4.60 ps, the setup of a falling ``fill_data[1]`` at SS.
+
+The comparison failed on the views of Run 20: Fourth Whole Sign-Off (the release 1.0 layout).
+Of the 2,296 arcs of each corner, only the setup arcs of ``miss_credit`` exceeded 5 ps there:
+one at SS (11.7 ps), both at TT (6.2 ps) and one at FF (6.0 ps). The model was optimistic, and
+the error lies in the layout tool's model writer, not in the flow's inputs to it or in the
+comparison.
 
 The port reaches only the three bits of the miss sender's ``credits`` counter. They are plain
 flops on an ungated leaf of ``clk``, and no exception, case analysis or derate of their own acts
-on the paths. The worst path runs through a full adder (``FAx1``) from ``A`` to ``CON`` and then
-through the cell's arc from its ``CON`` output to its ``SN`` output, which the kit gives as a
-conditional arc between two outputs. The writer leaves that arc out and times the shorter arc
-from ``A`` to ``SN`` in its place. With the ``CON`` to ``SN`` arcs of the full adders disabled,
-the flat block gives each model's figure exactly. Every figure of the flat block comes from
-``credits[0]``, and so do those without the arc except the falling ones at SS and TT, which come
-from ``credits[1]``. The comparison itself keeps the driving cell, so its differences are
-slightly larger. The setup requirements at the port below were read in a session set up as for
-writing each model, with ideal input edges and without uncertainty.
+on the paths. On Run 20 the worst path ran through a full adder (``FAx1``) from ``A`` to ``CON``
+and then through the cell's arc from its ``CON`` output to its ``SN`` output, which the kit
+gives as a conditional arc between two outputs. The writer leaves that arc out and times the
+shorter arc from ``A`` to ``SN`` in its place. With the ``CON`` to ``SN`` arcs of the full adders
+disabled, the flat block gave each model's figure exactly. Every figure of the flat block came
+from ``credits[0]``, and so did those without the arc except the falling ones at SS and TT,
+which came from ``credits[1]``. The comparison itself keeps the driving cell, so its differences
+were slightly larger. The setup requirements at the port below were read from the views of
+Run 20 in a session set up as for writing each model, with ideal input edges and without
+uncertainty.
 
 ====== ====== =============== ===================== ==========
 Corner Edge   Flat block (ps) Flat without arc (ps) Model (ps)
@@ -219,18 +241,28 @@ FF     fall   -22.15          -28.05                -28.05
 ====== ====== =============== ===================== ==========
 
 OpenSTA's ``write_timing_model`` was tried in the writer's place at each corner, from the
-delivered netlist and SPEF under the same constraints. OpenROAD writes the same file. It follows
-the ``CON`` to ``SN`` arc, since its rising ``miss_credit`` setup at SS (-17.3 ps) is the flat
-path through that arc with the derates taken off. Its check arcs are single values that hold
-none of the block's derates, and each clock-to-output arc has one table for both the late and
-the early arrival. Its models put 2,292 arcs at SS and 2,290 at TT and FF beyond 5 ps, the
-``miss_credit`` setup arcs among them by 26.8 ps, 19.5 ps and 15.5 ps, and the early arrivals at
-the outputs up to 280 ps late. The views therefore keep the layout tool's models.
+delivered netlist and SPEF of Run 20 under the same constraints. OpenROAD writes the same file.
+It follows the ``CON`` to ``SN`` arc, since its rising ``miss_credit`` setup at SS (-17.3 ps) was
+the flat path through that arc with the derates taken off. Its check arcs are single values
+that hold none of the block's derates, and each clock-to-output arc has one table for both the
+late and the early arrival. Its models put 2,292 arcs at SS and 2,290 at TT and FF beyond 5 ps,
+the ``miss_credit`` setup arcs among them by 26.8 ps, 19.5 ps and 15.5 ps, and the early
+arrivals at the outputs up to 280 ps late. The views therefore keep the layout tool's models.
+That trial was not repeated on Run 24.
 
-The port has 256 ps of setup slack at SS, so no path is at risk, but the miss stays open until
-the model writer is mended or its models are corrected. The ``fill_data`` hold arcs are up to
-4.1 ps optimistic, within the tolerance, against 5.0 ps of hold slack at FF on that bus
-(section 7), so the chip must keep its own hold margin on ``fill_data``.
+On Run 24 the ``miss_credit`` arcs agree within 2.4 ps, and their setup arcs within 1.9 ps,
+because the adder's ``CON`` to ``SN`` arc is off the port's worst path. Read from the views of
+Run 24 in OpenSTA at SS under the delivered ``func`` constraints, the worst setup path from the
+port ends at ``credits[2]`` and passes from ``A`` to ``CON`` in two full adders and from ``A`` to
+``SN`` in a third. The worst paths to ``credits[0]`` and ``credits[1]`` pass through a ``CON``
+to ``SN`` arc and have 4.0 ps and 25.0 ps more slack. The writer still leaves the arc out, so a
+layout in which a path through it is the worst at a port gets an optimistic model arc again,
+and the comparison fails it only beyond 5 ps (section 12).
+
+The ``fill_data`` hold arcs of Run 24 are up to 3.4 ps optimistic, within the tolerance,
+against 8.2 ps of hold slack at FF on that bus (section 7), so the chip must keep its own hold
+margin on ``fill_data``. The early arrivals at the outputs are up to 1.9 ps late in the models,
+which is optimistic for hold at the receiving block.
 
 3 Outline, Pins and Layers
 ==========================
@@ -344,15 +376,15 @@ Specification, section 9.3). The least lead was 2.7 ps at FF in Run 24. Hold int
 met by 6 hold buffers.
 
 The Liberty models give each clock pin a clock tree delay, which the chip must use to balance
-its clocks to the block. At an ideal input edge, without derates, the models of Run 20 give the
+its clocks to the block. At an ideal input edge, without derates, the models of Run 24 give the
 figures below (rising, earliest and latest sink).
 
 ====== ===================== =====================
 Model  ``clk`` (ps)          ``ring_clk`` (ps)
 ====== ===================== =====================
-SS     184.8 to 307.0        147.3 to 165.0
-TT     140.0 to 229.7        110.1 to 125.3
-FF     114.9 to 187.0        89.1 to 104.5
+SS     137.8 to 279.4        187.2 to 205.3
+TT     102.4 to 210.2        141.6 to 153.6
+FF     82.7 to 171.5         115.7 to 127.4
 ====== ===================== =====================
 
 The earliest ``clk`` sink is a macro clock pin, whose load rests on the typical macro view.
@@ -367,45 +399,45 @@ budget therefore starts at the block's mean register clock arrival, about 302.1 
 load 10 fF in the delivered constraints, and the models leave the driving cell out.
 
 The worst slack of the paths from each input and to each output, read back from the delivered
-netlist, SPEF and ``func`` constraints of the Run 20 database by the layout tool's timer, is listed
-below. Setup is at SS and hold at FF, each corner in a session of its own.
+netlist, SPEF and ``func`` constraints of Run 24 by the layout tool's timer, is listed below.
+Setup is at SS and hold at FF, each corner in a session of its own.
 
 =================== ==== ============== ============ ============
 Port                Dir  External (ps)  Setup, SS    Hold, FF
 =================== ==== ============== ============ ============
-``req_valid``       in   500            215.7        64.8
-``req_quad``        in   500            331.7        5.8
-``req_ready``       out  500            259.9        91.0
-``res_valid``       out  560            234.7        136.3
-``res_quad``        out  560            295.0        46.1
-``res_ready``       in   560            234.6        31.0
-``miss_valid``      out  650            257.5        86.8
-``miss_data``       out  650            256.3        42.9
-``miss_credit``     in   650            256.2        28.0
-``fill_valid``      in   650            232.0        24.3
-``fill_data``       in   650            319.7        5.0
-``fill_credit``     out  650            266.0        87.8
-``ring_in_valid``   in   4,000          5,498.3      16.3
-``ring_in_data``    in   4,000          5,497.0      13.6
-``ring_out_valid``  out  4,000          5,471.5      78.4
-``ring_out_data``   out  4,000          5,729.3      72.9
-``scan_in``         in   625, 4,000     386.4        14.7
-``scan_out``        out  625, 4,000     283.9        90.7
+``req_valid``       in   500            192.3        35.4
+``req_quad``        in   500            307.3        10.7
+``req_ready``       out  500            251.4        99.4
+``res_valid``       out  560            241.5        130.2
+``res_quad``        out  560            358.3        27.7
+``res_ready``       in   560            179.1        29.0
+``miss_valid``      out  650            328.3        55.6
+``miss_data``       out  650            275.8        33.7
+``miss_credit``     in   650            291.4        16.6
+``fill_valid``      in   650            257.9        18.1
+``fill_data``       in   650            347.6        8.2
+``fill_credit``     out  650            222.9        107.5
+``ring_in_valid``   in   4,000          5,472.1      17.4
+``ring_in_data``    in   4,000          5,492.0      15.8
+``ring_out_valid``  out  4,000          5,557.5      76.1
+``ring_out_data``   out  4,000          5,682.1      78.5
+``scan_in``         in   625, 4,000     392.5        11.1
+``scan_out``        out  625, 4,000     292.9        81.4
 =================== ==== ============== ============ ============
 
-OpenSTA, the timer under sign-off's timing checks, reads the outputs 22 to 39 ps better at SS
-than the layout tool's timer listed above (``fill_credit`` 290.4 ps against 266.0 ps, for
-example). Both take the clock at the reference register as the capture edge, but OpenSTA
-derates that clock path late and the layout tool early. The inputs agree within 5 ps. The chip
-should budget on the lower figures.
+OpenSTA, the timer under sign-off's timing checks, reads the outputs of Run 24 19 to 38 ps
+better at SS than the layout tool's timer listed above (``fill_credit`` 256.4 ps against
+222.9 ps, for example). Both take the clock at the reference register as the capture edge, but
+OpenSTA derates that clock path late and the layout tool early. The inputs agree within 0.8 ps.
+The chip should budget on the lower figures.
 
 The minimum external delay is 0 on every port. Chains 0 to 6 take 625 ps on ``clk`` and chain 7
 takes 4,000 ps on ``ring_clk`` in ``func``, and every port takes 4,000 ps in ``shift``. The
 resets have no clocked budget. Each is bounded to one ``clk`` period (1,250 ps) from the pin to
-its synchronizer, with 916.1 ps (``rst_n``) and 1,033.2 ps (``ring_rst_n``) of slack at SS in
-the read-back of Run 20, and has no hold check. The finish report of Run 24 gives 875.8 ps and
-994.4 ps. ``scan_en`` is held low in ``func``. The slack of ``res_ready`` rests on the
-replay macros' typical view (section 2.3).
+its synchronizer, with 876.8 ps (``rst_n``) and 994.5 ps (``ring_rst_n``) of slack at SS in
+the read-back of Run 24 (875.8 ps and 994.4 ps in its finish report), and has no hold check.
+``scan_en`` is held low in ``func``. The slack of ``res_ready`` rests on the replay macros'
+typical view (section 2.3).
 
 The timing models leave out exceptions given with ``-to``. The block's are the one-period bounds
 and hold waivers between ``clk`` and ``ring_clk``, which concern its internal synchronizers
@@ -635,5 +667,14 @@ A partition must read the RC correlation as open until a run of this block close
 The following are not delivered at this revision, or are open with the figures of Run 24.
 
 * The RC correlation of section 11.3.
+* The read-back of the views (section 2.2). OpenSTA reads 179.0 ps of setup and 22.6 ps of hold
+  slack in ``func`` at SS, against 177.8 ps and 21.8 ps in the finish report, beyond the 1 ps
+  tolerance, so ``make read-views`` fails.
 * A route for the monitor's connections (section 4).
 * The layouts of the SRAM macros, which the GDS leaves empty (section 2.1).
+
+The model writer also has a known weakness. It leaves out the full adder's arc from ``CON`` to
+``SN`` and times the arc from ``A`` to ``SN`` in its place, so a port whose worst path passes
+through that arc gets an optimistic model arc. The arc cost 11.7 ps at SS on the views of
+Run 20, and on Run 24 it lies off the worst paths, so the models agree within 5 ps
+(section 2.4).
