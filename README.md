@@ -30,9 +30,9 @@ figures of Run 24.
 
 The stage margins, one of the two flow deliverables, now hold on the final run: no
 stage reads more than 15 ps above sign-off, net of its margin, at any of the 1,000
-worst endpoints (`doc/margins.rst`). One deliverable and one read-back figure of the
-hand-off views remain open. They are the project's own checks, not sign-off checks, and stand in
-`signoff/pending` with their figures:
+worst endpoints (Texture Residency Unit Stage Margins, section 1). One deliverable
+and one read-back figure of the hand-off views remain open. They are the project's
+own checks, not sign-off checks, and stand in `signoff/pending` with their figures:
 
 - RC correlation: 51.1 to 66.3% of nets over 20 um on M2 to M7 come within 10% of
   sign-off's extraction, against 90%, after a fourth attempt (Run 23). The spread of
@@ -53,7 +53,7 @@ Also noted:
 - Setup slack at SS is +178.2 ps against +217.9 ps in release 1.0, because placement
   now repairs toward its 175 ps margin rather than 370 ps, and the later stages no
   longer resize cells on paths that meet.
-- Mutants (`tb/README.rst`, section 5.1): sign-off's mutants check at commit e9eeb05
+- Mutants (Texture Residency Unit Testbench, section 5.1): sign-off's mutants check at commit e9eeb05
   caught 29 of 30 over all modules and 19 of 20 in control logic. Mutant 108 (a miss
   queue entry freed without its settle cycle) is now caught by a refill write-back
   join case of `fill_race`. Mutant 100 survives, and a unit proof (`make
