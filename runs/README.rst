@@ -41,6 +41,7 @@ Run    Record                   Commit      Stage     WNS (ps)  TNS     Hold    
 22     stage_margins_4          92d08bc     finish    +177.8    0       +9.7      0      0 [12]      24,238 [1]
 23     rc_correlation_4         92d08bc     finish    +177.8    0       +9.7      0      0 [13]      24,238 [1]
 24     fifth_signoff            7a79e06     signoff   +177.8    0       +9.7      0      0 [14]      24,238 [1]
+25     release_1_1              f2c1290     signoff   +177.8    0       +9.7      0      0 [14]      24,238 [1]
 =====  =======================  ==========  ========  ========  ======  ========  =====  ==========  ===========
 
 [1] Standard cells and macros together; the macros are 13,342 um2. Run 5 rebuilt run 4's

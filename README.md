@@ -24,9 +24,9 @@ The block is **signed off**. The fifth whole sign-off run (Run 24, `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit 7a79e06) ended with
 SIGNOFF PASS: 27 checks passed, and lock, frozen, antenna, rebuilt, levels, faults and
 record had nothing to judge. The lock check found no locked limits beside that
-checkout, which stood outside the project's work folder, so it compared nothing;
-the release run of section "Release 1.1" ran it. `runs/signoff.csv` holds the
-figures of Run 24.
+checkout, which stood outside the project's work folder, so it compared nothing.
+The release run (Run 25, section "Release 1.1") passed it, with 29 checks passing.
+`runs/signoff.csv` holds the figures of Run 24.
 
 The stage margins, one of the two flow deliverables, now hold on the final run: no
 stage reads more than 15 ps above sign-off, net of its margin, at any of the 1,000
@@ -96,10 +96,13 @@ Every figure comes from Run 24 at commit 7a79e06, unless the row names another r
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. It holds the RTL of release 1.0, a
-testbench with the short reset pulse and refill join cases, the flow of Run 24 and the
-figures of that run. Its release run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-from a clean checkout (Run 25), is recorded in `runs/release_1_1.rst` once it has run.
+Release 1.1 is commit f2c1290: the RTL of release 1.0, a testbench with the short
+reset pulse and refill join cases, the flow of Run 24 and the figures of that run.
+From a clean checkout of that commit, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+(Run 25) rebuilt the block byte for byte and printed `SIGNOFF PASS tru: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, with the lock and record checks
+passing and mutants 5 and 100 the only survivors; `runs/release_1_1.rst` records the
+run. Later commits change only documents and the wording of the pending list.
 What changed from release 1.0:
 
 - Synthesis builds the buffer trees of wide data nets and times the planned clock
@@ -112,17 +115,17 @@ What changed from release 1.0:
 
 Release 1.0 (commit e63fcf3, Run 21) stays buildable from its own checkout.
 
-The stages of Run 24 took the times below at eight threads.
+The stages of Run 25 took the times below at eight threads.
 
 | Stage | Time |
 |---|---|
-| technology set-up and synthesis | 24 s |
-| floorplan | 11 s |
-| placement | 22 s |
-| clock trees | 1 min 57 s |
-| routing | 1 min 53 s |
-| finish (fill, GDS, extraction) | 1 min 47 s |
-| sign-off command | 46 min 26 s |
+| technology set-up and synthesis | 18 s |
+| floorplan | 9 s |
+| placement | 17 s |
+| clock trees | 1 min 37 s |
+| routing | 1 min 48 s |
+| finish (fill, GDS, extraction) | 1 min 43 s |
+| sign-off command | 40 min 4 s |
 | project's own checks | 3 min 1 s |
 
 ## Layout of the repository
@@ -158,8 +161,8 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`,
 the flow from synthesis through placement with its checks (constraints, cells,
 supply grid, floorplan and scan targets), the equivalence of the placed netlist with
 the RTL, the early sign-off run on the placed design, the scan shift through every
-chain and the four-state reset run. A clean checkout of commit 7a79e06 passed it in
-20 min 43 s.
+chain and the four-state reset run. A clean checkout of commit f2c1290 passed it in
+18 min 9 s.
 
 Other targets: `make model` (Murphi models and the reference model's self-test),
 `make bench` (every testbench run), `make workload-seeds` (the workload on 20 draws),
