@@ -30,9 +30,9 @@ The sign-off run ended with the line below.
 
    SIGNOFF PASS tru: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock check found no locked limits beside the checkout (``there is no ../shared/lock, so
-nothing was compared``), because the checkout stood outside the project's work folder. The
-release run, Run 25, was started inside it. The figures against Run 20 are listed below.
+The lock check found no locked limits beside the checkout, and so compared nothing, because
+the checkout stood outside the project's work folder. The release run, Run 25, was started
+inside it, and its lock check passed. The figures against Run 20 are listed below.
 
 ==========================  ===================  ===================
 Figure                      Run 20               Run 24
