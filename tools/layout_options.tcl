@@ -12,3 +12,7 @@ set placement_options [list -random_seed $place_seed]
 # default laypnr sizes every cell again for slack and area (RSZ-9969), which
 # gave away the slack that placement and the clock tree stage had timed.
 set setup_repair_options [list -few_cells]
+
+# Setup repair first swaps threshold voltages alone, which keeps every
+# footprint; sizing and buffering follow for what is left.
+set vt_repair_options [list -sequence vt_swap]
