@@ -25,10 +25,32 @@ export BLOCK
 BLOCK_DIR  := blocks/$(BLOCK)
 include $(BLOCK_DIR)/block.mk
 BLOCK_FLOORPLAN = $(BLOCK_DIR)/macros.tcl $(BLOCK_DIR)/pins.tcl
-SIGNOFF_CONFIG  ?= signoff/$(BLOCK).toml
+
+# Speed grade. With none the partition's default grade is built in
+# build/BLOCK. GRADE=N reads the grade's settings (period, repair targets,
+# stage margins) from blocks/BLOCK/grade_N.tcl, builds in build/BLOCK-N and
+# signs off with signoff/BLOCK-N.toml. The constraints take the grade's clock
+# period from CLK_PERIOD (ps), which is read from the settings file.
+GRADE ?=
+export GRADE
+VARIANT        := $(BLOCK)$(if $(GRADE),-$(GRADE))
+GRADE_SETTINGS := $(if $(GRADE),$(BLOCK_DIR)/grade_$(GRADE).tcl)
+ifneq ($(GRADE),)
+ifeq ($(wildcard $(GRADE_SETTINGS)),)
+$(error GRADE=$(GRADE) has no settings file $(GRADE_SETTINGS))
+endif
+CLK_PERIOD := $(shell sed -n 's/^set  *clk_period  *\([0-9][0-9.]*\).*/\1/p' $(GRADE_SETTINGS))
+ifeq ($(words $(CLK_PERIOD)),0)
+$(error $(GRADE_SETTINGS) sets no clk_period)
+endif
+export CLK_PERIOD
+else
+unexport CLK_PERIOD
+endif
+SIGNOFF_CONFIG  ?= signoff/$(VARIANT).toml
 BUILD      := build
 TECH_DIR   := $(BUILD)/tech
-DESIGN_DIR := $(BUILD)/$(BLOCK)
+DESIGN_DIR := $(BUILD)/$(VARIANT)
 SYNTH_DIR  := $(DESIGN_DIR)/synth
 LOG_DIR    := $(DESIGN_DIR)/logs
 EQ_DIR     := $(DESIGN_DIR)/equivalence
@@ -46,7 +68,7 @@ FLOORPLAN_TARGETS = --targets $(BLOCK_DIR)/floorplan.toml --limits signoff/$(BLO
 RTL_SOURCES   = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' rtl/files.f 2>/dev/null)
 CONSTRAINTS   = constraints/func.sdc constraints/shift.sdc
 TECH_FILES    = $(addprefix $(TECH_DIR)/,tech.tcl layers.tcl dont_use.tcl rc.tcl tech.json)
-LAYOUT_COMMON = flow/settings.tcl $(BLOCK_DIR)/settings.tcl
+LAYOUT_COMMON = flow/settings.tcl $(BLOCK_DIR)/settings.tcl $(GRADE_SETTINGS)
 STAGE_COMMON  = $(LAYOUT_COMMON) flow/corners.tcl $(LAYOUT_OPTIONS)
 
 TECH_OUT      = $(TECH_DIR)/tech.json
@@ -324,7 +346,8 @@ signoff: $(FINAL_DB)
 # Project checks outside the sign-off command
 # ------------------------------------------------------------------------------
 
-CHECK_DIR     := $(BUILD)/checks
+# Each grade's checks write to a folder of their own.
+CHECK_DIR     := $(BUILD)/checks$(if $(GRADE),-$(GRADE))
 FINAL_DB      := $(DESIGN_DIR)/final.odb
 FINAL_DEF     := $(DESIGN_DIR)/final.def
 FINAL_NETLIST := $(DESIGN_DIR)/final.v
@@ -355,7 +378,7 @@ check-routed:
 # The estimate is judged against sign-off's own SS extraction of the final
 # layout. The layout tool's extraction is tabled beside it and not judged; a
 # report that cannot be made fails either way.
-SIGNOFF_RUN ?= $(BUILD)/signoff/$(BLOCK)
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(VARIANT)
 RC_REFERENCE = $(SIGNOFF_RUN)/parasitics/SS.spef
 
 rc-correlation:
@@ -404,6 +427,27 @@ stage-slack:
 	    $(SLACK_RUN) 2>&1 | tee $(STAGE_DIR)/cts.log
 	SLACK_INPUT=$(ROUTE_DB) SLACK_PARASITICS=global_route SLACK_CLOCKS=propagated SLACK_OUT=$(STAGE_DIR)/route.txt \
 	    $(SLACK_RUN) 2>&1 | tee $(STAGE_DIR)/route.log
+
+# Worst setup slack at SS by path class (register to register, each port
+# group, macro pins, clock gate enables) of one stage's database, each as the
+# stage timed it: CLASS_STAGE=place, cts, route or final.
+CLASS_STAGE ?= final
+CLASS_DIR    = $(CHECK_DIR)/path_classes
+CLASS_INPUT  = $(DESIGN_DIR)/$(patsubst place,2_place,$(patsubst cts,3_cts,$(patsubst route,4_route,$(CLASS_STAGE)))).odb
+CLASS_SETUP  = $(if $(filter place,$(CLASS_STAGE)),SLACK_PARASITICS=placement SLACK_CLOCKS=ideal,\
+               $(if $(filter cts,$(CLASS_STAGE)),SLACK_PARASITICS=placement SLACK_CLOCKS=propagated,\
+               $(if $(filter route,$(CLASS_STAGE)),SLACK_PARASITICS=global_route SLACK_CLOCKS=propagated,\
+               SLACK_PARASITICS=final SLACK_CLOCKS=propagated)))
+CLASS_CLOCKS =
+
+.PHONY: path-classes
+
+path-classes:
+	@test -s $(CLASS_INPUT) || { echo "path-classes: missing $(CLASS_INPUT)" >&2; exit 1; }
+	@mkdir -p $(CLASS_DIR)
+	SLACK_INPUT=$(CLASS_INPUT) $(CLASS_SETUP) $(CLASS_CLOCKS) SLACK_OUT=$(CLASS_DIR)/$(CLASS_STAGE).txt SLACK_ENDPOINTS= \
+	    $(LAYOUT) scripts/endpoint_slack.tcl 2>&1 | tee $(CLASS_DIR)/$(CLASS_STAGE).log
+	python3 scripts/path_classes.py $(CLASS_DIR)/$(CLASS_STAGE)_paths.txt | tee $(CLASS_DIR)/$(CLASS_STAGE).rpt
 
 stage-margins: stage-slack
 	python3 scripts/stage_margins.py --signoff $(STAGE_DIR)/signoff.txt --synth $(SYNTH_DIR)/endpoints.rpt \
@@ -462,7 +506,7 @@ ci: ci-signoff flow-ci equivalence early scan-shift reset-x
 # with the macro and pin groups of the partition's own table
 PICTURE_DEF    = $(or $(wildcard $(FINAL_DEF)),$(lastword $(sort $(wildcard $(DESIGN_DIR)/[0-9]_*.def))))
 PICTURE_GROUPS = $(BLOCK_DIR)/picture.toml
-PICTURE        = doc/layout.png
+PICTURE        = doc/$(if $(GRADE),layout_$(GRADE),layout).png
 PICTURE_WIDTH ?= 1600
 
 picture: $(TECH_OUT)

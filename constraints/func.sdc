@@ -6,7 +6,16 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 1250 [get_ports clk]
+# Core clock period of the speed grade in ps: 1250 for the 800 MHz grade, or
+# the grade's own period, which the build and sign-off pass as CLK_PERIOD.
+# The reset and crossing bounds and the scan ports' budgets below follow it.
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+  set clk_period $::env(CLK_PERIOD)
+} else {
+  set clk_period 1250
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -93,9 +102,9 @@ set_output_delay {*}$ring_outside -min 0    $ring_out
 # Scan ports (south): chains 0 to 6 on clk, chain 7 on ring_clk
 set scan_core_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$clk_outside  -max 625  $scan_core_in
+set_input_delay  {*}$clk_outside  -max [expr {$clk_period / 2.0}] $scan_core_in
 set_input_delay  {*}$clk_outside  -min 0    $scan_core_in
-set_output_delay {*}$clk_outside  -max 625  $scan_core_out
+set_output_delay {*}$clk_outside  -max [expr {$clk_period / 2.0}] $scan_core_out
 set_output_delay {*}$clk_outside  -min 0    $scan_core_out
 set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[7]}]
 set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[7]}]
@@ -114,7 +123,7 @@ set reset_in [get_ports {rst_n ring_rst_n}]
 
 # The resets reach only their two-flop synchronizers, which take them at any
 # time, so each wire gets a one-period bound in place of a clocked budget.
-set_max_delay -ignore_clock_latency 1250 -from $reset_in
+set_max_delay -ignore_clock_latency $clk_period -from $reset_in
 # A synchronizer input has no hold relation to its clock.
 set_false_path -hold -from $reset_in
 
@@ -125,10 +134,10 @@ set_false_path -hold -from $reset_in
 # The clocks are asynchronous. Every crossing is a bit synchronizer or held data
 # qualified by one, so each direction keeps a one-period bound on its wires in
 # place of a clock group.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous crossing, no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous crossing, bounded as above.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous crossing, no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

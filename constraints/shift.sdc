@@ -6,6 +6,15 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
+# Functional core clock period of the speed grade in ps: 1250 for the 800 MHz grade, or
+# the grade's own period, which the build and sign-off pass as CLK_PERIOD.
+# Shift runs at 10 ns; the reset and crossing bounds keep the functional period.
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+  set clk_period $::env(CLK_PERIOD)
+} else {
+  set clk_period 1250
+}
+
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
@@ -116,7 +125,7 @@ set reset_in [get_ports {rst_n ring_rst_n}]
 
 # The resets reach only their two-flop synchronizers, which take them at any
 # time, so each wire gets the functional one-period bound.
-set_max_delay -ignore_clock_latency 1250 -from $reset_in
+set_max_delay -ignore_clock_latency $clk_period -from $reset_in
 # A synchronizer input has no hold relation to its clock.
 set_false_path -hold -from $reset_in
 
@@ -127,10 +136,10 @@ set_false_path -hold -from $reset_in
 # The clocks stay asynchronous in shift, and no chain crosses between them.
 # Functional crossings keep the functional bound on their wires in place of a
 # clock group.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous crossing, no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous crossing, bounded as above.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous crossing, no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -7,6 +7,7 @@
 # Layout tool options beyond OpenROAD's, where the make include names a file
 set cts_options          {}
 set setup_repair_options {}
+set vt_repair_options    {}
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
   source $::env(LAYOUT_OPTIONS)
 }

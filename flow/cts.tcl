@@ -278,6 +278,9 @@ report_macro_clock $reports_dir/3_cts_macro_clock.rpt
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin $late_slew_margin -cap_margin $late_cap_margin
+if {[llength $vt_repair_options] > 0} {
+  repair_timing -setup -setup_margin $cts_setup_margin {*}$vt_repair_options
+}
 repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

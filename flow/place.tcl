@@ -61,6 +61,7 @@ puts "Planned latency: [llength $planned_gates] clock gates at -$gate_clock_lead
 # repair inside global placement leaves it alone.
 set_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
 set placement_options {}
+set vt_repair_options   {}
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
   source $::env(LAYOUT_OPTIONS)
 }
@@ -110,6 +111,11 @@ repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin \
 
 detailed_placement
 estimate_parasitics -placement
+# Threshold voltage swaps first, which keep the footprint, then sizing and
+# buffering for what is left
+if {[llength $vt_repair_options] > 0} {
+  repair_timing -setup -setup_margin $place_setup_margin {*}$vt_repair_options
+}
 repair_timing -setup -setup_margin $place_setup_margin
 
 # ------------------------------------------------------------------------------

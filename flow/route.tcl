@@ -20,6 +20,9 @@ estimate_parasitics -global_routing
 read_modes
 
 repair_design -slew_margin $late_slew_margin -cap_margin $late_cap_margin
+if {[llength $vt_repair_options] > 0} {
+  repair_timing -setup -setup_margin $route_setup_margin {*}$vt_repair_options
+}
 repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

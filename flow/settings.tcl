@@ -11,12 +11,17 @@ if {![info exists ::env(BLOCK)] || $::env(BLOCK) eq ""} {
 }
 set top              $::env(BLOCK)
 set block_dir        [file join [file dirname [info script]] .. blocks $top]
+# Speed grade as make passes it: none for the partition's default grade, else
+# the grade whose settings file stands in the partition's folder. Each grade
+# builds in a folder of its own.
+set grade            [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set variant          [expr {$grade eq "" ? $top : "$top-$grade"}]
 set tech_dir         build/tech
-set netlist          build/$top/synth/$top.v
+set netlist          build/$variant/synth/$top.v
 set func_sdc         constraints/func.sdc
 set shift_sdc        constraints/shift.sdc
-set results_dir      build/$top
-set reports_dir      build/$top/reports
+set results_dir      build/$variant
+set reports_dir      build/$variant/reports
 # Thread count as make passes it, so that a run repeats exactly
 set threads          [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
@@ -130,3 +135,8 @@ set eco_hold_margin      3
 # Outline, macros, keep-outs, pins, grid straps, scan chains and macro clock
 # taps of the partition that make names
 source [file join $block_dir settings.tcl]
+
+# The grade's own period, repair targets and stage margins, over the above
+if {$grade ne ""} {
+  source [file join $block_dir grade_$grade.tcl]
+}

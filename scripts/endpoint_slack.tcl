@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Environment: SLACK_INPUT (design), SLACK_PARASITICS (none, placement,
-# global_route or extracted), SLACK_CLOCKS (ideal or propagated), SLACK_OUT,
+# global_route, extracted or final), SLACK_CLOCKS (ideal or propagated), SLACK_OUT,
 # SLACK_ENDPOINTS, a file of endpoints to report in place of the worst, and
 # SLACK_SIGNOFF, the sign-off run's folder (build/signoff/tru by default).
 # The worst path to each endpoint goes to a second file beside SLACK_OUT.
@@ -30,7 +30,7 @@ switch $env(SLACK_PARASITICS) {
     # The reference is sign-off's own extraction of the final layout, which
     # its parasitics check writes. An extraction of the database here reads
     # about 12% more capacitance, and its slack was up to 10 ps off.
-    set signoff_dir build/signoff/$top
+    set signoff_dir build/signoff/$variant
     if {[info exists env(SLACK_SIGNOFF)] && $env(SLACK_SIGNOFF) ne ""} {
       set signoff_dir $env(SLACK_SIGNOFF)
     }
@@ -41,6 +41,14 @@ switch $env(SLACK_PARASITICS) {
     }
     if {[file mtime $spef] < [file mtime $layout]} {
       error "sign-off parasitics $spef are older than $layout"
+    }
+    read_spef $spef
+  }
+  final {
+    # The finish stage's extraction, which equals sign-off's at SS
+    set spef $results_dir/final.spef
+    if {![file exists $spef]} {
+      error "missing $spef of the finish stage"
     }
     read_spef $spef
   }

@@ -1,0 +1,29 @@
+# ==============================================================================
+# tru-1000.toml  Sign-off configuration of the residency unit, 1 GHz grade
+# ==============================================================================
+
+# The same limits and entries as the 800 MHz grade. The grade's design
+# description sets the target period of clk to 1.0 ns, so that the bench and
+# the power check's workload run at it, and the constraints take it as
+# CLK_PERIOD in both modes.
+include = ["signoff/tru.limits.toml", "signoff/tru.common.toml"]
+design  = "designs/tru-1000.json"
+
+[files]
+synth = "build/tru-1000/synth/tru.v"
+def   = "build/tru-1000/final.def"
+gds   = "build/tru-1000/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "1000" }
