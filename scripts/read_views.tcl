@@ -361,6 +361,12 @@ if {$part eq "layout"} {
   # delivered constraints. Shift is judged in the layout tool only: the open
   # timer carries the scan enable's case analysis through the scan flops and
   # drops their functional inputs, which the flow's report keeps.
+  # The open timer times each input of a gate alone, while the layout tool
+  # times inputs that carry one signal as switching together, which is slower.
+  # Where the worst path passes such a gate, the open timer reads more setup
+  # slack than the finish report, and the check fails on the timers' own
+  # difference. The 1 ps tolerance is kept, since that difference depends on
+  # the cells of the worst path.
   if {$corner ne "ss" || ($mode ne "func" && !$layout_session)} {
     puts "INFO  $text"
   } elseif {abs($setup - $flow_setup) > 1.0 || abs($hold - $flow_hold) > 1.0} {
