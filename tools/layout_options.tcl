@@ -16,3 +16,10 @@ set setup_repair_options [list -few_cells]
 # Setup repair first swaps threshold voltages alone, which keeps every
 # footprint; sizing and buffering follow for what is left.
 set vt_repair_options [list -sequence vt_swap]
+
+# laypnr times the inputs of a gate that carry one signal as switching
+# together, which sign-off's timer does not. On the Run 24 layout that put
+# one OA332x1 of the worst path 4.0 ps slower than sign-off reads it, and 126
+# of the 1,000 worst endpoints more than 1 ps apart, by up to 20.2 ps. Each
+# input is timed one by one, as sign-off does.
+set_joint_inputs 0
