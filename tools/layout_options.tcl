@@ -23,3 +23,9 @@ set vt_repair_options [list -sequence vt_swap]
 # of the 1,000 worst endpoints more than 1 ps apart, by up to 20.2 ps. Each
 # input is timed one by one, as sign-off does.
 set_joint_inputs 0
+
+# Hold repair mends the endpoints under its margin and pads no other. By
+# default laypnr also pads endpoints that meet the margin narrowly: after
+# global routing at a 12 ps margin that added 951 buffers to lift 50
+# endpoints (800 MHz trial layout).
+set hold_repair_options [list -hold_missed_only]
