@@ -166,17 +166,17 @@ $(PLACE_DB): $(PLACE_DB).sha256
 place: $(PLACE_DB)
 
 $(CTS_DB).sha256: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) flow/cts.tcl flow/scan.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
+	$(call stamp,$(PLACE_DB) flow/cts.tcl flow/scan.tcl flow/clock_wires.tcl flow/extract.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(EXTRACTOR) $(shell $(LAYOUT_TOOL)))
 
 $(CTS_DB): $(CTS_DB).sha256
 	@mkdir -p $(LOG_DIR)
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/3_cts.log
-	test -s $@ && test -s $(DESIGN_DIR)/3_cts.def
+	test -s $@ && test -s $(DESIGN_DIR)/3_cts.def && test -s $(DESIGN_DIR)/3_cts_clock.spef
 
 cts: $(CTS_DB)
 
 $(ROUTE_DB).sha256: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) flow/route.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
+	$(call stamp,$(CTS_DB) flow/route.tcl flow/clock_wires.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
 
 $(ROUTE_DB): $(ROUTE_DB).sha256
 	@mkdir -p $(LOG_DIR)
@@ -186,20 +186,33 @@ $(ROUTE_DB): $(ROUTE_DB).sha256
 route: $(ROUTE_DB)
 
 # Fill, the final netlist, DEF and database, the merged GDS and the routed
-# timing at both corners in both modes.
+# timing at both corners in both modes. Where the extracted timing misses
+# setup or hold in any scene, the ECO round repairs the routed database on
+# those parasitics and the finish stage runs again on its result.
+FINAL_MISSES = awk '$$1 ~ /^(ss|ff|shift_ss|shift_ff)$$/ && NF == 7 {rows++; if ($$2 < 0 || $$5 < 0) miss++} \
+	END {if (rows != 4) {print "finish: no slack table in " FILENAME > "/dev/stderr"; exit 2} exit miss ? 1 : 0}'
+
 $(FINAL_DB).sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/finish.tcl flow/merge_gds.py flow/extract.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(EXTRACTOR) $(shell $(LAYOUT_TOOL)))
+	$(call stamp,$(ROUTE_DB) flow/finish.tcl flow/eco.tcl flow/merge_gds.py flow/extract.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(EXTRACTOR) $(shell $(LAYOUT_TOOL)))
 
 $(FINAL_DB): $(FINAL_DB).sha256
 	@mkdir -p $(LOG_DIR)
+	rm -f $(DESIGN_DIR)/4_eco.odb $(DESIGN_DIR)/4_eco.def
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/5_finish.log
 	for file in final.def final.v final.gds final.spef; do test -s $(DESIGN_DIR)/$$file; done
+	status=0; $(FINAL_MISSES) $(DESIGN_DIR)/reports/5_final_summary.rpt || status=$$?; \
+	test $$status -le 1; \
+	if [ $$status -eq 1 ]; then \
+	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/4_eco.log; \
+	    test -s $(DESIGN_DIR)/4_eco.odb; \
+	    FINISH_INPUT=$(DESIGN_DIR)/4_eco.odb $(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/5_finish_eco.log; \
+	    for file in final.def final.v final.gds final.spef; do test -s $(DESIGN_DIR)/$$file; done; \
+	fi
 
 finish: $(FINAL_DB)
 
-# The ECO round on the routed database, for the last setup and hold misses
-# that the finish stage reports. It is run by hand, and the finish stage then
-# runs again on its result.
+# The ECO round on the routed database by hand, for a layout whose finish
+# stage met timing; the finish stage then runs again on its result.
 eco: $(FINAL_DB)
 	@mkdir -p $(LOG_DIR)
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/4_eco.log
@@ -395,22 +408,44 @@ rc-correlation:
 	python3 scripts/rc_correlation.py --def $(FINAL_DEF) --estimated $(CHECK_DIR)/rc_correlation/estimated.spef \
 	    --extracted $(RC_REFERENCE) --newer-than $(FINAL_DEF) | tee $(CHECK_DIR)/rc_correlation/rc_correlation.rpt
 
-# Hold buffers of the final netlist by the pins they end on, and those that
-# the routing stage added
+# Hold buffers of the final netlist by the pins they end on: all of them, those
+# that the clock tree stage added (its hold repair on the routed clock nets,
+# and any that its setup repair added), those that the routing stage added and
+# those of the ECO round, where there was one
+HOLD_STAGES = 2_place 3_cts 4_route
+
 hold-buffers:
 	@test -s $(FINAL_NETLIST) || { echo "hold-buffers: missing $(FINAL_NETLIST)" >&2; exit 1; }
-	awk '/^COMPONENTS/,/^END COMPONENTS/' $(DESIGN_DIR)/3_cts.def | awk '$$1 == "-" {print $$2}' | sort > $(DESIGN_DIR)/3_cts.insts
-	awk '/^COMPONENTS/,/^END COMPONENTS/' $(DESIGN_DIR)/4_route.def | awk '$$1 == "-" {print $$2}' | sort \
-	    | comm -13 $(DESIGN_DIR)/3_cts.insts - | grep '^hold[0-9]*$$' > $(DESIGN_DIR)/4_route.holds || true
+	for stage in $(HOLD_STAGES); do \
+	    test -s $(DESIGN_DIR)/$$stage.def || { echo "hold-buffers: missing $(DESIGN_DIR)/$$stage.def" >&2; exit 1; }; \
+	    awk '/^COMPONENTS/,/^END COMPONENTS/' $(DESIGN_DIR)/$$stage.def | awk '$$1 == "-" {print $$2}' | sort \
+	        > $(DESIGN_DIR)/$$stage.insts; \
+	done
+	comm -13 $(DESIGN_DIR)/2_place.insts $(DESIGN_DIR)/3_cts.insts | grep '^hold[0-9]*$$' > $(DESIGN_DIR)/3_cts.holds || true
+	comm -13 $(DESIGN_DIR)/3_cts.insts $(DESIGN_DIR)/4_route.insts | grep '^hold[0-9]*$$' > $(DESIGN_DIR)/4_route.holds || true
+	rm -f $(DESIGN_DIR)/4_eco.holds
+	if [ -s $(DESIGN_DIR)/4_eco.def ]; then \
+	    awk '/^COMPONENTS/,/^END COMPONENTS/' $(DESIGN_DIR)/4_eco.def | awk '$$1 == "-" {print $$2}' | sort \
+	        | comm -13 $(DESIGN_DIR)/4_route.insts - | grep '^hold[0-9]*$$' > $(DESIGN_DIR)/4_eco.holds || true; \
+	fi
 	{ python3 scripts/hold_buffers.py $(FINAL_NETLIST); \
-	  python3 scripts/hold_buffers.py $(FINAL_NETLIST) --among $(DESIGN_DIR)/4_route.holds; } \
+	  python3 scripts/hold_buffers.py $(FINAL_NETLIST) --among $(DESIGN_DIR)/3_cts.holds; \
+	  python3 scripts/hold_buffers.py $(FINAL_NETLIST) --among $(DESIGN_DIR)/4_route.holds; \
+	  if [ -f $(DESIGN_DIR)/4_eco.holds ]; then \
+	      python3 scripts/hold_buffers.py $(FINAL_NETLIST) --among $(DESIGN_DIR)/4_eco.holds; \
+	  else echo "No ECO round"; fi; } \
 	    | tee $(DESIGN_DIR)/final.holds.rpt
 
 # Stage slack on the 1,000 worst endpoints of extracted sign-off slack. Each
 # stage's database is timed as that stage saw it: placement on estimated wires
 # with ideal clocks, the clock tree on estimated wires with propagated clocks,
-# routing on the global-route estimate.
+# routing on the global-route estimate, both of these with the clock nets on
+# their routed and extracted wires.
 STAGE_DIR   := $(CHECK_DIR)/stage_margins
+# The reference: sign-off's own SS parasitics (extracted) or, for layouts that
+# sign-off has not run on, the finish stage's extraction (final), which writes
+# the same file but its date line.
+STAGE_REFERENCE ?= extracted
 SLACK_RUN    = SLACK_ENDPOINTS=$(STAGE_DIR)/endpoints.txt $(LAYOUT) scripts/endpoint_slack.tcl
 
 stage-slack:
@@ -418,14 +453,16 @@ stage-slack:
 	    test -s $$database || { echo "stage-slack: missing $$database" >&2; exit 1; }; \
 	done
 	@mkdir -p $(STAGE_DIR)
-	SLACK_INPUT=$(FINAL_DB) SLACK_PARASITICS=extracted SLACK_CLOCKS=propagated SLACK_OUT=$(STAGE_DIR)/signoff.txt \
+	SLACK_INPUT=$(FINAL_DB) SLACK_PARASITICS=$(STAGE_REFERENCE) SLACK_CLOCKS=propagated SLACK_OUT=$(STAGE_DIR)/signoff.txt \
 	    SLACK_ENDPOINTS= SLACK_SIGNOFF=$(SIGNOFF_RUN) $(LAYOUT) scripts/endpoint_slack.tcl 2>&1 | tee $(STAGE_DIR)/signoff.log
 	python3 scripts/stage_margins.py --signoff $(STAGE_DIR)/signoff.txt --write-endpoints $(STAGE_DIR)/endpoints.txt
 	SLACK_INPUT=$(PLACE_DB) SLACK_PARASITICS=placement SLACK_CLOCKS=ideal SLACK_OUT=$(STAGE_DIR)/place.txt \
 	    $(SLACK_RUN) 2>&1 | tee $(STAGE_DIR)/place.log
 	SLACK_INPUT=$(CTS_DB) SLACK_PARASITICS=placement SLACK_CLOCKS=propagated SLACK_OUT=$(STAGE_DIR)/cts.txt \
+	    SLACK_CLOCK_SPEF=$(DESIGN_DIR)/3_cts_clock.spef \
 	    $(SLACK_RUN) 2>&1 | tee $(STAGE_DIR)/cts.log
 	SLACK_INPUT=$(ROUTE_DB) SLACK_PARASITICS=global_route SLACK_CLOCKS=propagated SLACK_OUT=$(STAGE_DIR)/route.txt \
+	    SLACK_CLOCK_SPEF=$(DESIGN_DIR)/3_cts_clock.spef \
 	    $(SLACK_RUN) 2>&1 | tee $(STAGE_DIR)/route.log
 
 # Worst setup slack at SS by path class (register to register, each port
@@ -438,7 +475,7 @@ CLASS_SETUP  = $(if $(filter place,$(CLASS_STAGE)),SLACK_PARASITICS=placement SL
                $(if $(filter cts,$(CLASS_STAGE)),SLACK_PARASITICS=placement SLACK_CLOCKS=propagated,\
                $(if $(filter route,$(CLASS_STAGE)),SLACK_PARASITICS=global_route SLACK_CLOCKS=propagated,\
                SLACK_PARASITICS=final SLACK_CLOCKS=propagated)))
-CLASS_CLOCKS =
+CLASS_CLOCKS = $(if $(filter cts route,$(CLASS_STAGE)),SLACK_CLOCK_SPEF=$(DESIGN_DIR)/3_cts_clock.spef)
 
 .PHONY: path-classes
 

@@ -8,6 +8,7 @@
 set cts_options          {}
 set setup_repair_options {}
 set vt_repair_options    {}
+set hold_repair_options  {}
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
   source $::env(LAYOUT_OPTIONS)
 }
@@ -40,6 +41,14 @@ read_db $stage_input
 
 # The first mode takes over the scenes of the corners. Shift gets scenes of
 # its own at the same corners, so repair and reports see both modes.
+#
+# The port delays refer to the register nearest the mean clock arrival. Sign-off
+# times each corner in a session of its own and picks that register at the
+# corner it times; with every scene loaded, the constraints would pick the
+# register nearest the mean over all scenes, which put the SS port paths 28 ps
+# apart from sign-off's (Run 24 layout). Each mode's constraints are therefore
+# read with only its slow scene in view, so that setup at SS, which closes the
+# ports, refers to sign-off's register.
 proc read_modes {} {
   upvar #0 func_sdc func_sdc shift_sdc shift_sdc slow_libs slow_libs fast_libs fast_libs \
     macro_libs macro_libs
@@ -49,9 +58,23 @@ proc read_modes {} {
     define_scene shift_ff -mode shift -liberty [concat $fast_libs $macro_libs]
     set ::shift_scenes {shift_ss shift_ff}
   }
-  read_sdc $shift_sdc
+  read_sdc_at_scene $shift_sdc shift_ss
   set_mode func
-  read_sdc $func_sdc
+  read_sdc_at_scene $func_sdc ss
+}
+
+proc read_sdc_at_scene {sdc scene} {
+  rename ::sta::scenes ::sta::every_scene
+  proc ::sta::scenes {} [format {
+    lmap scene [::sta::every_scene] {
+      if {[$scene name] ne "%s"} continue
+      set scene
+    }
+  } $scene]
+  set status [catch {read_sdc $sdc} message options]
+  rename ::sta::scenes {}
+  rename ::sta::every_scene ::sta::scenes
+  return -options $options $message
 }
 
 set_mode func
@@ -61,6 +84,17 @@ source $tech_dir/rc.tcl
 source $tech_dir/dont_use.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 file mkdir $reports_dir
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# Hold repair may also place the delay cells, which no other step chooses.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  set_dont_use $::hold_delay_cells
+}
 
 # ------------------------------------------------------------------------------
 # Slack by scene

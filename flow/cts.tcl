@@ -278,14 +278,39 @@ report_macro_clock $reports_dir/3_cts_macro_clock.rpt
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin $late_slew_margin -cap_margin $late_cap_margin
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Clock wires
+# ------------------------------------------------------------------------------
+
+# The clock nets are routed and extracted before any signal net is routed, and
+# setup and hold are repaired on them. The routing stage's estimate of the
+# clock wires once put arrivals some tens of ps off, and its own hold repair
+# then added about half of the block's hold buffers, lengthening paths that
+# this stage had timed. Setup repair also mends the hold misses that it
+# finds, so it too runs on the extracted clock nets. The cells on clock nets
+# keep their place from here on, so that the clock wires stay as routed.
+source [file join [file dirname [info script]] clock_wires.tcl]
+route_clock_nets
+extract_clock_nets
+estimate_with_clock_wires placement
+puts "Cells held on clock nets: [hold_clock_cells 1]"
+
+# ------------------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------------------
+
+# Hold repair keeps setup as it is.
 if {[llength $vt_repair_options] > 0} {
   repair_timing -setup -setup_margin $cts_setup_margin {*}$vt_repair_options
 }
 repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 detailed_placement
+hold_clock_cells 0
 check_placement -verbose -report_file_name $reports_dir/3_cts_check.rpt
-estimate_parasitics -placement
+estimate_with_clock_wires placement
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -32,7 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
 }

@@ -3,7 +3,9 @@
 # ==============================================================================
 
 # Environment: EXTRACT_TECH (technology set-up folder), EXTRACT_DEF and
-# EXTRACT_SPEF. The finish stage runs this in OpenROAD.
+# EXTRACT_SPEF. The finish stage runs this in OpenROAD on the final layout,
+# and the clock tree stage on its routed clock nets, the only nets with wires
+# then, which are the only ones written.
 
 set tech_dir $::env(EXTRACT_TECH)
 source $tech_dir/tech.tcl

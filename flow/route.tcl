@@ -10,27 +10,30 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
 read_modes
+source [file join [file dirname [info script]] clock_wires.tcl]
 
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 
 global_route -congestion_report_file $reports_dir/4_route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-read_modes
+estimate_with_clock_wires global_routing
 
+# The cells on clock nets keep their place, so that the clock wires stay as
+# routed.
+hold_clock_cells 1
 repair_design -slew_margin $late_slew_margin -cap_margin $late_cap_margin
 if {[llength $vt_repair_options] > 0} {
   repair_timing -setup -setup_margin $route_setup_margin {*}$vt_repair_options
 }
 repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
+hold_clock_cells 0
 check_placement -verbose -report_file_name $reports_dir/4_route_check.rpt
 global_route -start_incremental
 global_route -end_incremental
-estimate_parasitics -global_routing
-read_modes
+estimate_with_clock_wires global_routing
 
 set summary $reports_dir/4_route_global.rpt
 tee -file $summary [list puts [slack_table]]

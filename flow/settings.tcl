@@ -103,8 +103,11 @@ set cts_wire_layer       M5
 # Register skew, the tree's own and its reserve for routing. Sign-off holds
 # the port registers within 30 ps of the mean arrival on this kit.
 set cts_max_skew         30
-# Hold is repaired at both corners with this much in hand for routing.
-set cts_hold_margin      5
+# Hold is repaired at both corners on the routed and extracted clock nets,
+# before any signal net is routed, with this much in hand for the signal
+# wires. On the trial layouts the routing stage's estimate took up to 7 ps
+# from it and the extraction of the routed block up to 7 ps more.
+set cts_hold_margin      14
 # Slew and capacitance repairs after the tree and after global routing keep
 # 10% of each limit in hand. Sign-off's extraction put six pins up to 12 ps
 # (5%) over the 250 ps limit where the flow's own saw them within it.
@@ -115,9 +118,11 @@ set late_cap_margin      10
 # Routing
 # ------------------------------------------------------------------------------
 
-# Hold keeps the same margin after global routing as after the tree. Setup
-# uses route_setup_margin above.
-set route_hold_margin    5
+# After global routing, hold is repaired where it misses this margin. The
+# extraction of the routed block took up to 10 ps from the global-route
+# estimate on the trial layouts, most of it on input ports, whose register
+# nearest the mean clock arrival moves with the clock wires.
+set route_hold_margin    12
 
 # ------------------------------------------------------------------------------
 # ECO

@@ -48,6 +48,11 @@ CLOCK_INVERTERS = ["CKINVDCx5p33_ASAP7_75t_L", "CKINVDCx6p67_ASAP7_75t_L",
                    "CKINVDCx12_ASAP7_75t_L", "CKINVDCx16_ASAP7_75t_L",
                    "CKINVDCx20_ASAP7_75t_L"]
 HOLD_BUFFERS = ["BUFx2_ASAP7_75t_L"]
+# Delay cells that only hold repair may place. The platform bars every xp67
+# cell; these give more delay for their area than a buffer, and synthesis and
+# setup repair never choose them.
+HOLD_DELAY_CELLS = ["HB1xp67_ASAP7_75t_L", "HB2xp67_ASAP7_75t_L", "HB3xp67_ASAP7_75t_L",
+                    "HB4xp67_ASAP7_75t_L"]
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H")
 TIE_LOW = ("TIELOx1_ASAP7_75t_L", "L")
 
@@ -400,7 +405,8 @@ def main():
         if vt == "SLVT" and base_of(cell).startswith("TIE"):
             reasons.append("tie cells are LVT")
         barred_by = [pattern for pattern, regex in platform_regexes if regex.match(cell)]
-        if barred_by and cell not in INSTANTIATED_CLOCK_GATES and cell not in SCAN_TWINS.values():
+        if barred_by and cell not in INSTANTIATED_CLOCK_GATES and cell not in SCAN_TWINS.values() \
+                and cell not in HOLD_DELAY_CELLS:
             reasons.append("barred by the platform (" + " ".join(barred_by) + ")")
         if cell not in INSTANTIATED_CLOCK_GATES and cell not in SCAN_TWINS.values():
             for family, why in REMOVED_FAMILIES:
@@ -413,7 +419,7 @@ def main():
             approved.append(cell)
 
     # Approved but never chosen by synthesis or repair
-    fixed = sorted(set(INSTANTIATED_CLOCK_GATES) | set(SCAN_TWINS.values()))
+    fixed = sorted(set(INSTANTIATED_CLOCK_GATES) | set(SCAN_TWINS.values()) | set(HOLD_DELAY_CELLS))
     for cell in fixed:
         if cell in removed:
             die(f"{cell} is needed but removed: {', '.join(removed[cell])}")
@@ -507,6 +513,7 @@ def main():
         f"set clock_root_buffer  {CLOCK_ROOT_BUFFER}",
         f"set clock_inverters    [list {' '.join(CLOCK_INVERTERS)}]",
         f"set hold_buffers       [list {' '.join(HOLD_BUFFERS)}]",
+        f"set hold_delay_cells   [list {' '.join(HOLD_DELAY_CELLS)}]",
         f"set clock_gates        [list {' '.join(INSTANTIATED_CLOCK_GATES)}]",
         f"set async_reset_flops  [list {' '.join(ASYNC_RESET_FLOPS)}]",
         "set scan_twins         [dict create \\",

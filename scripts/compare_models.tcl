@@ -8,6 +8,12 @@
 source flow/settings.tcl
 source $tech_dir/tech.tcl
 
+# The layout tool's own options, so that its timer reads as sign-off's
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""
+    && [llength [info commands ::ord::get_db_block]] > 0} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
 set side   $::env(COMPARE_SIDE)
 set corner $::env(COMPARE_CORNER)
 set views_dir $results_dir/views

@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Environment: SLACK_INPUT (design), SLACK_PARASITICS (none, placement,
-# global_route, extracted or final), SLACK_CLOCKS (ideal or propagated), SLACK_OUT,
+# global_route, extracted or final), SLACK_CLOCK_SPEF (the routed clock nets'
+# parasitics, optional), SLACK_CLOCKS (ideal or propagated), SLACK_OUT,
 # SLACK_ENDPOINTS, a file of endpoints to report in place of the worst, and
 # SLACK_SIGNOFF, the sign-off run's folder (build/signoff/tru by default).
 # The worst path to each endpoint goes to a second file beside SLACK_OUT.
@@ -55,6 +56,15 @@ switch $env(SLACK_PARASITICS) {
   default {
     error "unknown parasitics $env(SLACK_PARASITICS)"
   }
+}
+
+# The stages from the clock tree on time the clock nets on their routed and
+# extracted wires, over the estimate.
+if {[info exists env(SLACK_CLOCK_SPEF)] && $env(SLACK_CLOCK_SPEF) ne ""} {
+  if {![file exists $env(SLACK_CLOCK_SPEF)]} {
+    error "missing clock parasitics $env(SLACK_CLOCK_SPEF)"
+  }
+  read_spef $env(SLACK_CLOCK_SPEF)
 }
 
 # The port delays refer to the register nearest the mean clock arrival, which

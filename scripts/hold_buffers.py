@@ -67,13 +67,11 @@ def main():
     pattern = re.compile(re.escape(arguments.prefix) + r"\d+$")
     holds = {name for name in instances if pattern.match(name)}
     counted = holds
+    removed = set()
     if arguments.among:
-        counted = set(open(arguments.among).read().split())
-        missing = counted - holds
-        if missing:
-            print(f"hold_buffers: {len(missing)} listed buffers are not in the netlist, such as "
-                  f"{sorted(missing)[0]}", file=sys.stderr)
-            return 1
+        listed = set(open(arguments.among).read().split())
+        removed = listed - holds
+        counted = listed & holds
     if not holds:
         print(f"hold_buffers: no instance named {arguments.prefix}N in {arguments.netlist}", file=sys.stderr)
         return 1
@@ -103,6 +101,8 @@ def main():
 
     print(f"Hold buffers of {arguments.netlist}: {len(counted)}" +
           (f" of {len(holds)}, those listed in {arguments.among}" if arguments.among else ""))
+    if removed:
+        print(f"  {len(removed)} listed buffers were taken out by a later stage")
     for label, count in counts.most_common():
         print(f"  {label:<40s} {count:7d}")
     return 0

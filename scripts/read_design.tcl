@@ -9,6 +9,12 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $threads
 source $tech_dir/tech.tcl
 
+# The layout tool's own options, so that its timer reads as sign-off's
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""
+    && [llength [info commands ::ord::get_db_block]] > 0} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef

@@ -3,9 +3,23 @@
 # ==============================================================================
 
 # Read after the common and the partition's settings when make is given
-# GRADE=1000. The grade keeps the outline, pins, macros, keep-out, layers and
-# grid of the partition's settings, and changes only what follows.
+# GRADE=1000. The grade keeps the outline, pins, macros, keep-out, layers,
+# grid and scan of the partition's settings, and changes only what follows.
 
 # Core clock period in ps. Make reads it from this line and passes it to the
 # constraints as CLK_PERIOD.
 set clk_period           1000
+
+# ------------------------------------------------------------------------------
+# Setup margins by stage
+# ------------------------------------------------------------------------------
+
+# The margins are the repair targets of placement, the clock tree stage and
+# routing, and the stage margin check holds each stage to them. They keep the
+# 800 MHz grade's values, which cover what each stage read above sign-off on
+# this grade's own three placement seeds too (stage margin document,
+# section 6).
+set synth_setup_margin   405
+set place_setup_margin   175
+set cts_setup_margin     90
+set route_setup_margin   10
