@@ -44,11 +44,12 @@ read_db $stage_input
 #
 # The port delays refer to the register nearest the mean clock arrival. Sign-off
 # times each corner in a session of its own and picks that register at the
-# corner it times; with every scene loaded, the constraints would pick the
-# register nearest the mean over all scenes, which put the SS port paths 28 ps
-# apart from sign-off's (Run 24 layout). Each mode's constraints are therefore
-# read with only its slow scene in view, so that setup at SS, which closes the
-# ports, refers to sign-off's register.
+# corner it times; with every scene loaded, the constraints pick the register
+# whose arrival lies nearest the mean over all scenes, which can be another
+# one. On the Run 24 layout that gave the port paths 0.69 ps of hold apart from
+# the hand-off constraints, which are written at SS alone. Each mode's
+# constraints are therefore read with only its slow scene in view, so that
+# setup at SS, which closes the ports, refers to sign-off's register.
 proc read_modes {} {
   upvar #0 func_sdc func_sdc shift_sdc shift_sdc slow_libs slow_libs fast_libs fast_libs \
     macro_libs macro_libs
