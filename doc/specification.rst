@@ -877,7 +877,8 @@ the M1 and M2 rails, and 2 mV of margin. Cell power comes from the workload run'
 Synthesis maps to RVT and LVT cells without limit. SLVT cells are allowed only for the repair of
 paths that fail at the slow corner, and at most 28% of the standard cells may be SLVT. The share
 is counted on the final netlist over logic and sequential cells, leaving out taps, fillers and
-decaps.
+decaps. Setup repair in the layout stages swaps threshold voltages first, which keeps every
+footprint, and sizes or buffers cells only for what is left (section 12.4).
 
 9.6 Throughput
 --------------
@@ -1055,3 +1056,194 @@ Rule   Finding                                                            Sectio
 
 Rule 6, that a pass which read its bank before an invalidate's write-back completes with the old
 translation on a hit, follows from the ordering rules of section 5.3 and changed nothing here.
+
+12 Speed Grade of 1 GHz
+=======================
+
+A second speed grade of the unit runs ``clk`` at 1.0 ns (1 GHz) at SS, 0.63 V and 100 C. It is
+built from the same RTL and testbench as the 800 MHz grade, in the frozen outline of
+264.06 x 176.04 um, with the same pins, macro placement, keep-out, layers and power grid, so
+that it takes the 800 MHz grade's place in the texture processor's floorplan unchanged. The
+800 MHz grade stays the default build and the default release. Sections 1 to 11 apply to the
+1 GHz grade except where this section gives another figure.
+
+12.1 Cycles and time
+--------------------
+
+Every requirement that is stated in cycles holds unchanged at the grade:
+
+* a hit latency of at most 13 cycles (section 2.4),
+* one quad a cycle at peak,
+* at least 0.8 quads a cycle on the resident-heavy workload of section 10.
+
+The miss and fill ports are synchronous to ``clk``, so the MMU's side runs on the grade's clock
+and the workload keeps its MMU round trip of 100 cycles, which is 100 ns at this grade.
+
+Every requirement that is stated in time also holds unchanged, because the wires to the
+neighbours do not shrink with the core clock:
+
+* 35 ps of setup uncertainty and 8 ps of hold uncertainty,
+* hold met at FF and at every other corner,
+* ``ring_clk`` at 10 ns, and scan shift at 10 ns,
+* the external delays of the ports in ns: requests 500 ps, results 560 ps, miss and fill ports
+  650 ps each way, ring ports 4 ns.
+
+12.2 Port timing
+----------------
+
+The port budgets are the external delays of section 9.1, against the mean clock arrival in
+``func``. The internal time at a port is the period less 35 ps of setup uncertainty and the
+external delay, and the derated path that fits is that time divided by 1.05. The figures of
+both grades are listed below, with the 800 MHz figures taken from section 9.1.
+
+===================================== ========== ============== ============== ================
+Port                                  External   Internal time, Internal time, Internal path,
+                                                 800 MHz        1 GHz          1 GHz, derated
+===================================== ========== ============== ============== ================
+``req_valid``, ``req_quad`` in        500 ps     715 ps         465 ps         443 ps
+``req_ready`` out                     500 ps     715 ps         465 ps         443 ps
+``res_valid``, ``res_quad`` out       560 ps     655 ps         405 ps         386 ps
+``res_ready`` in                      560 ps     655 ps         405 ps         386 ps
+``miss_*`` and ``fill_*``, both ways  650 ps     565 ps         315 ps         300 ps
+``ring_in_*`` in, ``ring_out_*`` out  4,000 ps   5,965 ps       5,965 ps       5,681 ps
+===================================== ========== ============== ============== ================
+
+The ring ports are timed on ``ring_clk``, whose period does not change. The macro clock pins
+receive their clock ahead of the registers (section 9.3). That lead gives paths out of the
+macros more time and takes the same from paths into them, such as the replay read address that
+``res_ready`` drives.
+
+12.3 Figures derived from the period
+------------------------------------
+
+The constraints take the ``clk`` period from the variable ``CLK_PERIOD``, in ps, which is 1,250
+unless a grade sets it. The figures listed below follow it, and every other figure of the
+constraints is the same in both grades.
+
+============================================== ================================ ========= =========
+Figure                                         Rule                             800 MHz   1 GHz
+============================================== ================================ ========= =========
+``clk`` period in ``func``                     the grade's period               1,250 ps  1,000 ps
+bound from ``rst_n`` and ``ring_rst_n`` to     one ``clk`` period, clock        1,250 ps  1,000 ps
+their synchronizers                            latency ignored
+bound between ``clk`` and ``ring_clk``, both   one ``clk`` period, clock        1,250 ps  1,000 ps
+ways                                           latency ignored
+external delay of ``scan_in[6:0]`` and         half the ``clk`` period          625 ps    500 ps
+``scan_out[6:0]`` in ``func``
+============================================== ================================ ========= =========
+
+Sign-off's constraint check holds the ``func`` budgets of the scan ports at 50% of the period.
+Chain 7 keeps 4,000 ps on ``ring_clk`` in ``func``, and every port keeps 4,000 ps in ``shift``.
+
+12.4 Limits
+-----------
+
+The grade is judged against the same locked limits as the 800 MHz grade. The limits that bind
+its layout are listed below.
+
+* At most 28% of the standard cells are SLVT, counted as in section 9.5.
+* The static IR drop stays within 2% of the supply on each rail, with 3 mW for each macro
+  (section 9.4).
+* The routed utilization is at most 54% of the core.
+* The outline of section 8.1, the pins, layers and power grid of section 8.4, and the keep-out
+  of section 8.2 are those of the 800 MHz grade.
+* Scan and clock gating are those of section 7.4, timed in the modes ``func`` and ``shift``.
+
+The outline is fixed, and the 800 MHz grade already routed at 53.4% of it in Run 24: Fifth Whole
+Sign-Off, so the grade has little area to spend on repair. Setup repair therefore swaps
+threshold voltages first, which keeps the footprint, before it sizes or buffers cells. Hold
+repair runs on routed and extracted clock wires and pads no endpoint that meets its margin
+(Texture Residency Unit Stage Margins, section 7). On the trial layout of Run 29: 1 GHz
+Attempt 3 the grade routed at 53.3%, and 5,278 of its 76,040 cells (6.9%) were SLVT. The
+figures of the signed-off layout are TBD-REC1000.
+
+12.5 Build and sign-off
+-----------------------
+
+The grade is selected by the make variable ``GRADE``, for example ``make finish GRADE=1000
+THREADS=4``. Make then reads the grade's own settings file from the block's folder after the
+common and the block's settings. That file sets the period to 1,000 ps and the setup margins of
+the stages (Texture Residency Unit Stage Margins, section 8). Make passes the period to the
+constraints as ``CLK_PERIOD`` and builds in ``build/tru-1000``. Without ``GRADE`` make builds
+the 800 MHz grade in ``build/tru`` as before. A change to the common flow changes both grades
+and is signed off at both.
+
+The grade is signed off as the sign-off variant ``tru-1000``, with ``make signoff GRADE=1000``.
+The variant includes the locked limits of the 800 MHz grade and the entries that both grades
+share, and names the grade's own design description. That description sets both the period and
+the target period of ``clk`` to 1.0 ns. The locked limits give 1.25 ns as the longest period, so
+the target is what holds the grade to 1.0 ns. Sign-off runs the testbench at the period of the
+description's first clock, so the bench and the power check's workload run at 1.0 ns. The
+grade's views are written to ``build/tru-1000/views``, and the cell keeps the name ``tru``
+(Texture Residency Unit Integration Notes, section 12).
+
+Sign-off's lock check on the variant judges two items, the files and the pending list. Its
+limits item looks for locked limits under the variant's own name, and there are none, because
+the variant includes those of the 800 MHz grade. The lock check therefore does not judge the
+limits of this grade.
+
+The first sign-off of the grade is Run 32: First Sign-Off of the 1 GHz Grade, ``make signoff
+GRADE=1000 THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout. Its verdict is
+TBD-REC1000.
+
+12.6 Synchronizer MTBF
+----------------------
+
+The synchronizers of section 7.4 give a signal one period of the capturing clock, less the
+flops' clock-to-output and setup, to settle before it is used. The synchronizers that capture
+into the ``clk`` domain have 250 ps less of that time at 1 GHz than at 800 MHz. Their mean time
+between failures is restated for both grades in Run 30: Synchronizer MTBF, whose figures are
+TBD-MTBF.
+
+12.7 Path of ``res_ready``
+--------------------------
+
+``res_ready`` drives the drain's advance, and through it the replay read address and the drain's
+clock gate (section 9.1). Scaled from the 800 MHz grade, the path was estimated to miss setup at
+1.0 ns by about 70 ps (Texture Residency Unit Design Review, R31). A two-entry output buffer at
+the east pins could take ``res_ready`` so that the drain advances on registered occupancy, with
+the port's cycle behaviour and the hit latency unchanged. It was to be added only if a placed
+timing report at 1.0 ns confirmed the miss.
+
+Run 27: 1 GHz Trial synthesized and placed the unit at 1.0 ns and timed the placement with ideal
+clocks, the planned clock leads (Texture Residency Unit Stage Margins, section 2) and the
+placement estimate. The worst setup slack of each path
+class among the worst endpoints of each path group is listed below.
+
+========================== ========= ========== ============================================================= ===================
+Class                      Endpoints Worst (ps) Worst endpoint                                                From
+========================== ========= ========== ============================================================= ===================
+clock gate enables         138       +30.5      ``u_resolve.u_slot_table.g_slot[36].u_lane_gate.u_cell/ENA``  ``req_valid``
+inputs ``req_*``           827       +39.4      ``u_resolve.u_slot_table.slots_free[5]``                      ``req_valid``
+inputs ``fill_*``          2         +40.8      ``u_resolve.u_fill_buffer.count[2]``                          ``fill_valid``
+register to register       1,101     +77.7      ``u_resolve.u_replay_scheduler.chosen[0]``                    ``candidates[16]``
+inputs ``res_*``           17        +82.3      ``u_resolve.u_completion.oldest_count[6]``                    ``res_ready``
+into macros                18        +84.1      ``u_replay.u_slot_ram2.u_macro/raddr_in[0]``                  ``res_ready``
+reset, ring and scan ports           +680 and
+                                     more
+========================== ========= ========== ============================================================= ===================
+
+The outputs ``res_*`` and ``miss_*`` and the paths out of the macros had no endpoint among those
+reported, so they have more slack. The reset, ring and scan class holds the inputs ``rst_*`` and
+``ring_*`` and the outputs ``ring_*`` and ``scan_*``. The first full layout of the same run was
+then timed at the finish stage, with the port delays on the reference register that sign-off
+takes at SS. Its worst setup slack by class is listed below.
+
+=============================================================== ==========
+Class                                                           Worst (ps)
+=============================================================== ==========
+``fill_valid`` to the fill buffer count                         -4.4
+clock gate enables                                              +0.4
+inputs ``req_*``                                                +3.0
+into macros, the replay read address from the slot table head   +8.5
+register to register                                            +24.5
+``res_ready`` to the completion unit                            +25.3
+input ``miss_credit``                                           +46.5
+outputs ``miss_*``                                              +57.0
+=============================================================== ==========
+
+The class of ``res_ready`` closes in the flow, with +82.3 ps on the trial placement and +25.3 ps
+on the first full layout. The tightest classes are the request and fill inputs and the clock
+gate enables that they drive. The estimated miss was therefore not confirmed, the output buffer
+was not added, and the RTL is the same for both grades. The locked testbench runs unchanged at
+both grades, in Run 32 (TBD-REC1000) and in Run 33: Sixth Whole Sign-Off (TBD-REC800).
