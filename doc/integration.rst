@@ -13,7 +13,7 @@ block of Run 24: Fifth Whole Sign-Off holds 69,189 placed cells, 13,528 of them 
 of the core.
 
 The block is signed off: Run 24 ended with SIGNOFF PASS at commit 7a79e06. One deliverable of
-the flow remains open, the RC correlation, as section 12 lists. Unless another run is named,
+the flow remains open, the RC correlation, as section 13 lists. Unless another run is named,
 every figure below comes from the routed database of Run 24, and the views, their read-back and
 the model comparison of section 2 were made from that database by ``make views``.
 
@@ -109,7 +109,7 @@ OpenSTA, ``func``, SS       179.0 / 22.6       177.8 / 21.8       fail
 
 OpenSTA reads the setup slack 1.2 ps above the finish report, beyond the 1 ps tolerance, and
 the hold slack 0.8 ps above it, so this check and ``make read-views`` fail on the views of
-Run 24. The miss is open (section 12). The layout tool's worst setup path at SS lies inside the
+Run 24. The miss is open (section 13). The layout tool's worst setup path at SS lies inside the
 block, since every port path has at least 179.1 ps in its read-back (section 7), and OpenSTA
 reads no path below 179.0 ps, so the two timers differ by at least 1.2 ps on a path inside the
 block. That path has not been traced.
@@ -257,7 +257,7 @@ port ends at ``credits[2]`` and passes from ``A`` to ``CON`` in two full adders 
 ``SN`` in a third. The worst paths to ``credits[0]`` and ``credits[1]`` pass through a ``CON``
 to ``SN`` arc and have 4.0 ps and 25.0 ps more slack. The writer still leaves the arc out, so a
 layout in which a path through it is the worst at a port gets an optimistic model arc again,
-and the comparison fails it only beyond 5 ps (section 12).
+and the comparison fails it only beyond 5 ps (section 13).
 
 The ``fill_data`` hold arcs of Run 24 are up to 3.4 ps optimistic, within the tolerance,
 against 8.2 ps of hold slack at FF on that bus (section 7), so the chip must keep its own hold
@@ -661,7 +661,79 @@ margins held at every stage. The RC correlation did not: 51.1 to 66.3% of the ne
 to M7 came within 10% of sign-off's extraction against 90%, with median errors of +3.1 to +7.3%.
 A partition must read the RC correlation as open until a run of this block closes it.
 
-12 Open Items
+12 The 1 GHz Grade
+==================
+
+A second grade of the block runs ``clk`` at 1.0 ns (1 GHz) at SS (Texture Residency Unit
+Specification, section 12). It is built from the same RTL, with the same outline, pins, macro
+placement, keep-out, layers and supply straps, so that it fits the same place in the texture
+processor's floorplan. Sections 1 to 11 describe the 800 MHz grade, which stays the default.
+
+12.1 Views
+----------
+
+``make views GRADE=1000`` writes the grade's views into ``build/tru-1000/views``, with the files
+and contents of section 2.1. The cell and every file keep the name ``tru``, so only the folder
+tells which grade a view belongs to: ``build/tru/views`` holds the 800 MHz grade and
+``build/tru-1000/views`` the 1 GHz grade. The delivered constraints of each grade carry its own
+``clk`` period. A chip that keeps both grades must keep the two sets of views apart by folder.
+
+12.2 Differences at the chip
+----------------------------
+
+The grade differs from the 800 MHz grade at the chip in the figures listed below. The rules of
+sections 3 to 10 hold for both grades, and the grade's measured figures are those of
+section 12.3.
+
+=============================================== ======================= =======================
+Item                                            800 MHz                 1 GHz
+=============================================== ======================= =======================
+``clk`` period in ``func``                      1.25 ns                 1.0 ns
+external delays of the ports                    section 7               the same
+reference of the port delays                    register nearest the    the same rule, on the
+                                                mean clock arrival      grade's own clock tree
+                                                at SS
+internal time, requests, results, miss and fill 715, 655 and 565 ps     465, 405 and 315 ps
+``scan_in[6:0]``, ``scan_out[6:0]`` in ``func`` 625 ps                  500 ps
+bound of the resets and the crossings           1,250 ps                1,000 ps
+``ring_clk``, and both clocks in ``shift``      10 ns                   10 ns
+pins, outline and blockages of the LEF          section 3               the same
+supply straps and IR budget                     section 5               the same
+=============================================== ======================= =======================
+
+The external delays are the same in ns and refer in the same way to the block's register
+nearest its mean clock arrival at SS, so a neighbour's budget is unchanged and the block's
+internal time is 250 ps shorter. The scan ports of chains 0 to 6 take half the period in
+``func``, and chain 7 keeps 4,000 ps on ``ring_clk``. The timing models, the netlist, the SPEF
+and the GDS are the grade's own. The LEF describes the same outline, pins, blockages and supply
+pins as that of the 800 MHz grade, but the two LEF files have not been compared here.
+
+12.3 Run
+--------
+
+The grade's views are delivered from the layout of Run 32: First Sign-Off of the 1 GHz Grade,
+which builds the grade from a clean checkout with ``make signoff GRADE=1000 THREADS=8
+SIGNOFF_FLAGS=--record``. The figures of sections 5 to 7 for the grade come from that run and
+are listed below against those of Run 24 for the 800 MHz grade.
+
+=============================================== ========================= ======================
+Figure                                          800 MHz, Run 24           1 GHz, Run 32
+=============================================== ========================= ======================
+``clk`` insertion at the flops, SS              284.5 to 319.3 ps         TBD-REC1000
+``clk`` skew at the flops, SS                   34.7 ps                   TBD-REC1000
+``clk`` insertion at the flops, FF              165.9 to 190.1 ps         TBD-REC1000
+``clk`` skew at the flops, FF                   24.3 ps                   TBD-REC1000
+mean register clock arrival, SS                 302.1 ps                  TBD-REC1000
+least setup slack of a port, SS                 179.1 ps (``res_ready``)  TBD-REC1000
+least hold slack of a port, FF                  8.2 ps (``fill_data``)    TBD-REC1000
+static IR drop, VDD and VSS                     0.94% and 0.70%           TBD-REC1000
+=============================================== ========================= ======================
+
+A neighbour's budget starts at the mean register clock arrival (section 7). The read-back of
+section 2.2 and the model comparison of section 2.4 apply to the grade's views unchanged. Their
+results on the views of Run 32 are TBD-REC1000.
+
+13 Open Items
 =============
 
 The following are not delivered at this revision, or are open with the figures of Run 24.
