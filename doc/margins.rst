@@ -18,7 +18,7 @@ common flow settings.
 A stage's error is its slack less sign-off's at one endpoint, before the margin. Each margin is
 set to the worst error over the layouts measured, less the 15 ps allowed, and rounded up. The
 layouts are those of Run 22: Stage Margins 4, Modelled Causes over Three Seeds, two rounds of
-three placement seeds with the flow of this revision. The table below gives each margin with its
+three placement seeds with the flow of release 1.1. The table below gives each margin with its
 reason, and the mean, spread (standard deviation) and worst error of the last round's three
 seeds.
 
@@ -129,15 +129,19 @@ Endpoint (setup, ``func``, SS)                                Sign-off    Refere
 
 Each stage is timed from its own database as it saw itself, as listed below.
 
-=========== ================================== ===================== ==============================
-Stage       Input                              Wires                 Clocks
-=========== ================================== ===================== ==============================
-synthesis   the synthesis endpoint report      fan-out estimate      ideal
-placement   placed database                    placement estimate    ideal, with the leads above
-clock tree  clock-tree database                placement estimate    propagated
-routing     routed database                    global-route estimate propagated
-sign-off    final database                     sign-off's SS SPEF    propagated
-=========== ================================== ===================== ==============================
+=========== ================================== ============================================ ==============================
+Stage       Input                              Wires                                        Clocks
+=========== ================================== ============================================ ==============================
+synthesis   the synthesis endpoint report      fan-out estimate                             ideal
+placement   placed database                    placement estimate                           ideal, with the leads above
+clock tree  clock-tree database                placement estimate, clock nets extracted     propagated
+routing     routed database                    global-route estimate, clock nets extracted  propagated
+sign-off    final database                     sign-off's SS SPEF                           propagated
+=========== ================================== ============================================ ==============================
+
+The clock tree and routing stages time the clock nets on their routed and extracted wires from
+Run 28: 1 GHz Attempt 2 on (section 7). Before it they timed them on the same estimate as the
+signal nets.
 
 The report also tables the endpoints beyond the limit by the class of their sign-off path
 (macro input, clock gate enable, macro output, input port, output port or register), with the
@@ -168,8 +172,9 @@ placement   Ideal clocks: the tree's derated insertion   about 60 ps on the mean
             and skew are still to come.                  tail
 clock tree  Single nets' capacitance once routed, 20 to  up to 105 ps on the drain's head          margin
             45% above the placement estimate.            entries
-clock tree  Hold buffers that the routing stage adds on  160 ps on two replay macro write          open
-            the global route's clock wires.              enables, seed 2 of Run 22
+clock tree  Hold buffers that the routing stage added    160 ps on two replay macro write          fixed
+            on the global route's clock wires, until     enables, seed 2 of Run 22
+            Run 28.
 ==========  ===========================================  ========================================  ========
 
 The first two are modelled in synthesis, which builds the buffer tree of every signal that
@@ -182,9 +187,11 @@ no longer among the worst endpoints in Run 20. The change of slew and capacitanc
 the tree did not rebuild them, since the clock tree stage's design repair added 12 buffers in 9
 nets there.
 
-The last cause could be modelled only by repairing hold after the tree on the routed clock wires
-alone, and is left open. The capacitance spread of single nets is the one that limits the RC
-correlation (section 6).
+The last cause was left open in release 1.1. Run 28: 1 GHz Attempt 2 moved hold repair onto the
+routed and extracted clock wires of the clock tree stage, and Run 29: 1 GHz Attempt 3 brought the
+routing stage's share of the hold buffers from 47% to under 3% (section 7). Whether every seed
+now holds its margins is judged in section 8. The capacitance spread of single nets is the one
+that limits the RC correlation (section 6).
 
 5 Results
 =========
@@ -208,7 +215,7 @@ The records are Run 17: Stage Margins 1, Planned Clock Leads at Placement, Run 1
 2, Placement Margin of 370 ps, Run 19: Stage Margins 3, Clock Tree Margin of 40 ps, and Run 20:
 Fourth Whole Sign-Off, and Run 24: Fifth Whole Sign-Off. Runs 17 to 19 used the synthesized
 netlist of Run 9, and their sign-off runs ran the parasitics check alone. Runs 20 and 24 are
-whole sign-off runs, the second on the flow of this revision. The twelve layouts of Run 22 are
+whole sign-off runs, the second on the flow of release 1.1. The twelve layouts of Run 22 are
 tabled in its record.
 
 6 Wire RC Estimate
@@ -303,3 +310,163 @@ Run      Attempt                                                         Within 
 =======  ==============================================================  ===============
 
 The miss stands among the open items, with the best figure of the adopted method from Run 24.
+
+7 Hold Repaired before Routing
+==============================
+
+7.1 Reason
+----------
+
+Until Run 28 the clock tree stage repaired hold on the placement estimate of the clock wires, and
+the routing stage repaired it again on the global route's estimate. In release 1.1 the routing
+stage added 1,651 of the block's 3,496 hold buffers (Run 24: Fifth Whole Sign-Off), on paths
+that the earlier stages had already timed for setup. On seed 2 of the last round of Run 22 they
+lengthened the write enables of two replay macros by 7 and 11 buffers, about 160 ps at SS, and
+the clock tree stage read those endpoints 70.3 ps beyond its margin (section 4). At 1.0 ns the
+same paths have 250 ps less.
+
+7.2 Flow
+--------
+
+Hold is now repaired in the clock tree stage, on clock wires that are already routed and
+extracted. After the trees, the macro branch, the scan chains' second stitch and the design
+repair, the stage takes the steps below.
+
+1. The clock nets alone are routed, globally and in detail. Every other signal net is held back
+   meanwhile and released after.
+2. The routed clock nets are extracted with the finish stage's extraction, which sign-off uses
+   as well, and their parasitics are read over the placement estimate of the signal nets.
+3. Setup is repaired on those wires, by threshold swaps first and then a few cells at a time,
+   and hold is repaired after it at both corners.
+4. The cells on the clock nets keep their place during legalization, so the clock wires stay as
+   routed.
+
+The routing stage times the clock nets on the same extracted parasitics, over the global-route
+estimate of the signal nets, and repairs hold again where it misses its margin. Where the finish
+stage's extracted timing misses in any scene, an ECO round repairs the routed database on those
+parasitics and routes incrementally, and the finish stage runs again.
+
+Hold repair may place the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (LVT). The platform's
+settings bar them, and synthesis and setup repair never choose them, but they give more delay
+per area than ``BUFx2`` and ``BUFx4``, and the outline has little area to spare (Texture
+Residency Unit Specification, section 12.4).
+
+Each hold repair mends only the endpoints under its margin and pads none that meet it. By
+default the layout tool also padded endpoints that met the margin narrowly, and on the 800 MHz
+layout (b) of Run 29 it added 951 buffers after global routing to lift 50 endpoints at a margin
+of 12 ps. The hold margins are listed below.
+
+==========  =======  ================================================================
+Stage       Margin   Wires timed
+==========  =======  ================================================================
+clock tree  14 ps    routed and extracted clock nets, placement estimate of the
+                     signal nets
+routing     12 ps    the same clock parasitics, global-route estimate of the signal
+                     nets
+==========  =======  ================================================================
+
+The margins keep in hand what the signal wires still take. On the trial layouts the routing
+stage's estimate took up to 7 ps of hold from what the clock tree stage had timed, and the
+extraction of the routed block up to 10 ps more, mostly at input ports, whose reference
+register moves with the clock wires. The target is that the routing stage adds at most a tenth
+of the hold buffers.
+
+7.3 Attempts
+------------
+
+Three attempts at 1 GHz led to this flow. Each figure below is from the flow's finish report,
+except where a sign-off run is named.
+
+Run 27: 1 GHz Trial made the first full layout at 1.0 ns, with setup repair swapping threshold
+voltages first and the flow otherwise as in release 1.1. Its worst setup slack was +30.5 ps after
+placement on ideal clocks, -126.8 ps after the clock tree, -19.0 ps after global routing and
+-4.2 ps at the finish. It held 8,768 hold buffers. The clock tree stage added 7,003 of them, 233
+inside its setup repair, and the routing stage 1,762. Its cells took 24,773 um2, over the
+24,510 um2 that 54% of the core allows, and 2,714 cells (3.3%) were SLVT.
+
+Run 28: 1 GHz Attempt 2 repaired hold on the routed and extracted clock nets before the signal
+nets were routed. The routing stage still added 1,839 of 6,951 hold buffers (26%), because it
+padded endpoints that met its margin of 5 ps narrowly, and the area stayed over the limit.
+
+Run 29: 1 GHz Attempt 3 made four layouts of each grade, each with one change more than the
+layout before it, as listed below.
+
+(a) Hold repair may place the HB delay cells, each layout session reads the constraints with
+    only the slow corner in view, and the hold margins are 10 ps after the tree and -0.5 ps
+    after global routing.
+(b) The layout tool times the inputs of a gate one by one, as sign-off does, and the margin
+    after global routing is 12 ps.
+(c) The clock tree stage's setup repair also runs on the extracted clock nets, which mends hold
+    as well, hold repair mends only the endpoints under its margin, and the margins are 14 ps
+    and 7 ps.
+(d) The margin after global routing is 12 ps again. This is the flow as it stands.
+
+The worst slacks and the cell area of each layout are listed below, against release 1.1. The
+area is given as a share of the core as the utilization limit counts it.
+
+==============================  ==========  ==========  ==========  ============  ======
+Layout                          Setup, SS   Hold, SS    Hold, FF    Cell area     Share
+                                (ps)        (ps)        (ps)        (um2)
+==============================  ==========  ==========  ==========  ============  ======
+Run 24, 800 MHz, sign-off       +178.2      +22.0       +9.7        24,238        53.4%
+Run 27, 1 GHz                   -4.2        +16.1       +8.0        24,773        54.6%
+Run 28, 1 GHz                   +16.3       +14.7       +7.2        24,595        54.2%
+Run 29 (a), 1 GHz               +11.8       -1.5        +1.5        24,394        53.7%
+Run 29 (b), 1 GHz               +8.6        +29.7       +13.6       24,385        53.7%
+Run 29 (c), 1 GHz               +5.2        +12.1       +5.3        24,210        53.3%
+Run 29 (d), 1 GHz               +7.5        +22.3       +7.5        24,214        53.3%
+Run 29 (a), 800 MHz             +140.6      +15.0       +2.6        24,214        53.3%
+Run 29 (b), 800 MHz             +156.7      +23.4       +10.0       24,377        53.7%
+Run 29 (c), 800 MHz             +166.7      -1.5        -2.8        24,154        53.2%
+Run 29 (d), 800 MHz             +165.4      +17.8       +2.9        24,157        53.2%
+==============================  ==========  ==========  ==========  ============  ======
+
+Layout (c) at 800 MHz missed hold at ``req_quad`` inputs after extraction, with 7 ps kept after
+global routing, so (d) returned that margin to 12 ps. On layout (d) at 1 GHz, 5,278 of the
+76,040 cells (6.9%) were SLVT.
+
+The hold buffers of the layouts whose counts were taken by stage are listed below, before and
+after the change. On the 1 GHz layouts (a), (b) and (c) of Run 29 the routing stage added none,
+1,164 and 7.
+
+==============================  ============  ===============  =============
+Layout                          Hold buffers  Added by the     Share of the
+                                              routing stage    routing stage
+==============================  ============  ===============  =============
+Run 24, 800 MHz (release 1.1)   3,496         1,651            47%
+Run 27, 1 GHz                   8,768         1,762            20%
+Run 28, 1 GHz                   6,951         1,839            26%
+Run 29 (b), 800 MHz             6,098         951              15.6%
+Run 29 (d), 1 GHz               2,744         72               2.6%
+Run 29 (d), 800 MHz             2,724         63               2.3%
+==============================  ============  ===============  =============
+
+The target of a tenth is met on both grades' layouts (d). The layouts of Runs 27 to 29 were
+judged by the flow's finish report only. The stage margins on the new flow are judged in
+section 8, and the sign-off of both grades on it in Run 32: First Sign-Off of the 1 GHz Grade
+(TBD-REC1000) and Run 33: Sixth Whole Sign-Off (TBD-REC800).
+
+8 Margins of the 1 GHz Grade
+============================
+
+The grade's setup margins stand in its own settings, which make reads with ``GRADE=1000`` after
+the common and the block's settings, so that a change for the grade leaves the 800 MHz build as
+it is. They keep the 800 MHz grade's values, listed below. As at 800 MHz, the placement, clock
+tree and routing margins are also their stage's repair targets.
+
+==========  ======
+Stage       Margin
+==========  ======
+synthesis   405 ps
+placement   175 ps
+clock tree  90 ps
+routing     10 ps
+==========  ======
+
+The values were set on the release 1.1 flow at 800 MHz (section 1). The grade has 250 ps less in
+each cycle, and the flow of section 7 removes the cause that made one seed of Run 22 miss at the
+clock tree stage. The margins are therefore judged again on three placement seeds of each grade
+with the flow of section 7, in Run 31: Stage Margins 5. ``make stage-margins GRADE=1000`` judges
+the grade against sign-off's SS parasitics of its own final layout. The mean, spread and worst
+error of each stage over the three seeds of each grade, and the result of each seed, are
+TBD-SEEDS.
