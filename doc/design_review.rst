@@ -16,7 +16,8 @@ a test on the RTL as it then stood, and the design was changed only where that t
 Findings R22 and R23 come from a reading of the specification, the interface and the RTL after
 the changes of R17 to R21, which found no fault in completions, the reset sweep, the reset
 assertion or the budgets. Findings R24 to R27 come from a reading of release 1.0, its flow and
-its records.
+its records. Findings R28 to R34 come from a reading of release 1.1 and of the plan's 1 GHz
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +349,101 @@ its records.
        model. On the views of Run 24: Fifth Whole Sign-Off every arc of the three corners lies
        within 4.6 ps, the adder being off that port's worst path there. The writer's fault
        stays listed.
+   * - R28
+     - The open timer read the hand-off netlist and SPEF of release 1.1 1.2 ps above the layout
+       tool's finish report (179.0 against 177.8 ps), beyond the read-back's tolerance of 1 ps,
+       and the path inside the block on which the two differ was not known.
+     - minor
+     - Cause traced and fixed in the flow. The layout tool timed inputs of one gate that carry one
+       signal as switching together, which added 4.03 ps to one OA332 stage of the worst path
+       and 4.51 ps to the path. Every layout tool session, the stages and the timing scripts
+       alike, now times such inputs one by one, as sign-off does. Of the 0.84 ps hold gap,
+       0.69 ps came from the port reference register, which the finish session picked over all
+       corners, and every layout session now reads each mode's constraints with only its slow
+       corner in view, so the port delays refer to the register that sign-off takes at SS. The
+       other 0.15 ps lies in the two timers' delay calculation.
+     - Run 26: Views Read-Back Trace. With switching together turned off, the two timers agreed
+       within 0.27 ps on the 1,000 worst endpoints, against 126 endpoints more than 1 ps apart,
+       by up to 20.2 ps, with it on. The views read-back on the final run of each grade, Run 32:
+       First Sign-Off of the 1 GHz Grade (TBD-REC1000) and Run 33: Sixth Whole Sign-Off
+       (TBD-REC800).
+   * - R29
+     - The routing stage added 1,651 of the block's 3,496 hold buffers in release 1.1, on the
+       global route's estimate of the clock wires. On seed 2 of Run 22 they lengthened two replay
+       write enables by 7 and 11 buffers and 160 ps at SS, so that the clock tree stage missed its
+       margin by 70.3 ps. At 1.0 ns the same paths have 250 ps less.
+     - serious
+     - The clock tree stage routes and extracts the clock nets alone and repairs setup and then
+       hold on them, before any signal net is routed, with the cells on clock nets held in place.
+       Hold repair may use the kit's HB delay cells, keeps margins of 14 ps after the tree and
+       12 ps after global routing, and mends only the endpoints under them. An ECO round mends
+       what the finish stage's extraction misses (Texture Residency Unit Stage Margins,
+       section 7).
+     - Runs 27 to 29, with the hold buffers by stage. The routing stage added 1,762 of 8,768 in
+       Run 27: 1 GHz Trial, 1,839 of 6,951 in Run 28: 1 GHz Attempt 2, and in Run 29: 1 GHz
+       Attempt 3 72 of 2,744 at 1 GHz and 63 of 2,724 at 800 MHz. The stage margins on three
+       seeds of each grade, Run 31: Stage Margins 5 (TBD-SEEDS).
+   * - R30
+     - The outline is fixed at 54% utilization, and release 1.1 routed at 53.4%, about 270 um2 or
+       2.5% of the cell area below it. Synthesis at 1.0 ns with the upsizing and hold padding of
+       faster paths fills that before timing closes.
+     - serious
+     - Setup repair swaps threshold voltages first, which keeps the footprint, and only then
+       sizes and buffers. Hold is repaired on extracted clock wires with delay cells, which give
+       more delay per area, and pads no endpoint that meets its margin (Texture Residency Unit
+       Specification, section 12.4).
+     - The cell area of every trial against 54%. Run 27: 1 GHz Trial reached 54.6% and Run 28:
+       1 GHz Attempt 2 54.2%, both over. Run 29: 1 GHz Attempt 3 reached 53.3% at 1 GHz and
+       53.2% at 800 MHz. The final run of the grade, Run 32: First Sign-Off of the 1 GHz Grade
+       (TBD-REC1000).
+   * - R31
+     - ``res_ready`` drives the drain's advance, the replay read address and the drain's clock
+       gate. At 1.0 ns about 1,000 - 560 - 35 - 80 - 55 = 270 ps are left for that path, against
+       520 ps at 800 MHz, where its worst endpoint had +181.5 ps, so it would miss by about
+       70 ps.
+     - serious
+     - None. The miss was not confirmed, so the two-entry output buffer at the east pins that
+       would take ``res_ready`` was not added, and the RTL is the same for both grades
+       (Texture Residency Unit Specification, section 12.7).
+     - Run 27: 1 GHz Trial, worst paths by class. The placement at 1.0 ns gave the ``res_*``
+       inputs +82.3 ps and the macro inputs from ``res_ready`` +84.1 ps, and the first full
+       layout gave ``res_ready`` to the completion unit +25.3 ps at the finish stage. The locked
+       testbench, unchanged, in Run 32: First Sign-Off of the 1 GHz Grade (TBD-REC1000) and
+       Run 33: Sixth Whole Sign-Off (TBD-REC800).
+   * - R32
+     - The bench clock defaults to 1.25 ns, and the power check runs the workload at the
+       constraints' period within 1%, so the grade's power and IR checks fail unless its bench
+       runs at 1.0 ns. What the MMU round trip in cycles means at 1 GHz was not stated.
+     - serious
+     - The grade's design description sets the period and target period of ``clk`` to 1.0 ns,
+       and sign-off runs the bench at the first clock's period. The miss and fill ports are
+       synchronous to ``clk``, so the MMU side runs on the grade's clock and the workload keeps
+       its round trip of 100 cycles (Texture Residency Unit Specification, sections 12.1 and
+       12.5).
+     - Sign-off's bench and power checks on the grade, Run 32: First Sign-Off of the 1 GHz
+       Grade (TBD-REC1000).
+   * - R33
+     - The stage margins in the common settings are also repair targets, so setting them for
+       the grade, or moving hold repair, changes the released 800 MHz build, and the next
+       partitions would inherit settings made for 1 GHz.
+     - serious
+     - The grade's settings stand in a file of their own in the block's folder, read when make
+       is given ``GRADE=1000``, and the grade is signed off as the variant ``tru-1000``. Its
+       stage margins keep the 800 MHz values. The hold change is in the common flow and is signed
+       off at both grades (Texture Residency Unit Stage Margins, sections 7 and 8).
+     - Run 31: Stage Margins 5, three seeds of each grade (TBD-SEEDS). Run 32: First Sign-Off of
+       the 1 GHz Grade (TBD-REC1000) and Run 33: Sixth Whole Sign-Off (TBD-REC800). Runs 34 and
+       35: Release 1.2, both grades at the release commit (TBD-REL12).
+   * - R34
+     - The plan counted the macros' early clock as a loss on the bank read, but it adds to paths
+       out of the macros and takes from paths into them. The locked 1.25 ns is a longest period,
+       so nothing held the grade to 1.0 ns. The scan ports' ``func`` budgets of 625 ps and the
+       reset and crossing bounds were set from 1.25 ns, and the synchronizers lose 250 ps of
+       settling time.
+     - minor
+     - The text states the early clock's effect both ways. The constraints take every figure
+       derived from the period from the variable ``CLK_PERIOD``, and the grade's design
+       description sets a target period of 1.0 ns. The synchronizer MTBF is restated at 1 GHz
+       (Texture Residency Unit Specification, sections 12.2, 12.3 and 12.6).
+     - Sign-off's constraint checks on the grade and the period in its report, Run 32: First
+       Sign-Off of the 1 GHz Grade (TBD-REC1000). Run 30: Synchronizer MTBF (TBD-MTBF).
