@@ -674,7 +674,7 @@ processor's floorplan. Sections 1 to 11 describe the 800 MHz grade, which stays 
 
 ``make views GRADE=1000`` writes the grade's views into ``build/tru-1000/views``, with the files
 and contents of section 2.1. The cell and every file keep the name ``tru``, so only the folder
-tells which grade a view belongs to: ``build/tru/views`` holds the 800 MHz grade and
+tells which grade a view belongs to. ``build/tru/views`` holds the 800 MHz grade and
 ``build/tru-1000/views`` the 1 GHz grade. The delivered constraints of each grade carry its own
 ``clk`` period. A chip that keeps both grades must keep the two sets of views apart by folder.
 
