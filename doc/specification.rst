@@ -1120,17 +1120,18 @@ The constraints take the ``clk`` period from the variable ``CLK_PERIOD``, in ps,
 unless a grade sets it. The figures listed below follow it, and every other figure of the
 constraints is the same in both grades.
 
-============================================== ================================ ========= =========
-Figure                                         Rule                             800 MHz   1 GHz
-============================================== ================================ ========= =========
-``clk`` period in ``func``                     the grade's period               1,250 ps  1,000 ps
-bound from ``rst_n`` and ``ring_rst_n`` to     one ``clk`` period, clock        1,250 ps  1,000 ps
-their synchronizers                            latency ignored
-bound between ``clk`` and ``ring_clk``, both   one ``clk`` period, clock        1,250 ps  1,000 ps
-ways                                           latency ignored
-external delay of ``scan_in[6:0]`` and         half the ``clk`` period          625 ps    500 ps
-``scan_out[6:0]`` in ``func``
-============================================== ================================ ========= =========
+=============================================== ================================ ========= =========
+Figure                                          Rule                             800 MHz   1 GHz
+=============================================== ================================ ========= =========
+``clk`` period in ``func``                      the grade's period               1,250 ps  1,000 ps
+reset bound, ``rst_n`` and ``ring_rst_n``       one ``clk`` period from the pin  1,250 ps  1,000 ps
+                                                to its synchronizer, clock
+                                                latency ignored
+crossing bound, ``clk`` and ``ring_clk``        one ``clk`` period each way,     1,250 ps  1,000 ps
+                                                clock latency ignored
+``scan_in[6:0]``, ``scan_out[6:0]`` in ``func`` half the ``clk`` period as       625 ps    500 ps
+                                                external delay
+=============================================== ================================ ========= =========
 
 Sign-off's constraint check holds the ``func`` budgets of the scan ports at 50% of the period.
 Chain 7 keeps 4,000 ps on ``ring_clk`` in ``func``, and every port keeps 4,000 ps in ``shift``.
