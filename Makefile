@@ -524,6 +524,7 @@ cases:
 	LAYOUT="$(LAYOUT)" TIMER="$(TIMER)" CLOCKS="$(CLOCKS)" python3 tests/cases/read_views_bad.py || status=1; \
 	LAYOUT="$(LAYOUT)" MODEL_TOLERANCE=$(MODEL_TOLERANCE) python3 tests/cases/compare_models_bad.py || status=1; \
 	python3 tests/cases/workload_seeds_bad.py || status=1; \
+	python3 tests/cases/mtbf_bad.py || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -446,4 +446,5 @@ grade.
        description sets a target period of 1.0 ns. The synchronizer MTBF is restated at 1 GHz
        (Texture Residency Unit Specification, sections 12.2, 12.3 and 12.6).
      - Sign-off's constraint checks on the grade and the period in its report, Run 32: First
-       Sign-Off of the 1 GHz Grade (TBD-REC1000). Run 30: Synchronizer MTBF (TBD-MTBF).
+       Sign-Off of the 1 GHz Grade (TBD-REC1000). Run 30: Synchronizer MTBF at 800 MHz and 1 GHz, 7.5e16 years at SS at 1 GHz against 1.7e25
+       at 800 MHz.

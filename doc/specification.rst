@@ -1193,8 +1193,18 @@ TBD-REC1000.
 The synchronizers of section 7.4 give a signal one period of the capturing clock, less the
 flops' clock-to-output and setup, to settle before it is used. The synchronizers that capture
 into the ``clk`` domain have 250 ps less of that time at 1 GHz than at 800 MHz. Their mean time
-between failures is restated for both grades in Run 30: Synchronizer MTBF, whose figures are
-TBD-MTBF.
+between failures is stated for both grades in Run 30: Synchronizer MTBF at 800 MHz and 1 GHz.
+Every synchronizer flop is a ``DFFHQNx1_ASAP7_75t_L``, whose master latch resolves with a time
+constant of 13.2 ps and a window of 2.0 ps at SS (8.2 ps and 1.6 ps at TT), from circuit
+simulation of the kit's extracted cell netlist. In the routed 800 MHz block the ``clk``
+synchronizers have at least 1,154 ps to settle at SS and the ``ring_clk`` ones 9,901 ps. With
+each handshake level changing at most once a ``ring_clk`` period (100 million changes a
+second) and each reset pin assumed to change once a microsecond, the block's MTBF at SS is
+1.7e25 years at 800 MHz. At 1 GHz the same delays leave the ``clk`` synchronizers 904 ps and
+the block's MTBF at SS is 7.5e16 years (at TT 1.1e50 and 4.7e36 years). The 1 GHz figures take
+the 800 MHz layout's synchronizer delays and skew, and leave out the 35 ps of clock
+uncertainty, which would divide each figure by about 16; no device variation and no FF corner
+were simulated.
 
 12.7 Path of ``res_ready``
 --------------------------

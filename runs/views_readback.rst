@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================
-Hand-Off Views Read-Back of Run 24
+Run 26: Views Read-Back Trace
 ==================================
 
 1 What was run
