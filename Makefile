@@ -176,7 +176,7 @@ $(CTS_DB): $(CTS_DB).sha256
 cts: $(CTS_DB)
 
 $(ROUTE_DB).sha256: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) flow/route.tcl flow/clock_wires.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
+	$(call stamp,$(CTS_DB) flow/route.tcl flow/clock_wires.tcl flow/scan.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
 
 $(ROUTE_DB): $(ROUTE_DB).sha256
 	@mkdir -p $(LOG_DIR)
@@ -348,9 +348,12 @@ workload-seeds:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 
+# Jobs of the sign-off command, which runs its checks side by side
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: $(FINAL_DB)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory -k reset-x check-routed rc-correlation stage-margins clock-report || status=1; \
 	exit $$status
@@ -534,7 +537,19 @@ cases:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
-ci: ci-signoff flow-ci equivalence early scan-shift reset-x
+# Each further speed grade's checks that need no layout: the lock, the design
+# description and the bench, which runs at the grade's period.
+GRADES = $(patsubst $(BLOCK_DIR)/grade_%.tcl,%,$(wildcard $(BLOCK_DIR)/grade_*.tcl))
+
+.PHONY: ci-grades
+
+ci-grades:
+	for grade in $(GRADES); do \
+	    signoff run signoff/$(BLOCK)-$$grade.toml -j $(THREADS) --only lock,design,bench \
+	        --out $(BUILD)/signoff/$(BLOCK)-$$grade-ci || exit 1; \
+	done
+
+ci: ci-signoff ci-grades flow-ci equivalence early scan-shift reset-x
 
 # ------------------------------------------------------------------------------
 # Floorplan picture

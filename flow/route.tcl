@@ -28,6 +28,8 @@ if {[llength $vt_repair_options] > 0} {
 }
 repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
 repair_hold $route_hold_margin
+source [file join [file dirname [info script]] scan.tcl]
+puts "Scan enable buffers raised to $scan_enable_leaf: [keep_tree_drive $scan_enable_port $scan_enable_leaf]"
 detailed_placement
 hold_clock_cells 0
 check_placement -verbose -report_file_name $reports_dir/4_route_check.rpt

@@ -246,3 +246,44 @@ proc build_fanout_tree {net fanout leaf_cell upper_cell prefix} {
   lappend report [format "source drives %d sinks" [llength $sinks]]
   return $report
 }
+
+# The scan enable is constant in every mode, so timing repair never times its
+# tree and may leave or size weak buffers on it. Sign-off still holds its pins
+# to the slew limit, and reads slew on a weak buffer's long wire well above
+# the layout tool: 251 ps against 160 on one net of a 1 GHz trial layout.
+# Every buffer of the tree below the tree's leaf cell in area takes the leaf
+# cell. Returns the count of buffers changed.
+proc keep_tree_drive {port leaf_cell} {
+  set db     [ord::get_db]
+  set leaf   [$db findMaster $leaf_cell]
+  if {$leaf eq "NULL"} {
+    error "keep_tree_drive: no cell $leaf_cell"
+  }
+  set leaf_area [expr {[$leaf getWidth] * [$leaf getHeight]}]
+  set changed 0
+  set front [list [port_net $port]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [sink_iterms $net] {
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set cell   [lindex [get_lib_cells -quiet */[$master getName]] 0]
+        if {$cell eq "" || ![get_property $cell is_buffer]} {
+          continue
+        }
+        if {[$master getWidth] * [$master getHeight] < $leaf_area} {
+          $inst swapMaster $leaf
+          incr changed
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $changed
+}
