@@ -382,7 +382,9 @@ grade.
      - Runs 27 to 29, with the hold buffers by stage. The routing stage added 1,762 of 8,768 in
        Run 27: 1 GHz Trial, 1,839 of 6,951 in Run 28: 1 GHz Attempt 2, and in Run 29: 1 GHz
        Attempt 3 72 of 2,744 at 1 GHz and 63 of 2,724 at 800 MHz. The stage margins on three
-       seeds of each grade, Run 31: Stage Margins 5 (TBD-SEEDS).
+       seeds of each grade, Run 31: Stage Margins 5: all stages pass on the three seeds of the
+       1 GHz grade and on two of the 800 MHz grade; seed 3 of the 800 MHz grade misses at the
+       routing stage at one output port by 4.0 ps beyond the 15 ps limit (listed).
    * - R30
      - The outline is fixed at 54% utilization, and release 1.1 routed at 53.4%, about 270 um2 or
        2.5% of the cell area below it. Synthesis at 1.0 ns with the upsizing and hold padding of
@@ -431,7 +433,9 @@ grade.
        is given ``GRADE=1000``, and the grade is signed off as the variant ``tru-1000``. Its
        stage margins keep the 800 MHz values. The hold change is in the common flow and is signed
        off at both grades (Texture Residency Unit Stage Margins, sections 7 and 8).
-     - Run 31: Stage Margins 5, three seeds of each grade (TBD-SEEDS). Run 32: First Sign-Off of
+     - Run 31: Stage Margins 5, three seeds of each grade: five of six layouts pass every stage
+       with the 800 MHz margins; seed 3 at 800 MHz misses at the routing stage at one output
+       port. Run 32: First Sign-Off of
        the 1 GHz Grade (TBD-REC1000) and Run 33: Sixth Whole Sign-Off (TBD-REC800). Runs 34 and
        35: Release 1.2, both grades at the release commit (TBD-REL12).
    * - R34

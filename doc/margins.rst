@@ -467,6 +467,27 @@ The values were set on the release 1.1 flow at 800 MHz (section 1). The grade ha
 each cycle, and the flow of section 7 removes the cause that made one seed of Run 22 miss at the
 clock tree stage. The margins are therefore judged again on three placement seeds of each grade
 with the flow of section 7, in Run 31: Stage Margins 5. ``make stage-margins GRADE=1000`` judges
-the grade against sign-off's SS parasitics of its own final layout. The mean, spread and worst
-error of each stage over the three seeds of each grade, and the result of each seed, are
-TBD-SEEDS.
+the grade against sign-off's SS parasitics of its own final layout. The table gives each
+stage's error, its slack less sign-off's before the margin, as mean / spread / worst net of the
+margin, in ps, against the finish stage's extraction, which equals sign-off's SS parasitics but
+for the file's date line.
+
+=====  ====  =====================  =====================  =====================  =====================  =======
+Grade  Seed  Synthesis              Placement              Clock tree             Routing                Check
+=====  ====  =====================  =====================  =====================  =====================  =======
+1 GHz  1     +44.7 / 42.5 / -196.4  +19.2 / 19.7 / -47.2   -37.6 / 11.7 / -57.7   -19.1 / 5.6 / -3.2     pass
+1 GHz  2     +38.2 / 40.0 / -192.7  +37.4 / 13.2 / -55.1   -25.8 / 8.6 / -57.8    -17.1 / 5.2 / -9.2     pass
+1 GHz  3     +21.0 / 49.2 / -155.6  +18.1 / 16.0 / -36.3   -34.6 / 9.6 / -46.9    -16.8 / 4.4 / -1.0     pass
+800    1     +6.6 / 82.5 / -92.2    +73.4 / 18.0 / -20.3   -25.6 / 17.3 / -33.1   -24.5 / 10.2 / -3.7    pass
+800    2     +1.3 / 80.9 / -103.0   +49.6 / 11.2 / -24.4   -29.7 / 14.8 / -37.5   -25.8 / 7.4 / +0.2     pass
+800    3     -2.5 / 84.9 / -79.2    +47.2 / 16.1 / -27.7   -18.0 / 13.9 / -25.9   -26.0 / 8.6 / +19.0    fail
+=====  ====  =====================  =====================  =====================  =====================  =======
+
+At 1 GHz every stage holds on every seed, the routing stage with 1.0 to 9.2 ps to spare, and
+the clock tree stage reads sign-off with a spread of 8.6 to 11.7 ps. The synthesis and
+placement margins hold with 155 to 197 and 36 to 55 ps to spare, so smaller ones would hold on
+these seeds too; as repair targets they were not lowered, since the grade closes with them.
+Seed 3 of the 800 MHz grade misses at the routing stage at one output port, 19.0 ps net of
+the margin, where the extraction moved the register that output ports are timed against and
+the path's skew by 22 ps; that port has 193.9 ps of setup slack, and the miss is listed
+(Run 31: Stage Margins 5).

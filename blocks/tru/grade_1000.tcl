@@ -16,9 +16,8 @@ set clk_period           1000
 
 # The margins are the repair targets of placement, the clock tree stage and
 # routing, and the stage margin check holds each stage to them. They keep the
-# 800 MHz grade's values, which cover what each stage read above sign-off on
-# this grade's own three placement seeds too (stage margin document,
-# section 6).
+# 800 MHz grade's values, which held on three placement seeds of this grade
+# (Texture Residency Unit Stage Margins, section 8).
 set synth_setup_margin   405
 set place_setup_margin   175
 set cts_setup_margin     90
