@@ -410,7 +410,7 @@ def judge(sections, settings, limits, targets, masters, via_layers, scan_twins, 
              and not fnmatch.fnmatchcase(c["name"], skip)]
     twins = {c["name"] for c in components if c["master"] in set(scan_twins.values())}
 
-    # Connectivity, with buffers and inverters looked through. The enable must
+    # Connectivity, with buffers, delay cells and inverters looked through. The enable must
     # reach every scan flop uninverted.
     pin_nets = {}
     net_pins = {}
@@ -434,7 +434,8 @@ def judge(sections, settings, limits, targets, masters, via_layers, scan_twins, 
                 master = master_of.get(inst, "")
                 if inst != "PIN" and pin in masters.get(master, {}).get("outputs", set()):
                     continue
-                if pin == "A" and re.match(r"(BUF|INV|CKINV)", master):
+                # HBnxp67 are the delay cells that hold repair places on scan paths.
+                if pin == "A" and re.match(r"(BUF|INV|CKINV|HB\d)", master):
                     following = (pin_nets.get((inst, "Y")), parity != bool(re.match(r"(INV|CKINV)", master)))
                     if following[0] and following not in seen:
                         seen.add(following)
