@@ -365,8 +365,8 @@ grade.
      - Run 26: Views Read-Back Trace. With switching together turned off, the two timers agreed
        within 0.27 ps on the 1,000 worst endpoints, against 126 endpoints more than 1 ps apart,
        by up to 20.2 ps, with it on. The views read-back on the final run of each grade, Run 32:
-       First Sign-Off of the 1 GHz Grade (TBD-REC1000) and Run 33: Sixth Whole Sign-Off
-       (TBD-REC800).
+       First Sign-Off of the 1 GHz Grade (read-back in both timers within 0.2 ps, every model arc
+       within 4.61 ps) and Run 33: Sixth Whole Sign-Off (TBD-REC800).
    * - R29
      - The routing stage added 1,651 of the block's 3,496 hold buffers in release 1.1, on the
        global route's estimate of the clock wires. On seed 2 of Run 22 they lengthened two replay
@@ -396,8 +396,8 @@ grade.
        Specification, section 12.4).
      - The cell area of every trial against 54%. Run 27: 1 GHz Trial reached 54.6% and Run 28:
        1 GHz Attempt 2 54.2%, both over. Run 29: 1 GHz Attempt 3 reached 53.3% at 1 GHz and
-       53.2% at 800 MHz. The final run of the grade, Run 32: First Sign-Off of the 1 GHz Grade
-       (TBD-REC1000).
+       53.2% at 800 MHz. The final run of the grade, Run 32: First Sign-Off of the 1 GHz Grade,
+       routes at 53.4%.
    * - R31
      - ``res_ready`` drives the drain's advance, the replay read address and the drain's clock
        gate. At 1.0 ns about 1,000 - 560 - 35 - 80 - 55 = 270 ps are left for that path, against
@@ -410,7 +410,7 @@ grade.
      - Run 27: 1 GHz Trial, worst paths by class. The placement at 1.0 ns gave the ``res_*``
        inputs +82.3 ps and the macro inputs from ``res_ready`` +84.1 ps, and the first full
        layout gave ``res_ready`` to the completion unit +25.3 ps at the finish stage. The locked
-       testbench, unchanged, in Run 32: First Sign-Off of the 1 GHz Grade (TBD-REC1000) and
+       testbench, unchanged, in Run 32: First Sign-Off of the 1 GHz Grade (passed) and
        Run 33: Sixth Whole Sign-Off (TBD-REC800).
    * - R32
      - The bench clock defaults to 1.25 ns, and the power check runs the workload at the
@@ -423,7 +423,7 @@ grade.
        its round trip of 100 cycles (Texture Residency Unit Specification, sections 12.1 and
        12.5).
      - Sign-off's bench and power checks on the grade, Run 32: First Sign-Off of the 1 GHz
-       Grade (TBD-REC1000).
+       Grade: both passed, the workload at 1.0 ns with 154.4 mW at TT.
    * - R33
      - The stage margins in the common settings are also repair targets, so setting them for
        the grade, or moving hold repair, changes the released 800 MHz build, and the next
@@ -436,7 +436,8 @@ grade.
      - Run 31: Stage Margins 5, three seeds of each grade: five of six layouts pass every stage
        with the 800 MHz margins; seed 3 at 800 MHz misses at the routing stage at one output
        port. Run 32: First Sign-Off of
-       the 1 GHz Grade (TBD-REC1000) and Run 33: Sixth Whole Sign-Off (TBD-REC800). Runs 34 and
+       the 1 GHz Grade (SIGNOFF PASS, stage margins pass) and Run 33: Sixth Whole Sign-Off
+       (TBD-REC800). Runs 34 and
        35: Release 1.2, both grades at the release commit (TBD-REL12).
    * - R34
      - The plan counted the macros' early clock as a loss on the bank read, but it adds to paths
@@ -450,5 +451,6 @@ grade.
        description sets a target period of 1.0 ns. The synchronizer MTBF is restated at 1 GHz
        (Texture Residency Unit Specification, sections 12.2, 12.3 and 12.6).
      - Sign-off's constraint checks on the grade and the period in its report, Run 32: First
-       Sign-Off of the 1 GHz Grade (TBD-REC1000). Run 30: Synchronizer MTBF at 800 MHz and 1 GHz, 7.5e16 years at SS at 1 GHz against 1.7e25
+       Sign-Off of the 1 GHz Grade: the sdc, constrained and exceptions checks passed with a
+       period of 1 ns. Run 30: Synchronizer MTBF at 800 MHz and 1 GHz, 7.5e16 years at SS at 1 GHz against 1.7e25
        at 800 MHz.

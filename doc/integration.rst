@@ -719,19 +719,22 @@ are listed below against those of Run 24 for the 800 MHz grade.
 =============================================== ========================= ======================
 Figure                                          800 MHz, Run 24           1 GHz, Run 32
 =============================================== ========================= ======================
-``clk`` insertion at the flops, SS              284.5 to 319.3 ps         TBD-REC1000
-``clk`` skew at the flops, SS                   34.7 ps                   TBD-REC1000
-``clk`` insertion at the flops, FF              165.9 to 190.1 ps         TBD-REC1000
-``clk`` skew at the flops, FF                   24.3 ps                   TBD-REC1000
-mean register clock arrival, SS                 302.1 ps                  TBD-REC1000
-least setup slack of a port, SS                 179.1 ps (``res_ready``)  TBD-REC1000
-least hold slack of a port, FF                  8.2 ps (``fill_data``)    TBD-REC1000
-static IR drop, VDD and VSS                     0.94% and 0.70%           TBD-REC1000
+``clk`` insertion at the flops, SS              284.5 to 319.3 ps         283.0 to 330.8 ps
+``clk`` skew at the flops, SS                   34.7 ps                   47.8 ps
+``clk`` insertion at the flops, FF              165.9 to 190.1 ps         166.7 to 200.8 ps
+``clk`` skew at the flops, FF                   24.3 ps                   34.1 ps
+mean register clock arrival, SS                 302.1 ps                  304.6 ps
+least setup slack of a port, SS                 179.1 ps (``res_ready``)  3.8 ps (``req_valid``)
+least hold slack of a port, FF                  8.2 ps (``fill_data``)    2.5 ps (``res_ready``)
+static IR drop, VDD and VSS                     0.94% and 0.70%           1.24% and 0.80%
 =============================================== ========================= ======================
 
 A neighbour's budget starts at the mean register clock arrival (section 7). The read-back of
 section 2.2 and the model comparison of section 2.4 apply to the grade's views unchanged. Their
-results on the views of Run 32 are TBD-REC1000.
+results on the views of Run 32 pass: both timers read the delivered netlist and SPEF within
+0.2 ps of the finish report, and every arc of the SS, TT and FF models lies within 4.61 ps of
+flat timing. The clock figures are the clock report's on the flow's extraction, and the port
+slacks the flow's, which reads setup at SS against sign-off's register.
 
 13 Open Items
 =============

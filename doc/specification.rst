@@ -1156,7 +1156,9 @@ threshold voltages first, which keeps the footprint, before it sizes or buffers 
 repair runs on routed and extracted clock wires and pads no endpoint that meets its margin
 (Texture Residency Unit Stage Margins, section 7). On the trial layout of Run 29: 1 GHz
 Attempt 3 the grade routed at 53.3%, and 5,278 of its 76,040 cells (6.9%) were SLVT. The
-figures of the signed-off layout are TBD-REC1000.
+signed-off layout of Run 32: First Sign-Off of the 1 GHz Grade routes at 53.4%, with 5,278 SLVT
+cells among its 69,559 logic cells (7.6%), 1.24% of static IR drop on VDD and 0.80% on VSS, and
++6.3 ps of setup slack at SS and +5.4 ps of hold at FF.
 
 12.5 Build and sign-off
 -----------------------
@@ -1179,13 +1181,14 @@ grade's views are written to ``build/tru-1000/views``, and the cell keeps the na
 (Texture Residency Unit Integration Notes, section 12).
 
 Sign-off's lock check on the variant judges two items, the files and the pending list. Its
-limits item looks for locked limits under the variant's own name, and there are none, because
-the variant includes those of the 800 MHz grade. The lock check therefore does not judge the
-limits of this grade.
+limits item looks for a locked limits file under the variant's own name, and there is none,
+so it does not itself confirm that the variant includes the locked limits. The variant's
+configuration includes the 800 MHz grade's locked limits, and every check judges the grade
+against them.
 
 The first sign-off of the grade is Run 32: First Sign-Off of the 1 GHz Grade, ``make signoff
-GRADE=1000 THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout. Its verdict is
-TBD-REC1000.
+GRADE=1000 THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout. It printed SIGNOFF PASS
+with 28 checks passing.
 
 12.6 Synchronizer MTBF
 ----------------------
@@ -1257,4 +1260,5 @@ The class of ``res_ready`` closes in the flow, with +82.3 ps on the trial placem
 on the first full layout. The tightest classes are the request and fill inputs and the clock
 gate enables that they drive. The estimated miss was therefore not confirmed, the output buffer
 was not added, and the RTL is the same for both grades. The locked testbench runs unchanged at
-both grades, in Run 32 (TBD-REC1000) and in Run 33: Sixth Whole Sign-Off (TBD-REC800).
+both grades, in Run 32 (bench passed, hit latency 13 cycles, 0.8766 quads a cycle) and in Run
+33: Sixth Whole Sign-Off (TBD-REC800).

@@ -16,3 +16,20 @@ tru,setup_slack_ns,0.178202
 tru,synth_cells,60089
 tru,timed_endpoints,58596
 tru,wire_length_um,730373
+tru-1000,bench_cycles,9126
+tru-1000,bench_hit_latency_cycles,13
+tru-1000,bench_quads_per_cycle,0.8766
+tru-1000,cell_area_um2,10681.2
+tru-1000,core_area_um2,45351.4
+tru-1000,die_area_um2,46485.1
+tru-1000,die_aspect,1.5
+tru-1000,excepted_endpoints,2636
+tru-1000,exceptions,14
+tru-1000,hold_slack_ns,0.005354
+tru-1000,max_delays_ns,1
+tru-1000,period_ns,1
+tru-1000,power_mw,154.424
+tru-1000,setup_slack_ns,0.00629
+tru-1000,synth_cells,60313
+tru-1000,timed_endpoints,58596
+tru-1000,wire_length_um,726388
