@@ -2,20 +2,20 @@ name,figure,value
 tru,bench_cycles,9126
 tru,bench_hit_latency_cycles,13
 tru,bench_quads_per_cycle,0.8766
-tru,cell_area_um2,10704.4
+tru,cell_area_um2,10624.8
 tru,core_area_um2,45351.4
 tru,die_area_um2,46485.1
 tru,die_aspect,1.5
 tru,excepted_endpoints,2636
 tru,exceptions,14
-tru,hold_slack_ns,0.009721
+tru,hold_slack_ns,0.003587
 tru,max_delays_ns,1.25
 tru,period_ns,1.25
-tru,power_mw,138.104
-tru,setup_slack_ns,0.178202
+tru,power_mw,138.14
+tru,setup_slack_ns,0.163483
 tru,synth_cells,60089
 tru,timed_endpoints,58596
-tru,wire_length_um,730373
+tru,wire_length_um,728088
 tru-1000,bench_cycles,9126
 tru-1000,bench_hit_latency_cycles,13
 tru-1000,bench_quads_per_cycle,0.8766
