@@ -366,7 +366,8 @@ grade.
        within 0.27 ps on the 1,000 worst endpoints, against 126 endpoints more than 1 ps apart,
        by up to 20.2 ps, with it on. The views read-back on the final run of each grade, Run 32:
        First Sign-Off of the 1 GHz Grade (read-back in both timers within 0.2 ps, every model arc
-       within 4.61 ps) and Run 33: Sixth Whole Sign-Off (TBD-REC800).
+       within 4.61 ps) and Run 33: Sixth Whole Sign-Off (within 0.2 ps, every arc within 3.40 ps).
+       The views read-back item is closed.
    * - R29
      - The routing stage added 1,651 of the block's 3,496 hold buffers in release 1.1, on the
        global route's estimate of the clock wires. On seed 2 of Run 22 they lengthened two replay
@@ -411,7 +412,7 @@ grade.
        inputs +82.3 ps and the macro inputs from ``res_ready`` +84.1 ps, and the first full
        layout gave ``res_ready`` to the completion unit +25.3 ps at the finish stage. The locked
        testbench, unchanged, in Run 32: First Sign-Off of the 1 GHz Grade (passed) and
-       Run 33: Sixth Whole Sign-Off (TBD-REC800).
+       Run 33: Sixth Whole Sign-Off (passed).
    * - R32
      - The bench clock defaults to 1.25 ns, and the power check runs the workload at the
        constraints' period within 1%, so the grade's power and IR checks fail unless its bench
@@ -437,7 +438,7 @@ grade.
        with the 800 MHz margins; seed 3 at 800 MHz misses at the routing stage at one output
        port. Run 32: First Sign-Off of
        the 1 GHz Grade (SIGNOFF PASS, stage margins pass) and Run 33: Sixth Whole Sign-Off
-       (TBD-REC800). Runs 34 and
+       (SIGNOFF PASS, stage margins pass). Runs 34 and
        35: Release 1.2, both grades at the release commit (TBD-REL12).
    * - R34
      - The plan counted the macros' early clock as a loss on the bank read, but it adds to paths

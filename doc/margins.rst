@@ -444,7 +444,7 @@ Run 29 (d), 800 MHz             2,724         63               2.3%
 The target of a tenth is met on both grades' layouts (d). The layouts of Runs 27 to 29 were
 judged by the flow's finish report only. The stage margins on the new flow are judged in
 section 8, and the sign-off of both grades on it in Run 32: First Sign-Off of the 1 GHz Grade
-(SIGNOFF PASS) and Run 33: Sixth Whole Sign-Off (TBD-REC800).
+(SIGNOFF PASS) and Run 33: Sixth Whole Sign-Off (SIGNOFF PASS); the stage margins pass on both final runs.
 
 8 Margins of the 1 GHz Grade
 ============================

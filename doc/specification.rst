@@ -1261,4 +1261,4 @@ on the first full layout. The tightest classes are the request and fill inputs a
 gate enables that they drive. The estimated miss was therefore not confirmed, the output buffer
 was not added, and the RTL is the same for both grades. The locked testbench runs unchanged at
 both grades, in Run 32 (bench passed, hit latency 13 cycles, 0.8766 quads a cycle) and in Run
-33: Sixth Whole Sign-Off (TBD-REC800).
+33: Sixth Whole Sign-Off (bench passed, with the same figures).

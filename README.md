@@ -6,127 +6,135 @@ detail to the minimum resident level of its region, turns the tap into a 64 KB t
 key, and translates the four keys through an eight-bank page-table cache. Taps whose
 tile is not resident are reissued one level coarser until the packed mip tail;
 misses wait in a 16-entry queue for the MMU; a 64-slot replay buffer returns the
-results in order. The block is hardened flat as `tru` on ASAP7 at 800 MHz, with
-about 69,000 placed cells and 23 SRAM macros.
+results in order. The block is hardened flat as `tru` on ASAP7 in two speed grades
+from one RTL and one outline: the default grade at 800 MHz and a 1 GHz grade
+(`tru-1000`), each with about 69,500 placed cells and 23 SRAM macros.
 
-![Floorplan of the routed block](doc/layout.png)
+![Floorplan of the routed 800 MHz block](doc/layout.png)
 
-The picture is the floorplan of the routed block of Run 24 (commit 7a79e06) on the
-frozen 264.06 x 176.04 um outline: bank units along the north and south edges, the
-region block at the west, the replay macros at the east, the miss and fill logic in
-the north gap, and the monitor keep-out north of the hub, crossed only on M5 and
-above. `make picture` draws it from the final DEF with the macro and pin groups of
-`blocks/tru/picture.toml`, and leaves out the signal routing and the supply grid.
+The picture is the floorplan of the routed 800 MHz block of Run 33 (commit 05e7612) on
+the frozen 264.06 x 176.04 um outline: bank units along the north and south edges,
+the region block at the west, the replay macros at the east, the miss and fill logic
+in the north gap, and the monitor keep-out north of the hub, crossed only on M5 and
+above. `doc/layout_1000.png` is the 1 GHz grade's, from Run 32, on the same
+floorplan. `make picture` (with `GRADE=1000` for the faster grade) draws it from the
+final DEF with the macro and pin groups of `blocks/tru/picture.toml`, and leaves out
+the signal routing and the supply grid.
 
 ## Status
 
-The block is **signed off**. The fifth whole sign-off run (Run 24, `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit 7a79e06) ended with
-SIGNOFF PASS: 27 checks passed, and lock, frozen, antenna, rebuilt, levels, faults and
-record had nothing to judge. The lock check found no locked limits beside that
-checkout, which stood outside the project's work folder, so it compared nothing.
-The release run (Run 25, section "Release 1.1") passed it, with 29 checks passing.
-`runs/signoff.csv` holds the figures of Run 24.
+Both grades are **signed off**. Release 1.2 is commit @RELCOMMIT@: from clean
+checkouts of it, `make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release`
+printed @REL800@ (Run 35), and the same with `GRADE=1000` printed @REL1000@ (Run 34).
+The record runs before it, Run 32 (1 GHz) and Run 33 (800 MHz), both at commit
+05e7612, printed SIGNOFF PASS and wrote the figures in `runs/signoff.csv`, which
+holds a row set for each grade (`tru`, `tru-1000`).
 
-The stage margins, one of the two flow deliverables, now hold on the final run: no
-stage reads more than 15 ps above sign-off, net of its margin, at any of the 1,000
-worst endpoints (Texture Residency Unit Stage Margins, section 1). One deliverable
-and one read-back figure of the hand-off views remain open. They are the project's
-own checks, not sign-off checks, and stand in `signoff/pending` with their figures:
+Open, each in `signoff/pending` with its figures where it is a check of `make
+signoff`:
 
-- RC correlation: 51.1 to 66.3% of nets over 20 um on M2 to M7 come within 10% of
-  sign-off's extraction, against 90%, after a fourth attempt (Run 23). The spread of
-  single nets' capacitance per length sets the limit, and per-layer values fitted to
-  the block would reach at most 43%.
-- Hand-off views read-back: the open timer reads the worst `func` setup slack at SS
-  of the delivered netlist and SPEF 1.2 ps above the layout tool's finish report
-  (179.0 against 177.8 ps), against the read-back's 1 ps tolerance, so `make views`
-  fails on it. Every other read-back passes, and all 2,296 arcs of each corner's
-  timing model agree with flat timing within 4.6 ps (`make compare-models`).
+- RC correlation (both grades): 55.3, 65.5, 63.4, 48.5, 56.2 and 54.3% (800 MHz, Run 33) and 54.4, 68.3, 63.3,
+  49.3, 53.6 and 53.5% (1 GHz, Run 32) of nets over 20 um on M2 to M7 come within
+  10% of sign-off's extraction, against 90%. The spread of single nets'
+  capacitance per length sets the limit; per-layer values fitted to the block
+  would reach at most 43%.
+- Stage margins on seeds: they hold on the final run of each grade and on five of
+  six seed layouts (Run 31). Seed 3 of the 800 MHz grade misses at the routing stage
+  at one output port, 19.0 ps optimistic net of its margin against a 15 ps limit,
+  where the extraction moved the register that output ports are timed against.
+- Mutants 5 and 100 survive (29 of 30 caught, 19 of 20 in control logic). Mutant
+  100 is proved equal at the key stage's ports by a unit proof (`make
+  mutant-proofs`); mutant 5 is not proved harmless, and that target exits with it.
 
 Also noted:
 
-- The margins were set over two rounds of three placement seeds (Run 22). On seed 2
-  of the last round the clock tree stage still read two replay macro write enables
-  70.3 ps beyond its margin, because the routing stage's hold repair lengthened their
-  paths. Seeds 1 (the final layout) and 3 pass every stage.
-- Setup slack at SS is +178.2 ps against +217.9 ps in release 1.0, because placement
-  now repairs toward its 175 ps margin rather than 370 ps, and the later stages no
-  longer resize cells on paths that meet.
-- Mutants (Texture Residency Unit Testbench, section 5.1): sign-off's mutants check at commit e9eeb05
-  caught 29 of 30 over all modules and 19 of 20 in control logic. Mutant 108 (a miss
-  queue entry freed without its settle cycle) is now caught by a refill write-back
-  join case of `fill_race`. Mutant 100 survives, and a unit proof (`make
-  mutant-proofs`) shows it equal to the design at the key stage's ports. Mutant 5
-  survives too: its unit proof shows the change at the classify stage's ports in the
-  first cycle after reset, and no proof over a unit that also holds the replay
-  buffer was run, so the make target exits with that miss.
-- The layout tool's model writer drops a full adder's arc from CON to SN. On the
-  views of Run 20 that made the `miss_credit` setup arc 11.7 ps optimistic; on Run 24
-  the adder is off that port's worst path, and the arc is within 1.9 ps.
-- The SRAM macros' timing and power come from typical views only, and the DRC deck
-  judges 98 of the die's 486 windows in each run.
+- The 800 MHz grade's setup slack at SS is +163.5 ps against +178.2 ps in release
+  1.1, and its hold at FF +3.6 ps against +9.7 ps: the flow now repairs hold once,
+  on routed clock wires, with 2,724 hold buffers where release 1.1 had 3,496, and
+  repairs setup on those clock wires too. Its utilization (53.3%) and cell area
+  are below release 1.1's.
+- The scan enable is constant in both modes, so the flow does not time its tree;
+  the routing stage gives its buffers at least the leaf cell's drive. The worst
+  sign-off slew of the 800 MHz grade, 0.2494 ns at a clock gate's scan enable, is
+  0.6 ps inside the limit.
+- The 1 GHz grade's synchronizers have 904 ps to settle at SS; the block's MTBF at SS
+  is 7.5e16 years at 1 GHz and 1.7e25 years at 800 MHz (Run 30), from the 800 MHz
+  layout's synchronizer delays and without the 35 ps of clock uncertainty.
+- The plan expected the path from `res_ready` to the replay read address to limit
+  the 1 GHz grade. It closes in the flow (+34.3 ps at SS in Run 32), so the RTL is
+  the same for both grades; the request and fill inputs and the clock gates they
+  enable are the tightest classes (Run 27).
+- The SRAM macros' timing and power come from typical views only, the DRC deck
+  judges 98 of the die's 486 windows in each run, and the layout tool's model
+  writer can drop a full adder's CON-to-SN arc (seen on Run 20's views).
 
 ## Targets and results
 
-Every figure comes from Run 24 at commit 7a79e06, unless the row names another run.
-`runs/README.rst` lists the runs and their records.
+Figures of the 800 MHz grade come from Run 33 and those of the 1 GHz grade from Run
+32, both at commit 05e7612, unless the row names another run. `runs/README.rst`
+lists the runs and their records.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | 800 MHz (Run 33) | 1 GHz (Run 32) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz | setup +178.2 ps at SS, +306.7 at TT, +367.9 at FF, both modes | Run 24, 7a79e06 |
-| Hold | met at every corner | +9.7 ps at FF, +15.8 at TT, +22.0 at SS | Run 24, 7a79e06 |
-| Hit latency | at most 13 cycles | 13 cycles | sign-off bench, Run 24 |
-| Sustained throughput, resident-heavy workload | at least 0.8 quads a cycle | 0.8766 on the sign-off run; 0.8370 on the mean of 20 draws (least 0.6667) | Run 24; Run 16, 75d8952 |
-| Cells | about 50,000 (limit 100,000) | 59,330 logic cells (sign-off count), 69,189 placed, 60,089 synthesized | Run 24, 7a79e06 |
-| SRAM macros | 23 | 23 | Run 24 |
-| Outline | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2, 1.50:1 | Run 24, 7a79e06 |
-| Routed utilization | at most 54% | 53.4% | Run 24, 7a79e06 |
-| Keep-out | no cells, no signal below M5 | none in the routed block | Run 24 |
-| Static IR drop | within 2% per rail | 0.94% VDD, 0.70% VSS | Run 24, 7a79e06 |
-| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2324 ns against 0.25 ns at SS | Run 24 |
-| DRC | no class beyond a stock block's | none; 69,531 markers in 17 stock classes not judged | Run 24 |
-| Router markers, LVS | none | 0 router markers; LVS passes | Run 24 |
-| Power | recorded | 138.1 mW at TT on the workload, 128.0 mW of it in the macros | Run 24 |
-| Macro clock offset | at least -20 ps at FF | +2.7 ps at the least | Run 24 |
-| Hold buffers | no padding | 3,496, 1,651 of them added by the routing stage | Run 24 |
-| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 51.1 to 66.3% of nets: open | Run 24 |
-| Stage setup margins | within 15 ps of sign-off | every stage holds; worst +5.0 ps (routing) net of margin | Run 24 |
-| Hand-off models against flat timing | within 5 ps (integration notes) | all 2,296 arcs of each corner within 4.6 ps | Run 24 views |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +163.5 ps at SS, +308.1 at TT, +379.7 at FF | setup +6.3 ps at SS, +103.0 at TT, +142.6 at FF |
+| Hold | met at every corner | +3.6 ps at FF, +14.6 at TT, +22.3 at SS | +5.4 ps at FF, +13.9 at TT, +23.4 at SS |
+| Hit latency | at most 13 cycles | 13 cycles | 13 cycles |
+| Sustained throughput, resident-heavy workload | at least 0.8 quads a cycle | 0.8766 | 0.8766 (bench at 1.0 ns) |
+| Cells | about 50,000 (limit 100,000) | 59,330 logic (sign-off count), 68,752 placed, 60,089 synthesized | 59,482 logic (sign-off count), 69,559 placed, 60,313 synthesized |
+| SLVT share | at most 28% | 0.5% (340 cells) | 7.6% (5,278 cells) |
+| SRAM macros | 23 | 23 | 23 |
+| Outline | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2 | the same |
+| Routed utilization | at most 54% | 53.3% | 53.4% |
+| Static IR drop | within 2% per rail | 0.87% VDD, 0.70% VSS | 1.24% VDD, 0.80% VSS |
+| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2494 ns, a clock gate's scan enable | no pin over; worst slew 0.2218 ns |
+| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (72,140 stock markers); 0; LVS passes | none beyond stock (69,972 stock markers); 0; LVS passes |
+| Power at TT on the workload | recorded | 138.1 mW, 128.0 mW of it in the macros | 154.4 mW, 142.0 mW of it in the macros |
+| Macro clock offset | at least -20 ps at FF | -13.9 ps at the least | -9.5 ps at the least |
+| Hold buffers, routing stage's share | at most a tenth | 2,724, 63 from routing (2.3%) | 2,744, 72 from routing (2.6%) |
+| Stage setup margins | within 15 ps of sign-off | every stage holds; worst +5.2 ps (routing) net of margin | every stage holds; worst -0.5 ps (routing) net of margin |
+| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 48.5 to 65.5%: open | 49.3 to 68.3%: open |
+| Views read-back and models | read-back within 1 ps; models within 5 ps | within 0.2 ps; arcs within 3.40 ps | within 0.2 ps; arcs within 4.61 ps |
+| Synchronizer MTBF at SS | stated | 1.7e25 years (Run 30) | 7.5e16 years (Run 30) |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit f2c1290: the RTL of release 1.0, a testbench with the short
-reset pulse and refill join cases, the flow of Run 24 and the figures of that run.
-From a clean checkout of that commit, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-(Run 25) rebuilt the block byte for byte and printed `SIGNOFF PASS tru: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, with the lock and record checks
-passing and mutants 5 and 100 the only survivors; `runs/release_1_1.rst` records the
-run. Later commits change only documents and the wording of the pending list.
-What changed from release 1.0:
+Release 1.2 is commit @RELCOMMIT@, which holds the RTL and testbench of release 1.1,
+the flow and constraints of Runs 32 and 33, and their figures in `runs/signoff.csv`.
+`runs/release_1_2.rst` records its two runs. What changed from release 1.1:
 
-- Synthesis builds the buffer trees of wide data nets and times the planned clock
-  leads, the repairs after placement keep the paths that met, placement takes a seed,
-  and the stage margins are 405, 175, 90 and 10 ps, set over six layouts.
-- The finish stage extracts with OpenROAD, as sign-off does, and the RC correlation is
-  judged against sign-off's own parasitics; the M7 cover comes from the grid settings.
-- `make compare-models` holds the hand-off models to flat timing within 5 ps.
-- The floorplan picture, the mutant cases and unit proofs, review rows R24 to R27.
+- A 1 GHz grade from the same RTL and outline: `make GRADE=1000` reads
+  `blocks/tru/grade_1000.tcl` (period, margins), builds in `build/tru-1000` and signs
+  off with `signoff/tru-1000.toml`, whose design description sets `clk` to 1.0 ns.
+  The constraints take the period from `CLK_PERIOD`; the reset and crossing bounds
+  and the scan ports' functional budgets follow it.
+- Hold is repaired before the signal nets are routed: the clock tree stage routes
+  and extracts the clock nets, repairs setup and hold on them with the kit's delay
+  cells allowed to hold repair, and the routing stage adds under a tenth of the hold
+  buffers (release 1.1: 1,651 of 3,496).
+- Setup repair swaps threshold voltages before it sizes or buffers; the layout tool
+  times inputs that carry one signal one by one and reads the constraints at SS
+  alone, as sign-off does, which closed the views read-back miss of release 1.1
+  (Run 26).
+- The scan enable tree keeps its leaf drive, a finish stage whose extracted timing
+  misses runs an ECO round, `make path-classes` reports slack by path class, `make
+  hold-buffers` by stage, and CI runs each grade's lock, design and bench checks.
+- Records: trial and attempts at 1 GHz (Runs 27 to 29), synchronizer MTBF (Run 30),
+  stage margins on both grades (Run 31), review rows R28 to R34, the specification's
+  section 12 and the integration notes' section 12 on the grade.
 
-Release 1.0 (commit e63fcf3, Run 21) stays buildable from its own checkout.
+Releases 1.1 (f2c1290) and 1.0 (e63fcf3) stay buildable from their own checkouts.
 
-The stages of Run 25 took the times below at eight threads.
+The stages of Run 32 took the times below at eight threads, with the sign-off
+command at twelve jobs.
 
 | Stage | Time |
 |---|---|
-| technology set-up and synthesis | 18 s |
-| floorplan | 9 s |
-| placement | 17 s |
-| clock trees | 1 min 37 s |
-| routing | 1 min 48 s |
-| finish (fill, GDS, extraction) | 1 min 43 s |
-| sign-off command | 40 min 4 s |
-| project's own checks | 3 min 1 s |
+| technology set-up, synthesis, floorplan, placement | 1 min 5 s |
+| clock trees (with clock routing and extraction) | 2 min 2 s |
+| routing | 1 min 16 s |
+| finish (fill, GDS, extraction) | 1 min 55 s |
+| sign-off command | 33 min 7 s |
+| project's own checks | 3 min 37 s |
 
 ## Layout of the repository
 
@@ -135,40 +143,44 @@ The stages of Run 25 took the times below at eight threads.
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them; `rtl/macros/` holds the project's simulation models of the SRAM macros |
 | `tb/` | the self-checking top-level testbench and `tb/run.sh` |
 | `model/` | the Python reference model and the Murphi protocol models |
-| `doc/` | specification, interface, protocol models, design review, stage margins, integration notes |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | technology set-up generator and the layout stages, common to every partition |
-| `blocks/tru/` | the unit's own make variables, layout settings, macro and pin placement and floorplan targets |
+| `doc/` | specification, interface, protocol models, design review, stage margins, integration notes, the floorplan pictures |
+| `constraints/` | `func.sdc` and `shift.sdc`, whose core period follows the grade |
+| `flow/` | technology set-up generator and the layout stages, common to every partition and grade |
+| `blocks/tru/` | the unit's own make variables, layout settings, macro and pin placement, floorplan targets and the 1 GHz grade's settings |
+| `designs/` | the design description of the 1 GHz grade |
 | `scripts/` | the project's own checks, reports and the layout picture |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of both grades, the entries they share, locked limits and the list of open items |
 | `runs/` | the table of runs and the record of each run that decided something |
-| `tools/` | everything that names a particular tool: synthesis script, command lines, versions |
+| `tools/` | everything that names a particular tool: synthesis script, command lines, options, versions and notes |
 
 ## Building and testing
 
 The flow needs the sign-off command `signoff` (version 1.6d was used), which is the
 project's sign-off, and the synthesis, layout, simulation and equivalence tools
 listed with their versions and steps in `tools/README.rst`, plus OpenROAD, OpenSTA,
-KLayout, Verilator and the ASAP7 platform under `$FLOW_HOME`. Build outputs go to
-`build/`. Every tool runs on `THREADS` threads (4 unless given), and a run repeats
-exactly for a given thread count.
+KLayout, Verilator, ngspice (for `scripts/mtbf.py`) and the ASAP7 platform under
+`$FLOW_HOME`. Build outputs go to `build/`. Every tool runs on `THREADS` threads (4
+unless given), and a run repeats exactly for a given thread count; `THREADS=4` and
+`THREADS=8` gave the same final DEF on both grades.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`,
-the flow from synthesis through placement with its checks (constraints, cells,
-supply grid, floorplan and scan targets), the equivalence of the placed netlist with
-the RTL, the early sign-off run on the placed design, the scan shift through every
-chain and the four-state reset run. A clean checkout of commit f2c1290 passed it in
-18 min 9 s.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` of
+the 800 MHz grade, and `lock`, `design` and `bench` of the 1 GHz grade (its bench at
+1.0 ns), the flow from synthesis through placement with its checks (constraints,
+cells, supply grid, floorplan and scan targets), the equivalence of the placed
+netlist with the RTL, the early sign-off run on the placed design, the scan shift
+through every chain and the four-state reset run. A clean checkout of commit
+@CICOMMIT@ passed it in @CITIME@.
 
-Other targets: `make model` (Murphi models and the reference model's self-test),
-`make bench` (every testbench run), `make workload-seeds` (the workload on 20 draws),
-`make finish` (the layout to GDS; `PLACE_SEED=n` draws another placement), `make
-views` (the hand-off views, their read-back and `make compare-models`, the models
-against flat timing), `make picture`, `make hold-buffers`, `make mutant-proofs` (unit
-proofs of the surviving mutants), `make cases` (each own check on a bad input), and
-`make signoff` (the flow to GDS, the whole sign-off run and the project's own
-checks). None of these is part of CI.
+Every target takes `GRADE=1000` for the 1 GHz grade. Other targets: `make model`
+(Murphi models and the reference model's self-test), `make bench` (every testbench
+run), `make workload-seeds` (the workload on 20 draws), `make finish` (the layout to
+GDS; `PLACE_SEED=n` draws another placement), `make views` (the hand-off views, their
+read-back and `make compare-models`), `make picture`, `make hold-buffers`, `make
+path-classes`, `make mutant-proofs` (unit proofs of the surviving mutants), `make
+cases` (each own check on a bad input), and `make signoff` (the flow to GDS, the
+whole sign-off run and the project's own checks; `SIGNOFF_JOBS` sets its jobs). None
+of these is part of CI.
