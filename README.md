@@ -23,9 +23,10 @@ the signal routing and the supply grid.
 
 ## Status
 
-Both grades are **signed off**. Release 1.2 is commit @RELCOMMIT@: from clean
-checkouts of it, `make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release`
-printed @REL800@ (Run 35), and the same with `GRADE=1000` printed @REL1000@ (Run 34).
+Both grades are **signed off**. Release 1.2 is commit dcb520d; the release runs
+from clean checkouts of it, `make signoff GRADE=1000 THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release` (Run 34) and the same without `GRADE` (Run 35), had not
+ended at this commit.
 The record runs before it, Run 32 (1 GHz) and Run 33 (800 MHz), both at commit
 05e7612, printed SIGNOFF PASS and wrote the figures in `runs/signoff.csv`, which
 holds a row set for each grade (`tru`, `tru-1000`).
@@ -98,7 +99,7 @@ lists the runs and their records.
 
 ## Release 1.2
 
-Release 1.2 is commit @RELCOMMIT@, which holds the RTL and testbench of release 1.1,
+Release 1.2 is commit dcb520d, which holds the RTL and testbench of release 1.1,
 the flow and constraints of Runs 32 and 33, and their figures in `runs/signoff.csv`.
 `runs/release_1_2.rst` records its two runs. What changed from release 1.1:
 
@@ -173,7 +174,7 @@ the 800 MHz grade, and `lock`, `design` and `bench` of the 1 GHz grade (its benc
 cells, supply grid, floorplan and scan targets), the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design, the scan shift
 through every chain and the four-state reset run. A clean checkout of commit
-@CICOMMIT@ passed it in @CITIME@.
+53e3775 passed it in 22 min 49 s.
 
 Every target takes `GRADE=1000` for the 1 GHz grade. Other targets: `make model`
 (Murphi models and the reference model's self-test), `make bench` (every testbench
