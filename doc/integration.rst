@@ -12,10 +12,12 @@ ring. It is hardened flat as the single level ``tru`` on ASAP7, with 23 SRAM mac
 block of Run 24: Fifth Whole Sign-Off holds 69,189 placed cells, 13,528 of them flops, at 53.4%
 of the core.
 
-The block is signed off: Run 24 ended with SIGNOFF PASS at commit 7a79e06. One deliverable of
-the flow remains open, the RC correlation, as section 13 lists. Unless another run is named,
-every figure below comes from the routed database of Run 24, and the views, their read-back and
-the model comparison of section 2 were made from that database by ``make views``.
+The block is signed off: Run 24 ended with SIGNOFF PASS at commit 7a79e06, and in release 1.2
+both grades did, the 800 MHz grade in Run 33 and the 1 GHz grade in Run 32 (section 12). One
+deliverable of the flow remains open, the RC correlation, as section 13 lists. Unless another
+run is named, every figure below comes from the routed database of Run 24, and the views, their
+read-back and the model comparison of section 2 were made from that database by ``make
+views``.
 
 2 Views
 =======
@@ -109,10 +111,13 @@ OpenSTA, ``func``, SS       179.0 / 22.6       177.8 / 21.8       fail
 
 OpenSTA reads the setup slack 1.2 ps above the finish report, beyond the 1 ps tolerance, and
 the hold slack 0.8 ps above it, so this check and ``make read-views`` fail on the views of
-Run 24. The miss is open (section 13). The layout tool's worst setup path at SS lies inside the
-block, since every port path has at least 179.1 ps in its read-back (section 7), and OpenSTA
-reads no path below 179.0 ps, so the two timers differ by at least 1.2 ps on a path inside the
-block. That path has not been traced.
+Run 24. Run 26: Views Read-Back Trace found the cause: the layout tool timed the inputs of a
+gate that carry one signal as switching together, which OpenSTA and sign-off do not, and one
+such OA332x1 on its worst path took 4.0 ps more there; the port reference register picked over
+all scenes gave 0.69 ps of the hold gap. From release 1.2 on, the layout tool times such inputs
+one by one and reads the constraints at SS alone, and the read-back of the views of Runs 32 and
+33 passes on both grades: OpenSTA reads the ``func`` setup and hold at SS within 0.2 ps of the
+finish report (160.8 against 160.6 ps at 800 MHz, 3.8 against 3.8 ps at 1 GHz).
 
 2.3 Estimates
 -------------
@@ -739,12 +744,13 @@ slacks the flow's, which reads setup at SS against sign-off's register.
 13 Open Items
 =============
 
-The following are not delivered at this revision, or are open with the figures of Run 24.
+The following are not delivered at this revision, or are open.
 
 * The RC correlation of section 11.3.
-* The read-back of the views (section 2.2). OpenSTA reads 179.0 ps of setup and 22.6 ps of hold
-  slack in ``func`` at SS, against 177.8 ps and 21.8 ps in the finish report, beyond the 1 ps
-  tolerance, so ``make read-views`` fails.
+* The 800 MHz figures of sections 2 to 11 are those of Run 24. Release 1.2's 800 MHz layout,
+  Run 33: Sixth Whole Sign-Off, has +163.5 ps of setup at SS, +3.6 ps of hold at FF, 0.87% and
+  0.70% of IR drop and a macro clock offset of -13.9 ps at FF; its record lists the figures that
+  moved.
 * A route for the monitor's connections (section 4).
 * The layouts of the SRAM macros, which the GDS leaves empty (section 2.1).
 

@@ -166,3 +166,14 @@ of the read-back looks up each unannotated driver as a pin, so an unannotated in
 counted as unloaded without its loads being looked at. The 110 ports it counted here are input
 bits that the netlist does not use (``fill_data[70]`` to ``fill_data[123]`` and
 ``req_quad[200]`` to ``req_quad[255]``), but a loaded port without parasitics would pass too.
+
+8 What followed
+===============
+
+The flow took both causes in (commits c5f58fb and a2e6e89): every layout tool session now
+times the inputs of one signal one by one, and reads each mode's constraints with only its slow
+scene in view. On the views of Run 33: Sixth Whole Sign-Off (800 MHz) OpenSTA read 160.8 ps of
+setup and 19.2 ps of hold in ``func`` at SS against the finish report's 160.6 and 19.1 ps, and
+on those of Run 32: First Sign-Off of the 1 GHz Grade 3.8 and 20.6 ps against 3.8 and 20.8 ps;
+``make views`` passed on both, with every model arc within 3.40 and 4.61 ps of flat timing.
+
