@@ -396,8 +396,8 @@ grade.
        more delay per area, and pads no endpoint that meets its margin (Texture Residency Unit
        Specification, section 12.4).
      - The cell area of every trial against 54%. Run 27: 1 GHz Trial reached 54.6% and Run 28:
-       1 GHz Attempt 2 54.2%, both over. Run 29: 1 GHz Attempt 3 reached 53.3% at 1 GHz and
-       53.2% at 800 MHz. The final run of the grade, Run 32: First Sign-Off of the 1 GHz Grade,
+       1 GHz Attempt 2 54.2%, both over. Run 29: 1 GHz Attempt 3 reached 53.4% at 1 GHz and
+       53.3% at 800 MHz. The final run of the grade, Run 32: First Sign-Off of the 1 GHz Grade,
        routes at 53.4%.
    * - R31
      - ``res_ready`` drives the drain's advance, the replay read address and the drain's clock

@@ -378,11 +378,11 @@ Three attempts at 1 GHz led to this flow. Each figure below is from the flow's f
 except where a sign-off run is named.
 
 Run 27: 1 GHz Trial made the first full layout at 1.0 ns, with setup repair swapping threshold
-voltages first and the flow otherwise as in release 1.1. Its worst setup slack was +30.5 ps after
-placement on ideal clocks, -126.8 ps after the clock tree, -19.0 ps after global routing and
+voltages first and the flow otherwise as in release 1.1. Its worst setup slack was +33.7 ps after
+placement on ideal clocks (+30.5 ps without the swaps first), -126.8 ps after the clock tree, -19.0 ps after global routing and
 -4.2 ps at the finish. It held 8,768 hold buffers. The clock tree stage added 7,003 of them, 233
 inside its setup repair, and the routing stage 1,762. Its cells took 24,773 um2, over the
-24,510 um2 that 54% of the core allows, and 2,714 cells (3.3%) were SLVT.
+24,490 um2 that 54% of the core allows, and 2,714 cells (3.3%) were SLVT.
 
 Run 28: 1 GHz Attempt 2 repaired hold on the routed and extracted clock nets before the signal
 nets were routed. The routing stage still added 1,839 of 6,951 hold buffers (26%), because it
@@ -413,12 +413,12 @@ Run 27, 1 GHz                   -4.2        +16.1       +8.0        24,773      
 Run 28, 1 GHz                   +16.3       +14.7       +7.2        24,595        54.2%
 Run 29 (a), 1 GHz               +11.8       -1.5        +1.5        24,394        53.7%
 Run 29 (b), 1 GHz               +8.6        +29.7       +13.6       24,385        53.7%
-Run 29 (c), 1 GHz               +5.2        +12.1       +5.3        24,210        53.3%
-Run 29 (d), 1 GHz               +7.5        +22.3       +7.5        24,214        53.3%
-Run 29 (a), 800 MHz             +140.6      +15.0       +2.6        24,214        53.3%
+Run 29 (c), 1 GHz               +5.2        +12.1       +5.3        24,210        53.4%
+Run 29 (d), 1 GHz               +7.5        +22.3       +7.5        24,214        53.4%
+Run 29 (a), 800 MHz             +140.6      +15.0       +2.6        24,214        53.4%
 Run 29 (b), 800 MHz             +156.7      +23.4       +10.0       24,377        53.7%
-Run 29 (c), 800 MHz             +166.7      -1.5        -2.8        24,154        53.2%
-Run 29 (d), 800 MHz             +165.4      +17.8       +2.9        24,157        53.2%
+Run 29 (c), 800 MHz             +166.7      -1.5        -2.8        24,154        53.3%
+Run 29 (d), 800 MHz             +165.4      +17.8       +2.9        24,157        53.3%
 ==============================  ==========  ==========  ==========  ============  ======
 
 Layout (c) at 800 MHz missed hold at ``req_quad`` inputs after extraction, with 7 ps kept after

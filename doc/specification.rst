@@ -1155,7 +1155,7 @@ Sign-Off, so the grade has little area to spend on repair. Setup repair therefor
 threshold voltages first, which keeps the footprint, before it sizes or buffers cells. Hold
 repair runs on routed and extracted clock wires and pads no endpoint that meets its margin
 (Texture Residency Unit Stage Margins, section 7). On the trial layout of Run 29: 1 GHz
-Attempt 3 the grade routed at 53.3%, and 5,278 of its 76,040 cells (6.9%) were SLVT. The
+Attempt 3 the grade routed at 53.4%, and 5,278 of its 76,040 cells (6.9%) were SLVT. The
 signed-off layout of Run 32: First Sign-Off of the 1 GHz Grade routes at 53.4%, with 5,278 SLVT
 cells among its 69,559 logic cells (7.6%), 1.24% of static IR drop on VDD and 0.80% on VSS, and
 +6.3 ps of setup slack at SS and +5.4 ps of hold at FF.

@@ -38,6 +38,9 @@ Run 27, attempt 1              -4.2        +16.1       +8.0        24,773
 attempt 2                      +16.3       +14.7       +7.2        24,595
 =============================  ==========  ==========  ==========  ==============
 
+The cell area was 23,773 um2 (52.4% of the 45,351 um2 core) after placement, as in Run 27,
+and 24,444 um2 (53.9%) after the clock tree stage, against 24,623 um2 (54.3%) in Run 27.
+
 Setup now met at the finish stage, with the port delays read against the register that the
 constraints pick over all scenes (Run 29 moved this to SS alone). Hold buffers fell from
 8,768 to 6,951, but the routing stage still added 1,839 of them (26%): its hold repair at a

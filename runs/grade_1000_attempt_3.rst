@@ -46,6 +46,22 @@ Layout  Grade  Setup (ps)  Hold SS     Hold FF     Cell area (um2)  Routing stag
 (d)     800    +165.4      +17.8       +2.9        24,157           63 of 2,724
 ======  =====  ==========  ==========  ==========  ===============  ===================
 
+Utilization of the core (45,351 um2) after placement and after the clock tree stage, from
+the stages' own reports (standard cells and macros):
+
+======  =====  ==================  ==================
+Layout  Grade  After placement     After clock tree
+======  =====  ==================  ==================
+(a)     1 GHz  23,773 um2 (52.4%)  24,390 um2 (53.8%)
+(a)     800    23,697 um2 (52.3%)  24,214 um2 (53.4%)
+(b)     1 GHz  23,776 um2 (52.4%)  24,316 um2 (53.6%)
+(b)     800    23,707 um2 (52.3%)  24,325 um2 (53.6%)
+(c)     1 GHz  23,776 um2 (52.4%)  24,208 um2 (53.4%)
+(c)     800    23,707 um2 (52.3%)  24,153 um2 (53.3%)
+(d)     1 GHz  23,776 um2 (52.4%)  24,208 um2 (53.4%)
+(d)     800    23,707 um2 (52.3%)  24,153 um2 (53.3%)
+======  =====  ==================  ==================
+
 Release 1.1 (Run 24) had +178.2 ps of setup and +9.7 ps of hold at FF at sign-off, 24,238 um2
 of cells and 3,496 hold buffers, 1,651 of them from the routing stage.
 
@@ -59,8 +75,8 @@ of cells and 3,496 hold buffers, 1,651 of them from the routing stage.
   estimate, most of it on input ports (``req_quad`` into the request entries, ``scan_in`` into
   the bank control), whose reference register moves with the clock wires: (c) missed by 2.8 ps
   at FF on the 800 MHz grade with a 7 ps margin; (d) with 12 ps holds both grades.
-* The cell area of the 1 GHz grade in (d) is 24,214 um2, 53.3% of the core, with 5,278 SLVT
-  cells (6.9%). The 800 MHz grade's is 24,157 um2 (53.2%), 81 um2 less than release 1.1's.
+* The cell area of the 1 GHz grade in (d) is 24,214 um2, 53.4% of the core, with 5,278 SLVT
+  cells (6.9%). The 800 MHz grade's is 24,157 um2 (53.3%), 81 um2 less than release 1.1's.
 * The 800 MHz grade's setup slack at SS is 12.8 ps lower than release 1.1's, with 165 ps
   still in hand. The cause was not traced; the clock tree stage now repairs setup on the
   routed clock nets rather than on their estimate, and every stage stops at its margin.

@@ -51,12 +51,13 @@ tighter. Its closure is read on the layouts below.
 3 First attempt: threshold swaps first
 ======================================
 
-The finish stage's report of the first full layout (SS setup, SS and FF hold):
+The stages' reports of the first full layout (SS setup, SS and FF hold):
 
 ==========================  ==========  ==========  ==========  ==============
 Stage                       Setup (ps)  Hold SS     Hold FF     Cell area
                                         (ps)        (ps)        (um2)
 ==========================  ==========  ==========  ==========  ==============
+placement (ideal clocks)    +33.7                               23,773
 clock tree                  -126.8      +18.8       +6.9        24,623
 global route                -19.0       +22.8       +10.5       24,773
 finish (extracted)          -4.2        +16.1       +8.0        24,773 (54.6%)
