@@ -439,7 +439,7 @@ grade.
        port. Run 32: First Sign-Off of
        the 1 GHz Grade (SIGNOFF PASS, stage margins pass) and Run 33: Sixth Whole Sign-Off
        (SIGNOFF PASS, stage margins pass). Runs 34 and
-       35: Release 1.2, both grades at the release commit (TBD-REL12).
+       35: Release 1.2, both grades at the release commit: SIGNOFF PASS with 29 checks each.
    * - R34
      - The plan counted the macros' early clock as a loss on the bank read, but it adds to paths
        out of the macros and takes from paths into them. The locked 1.25 ns is a longest period,

@@ -23,11 +23,13 @@ the signal routing and the supply grid.
 
 ## Status
 
-Both grades are **signed off**. Release 1.2 is commit dcb520d; the release runs
-from clean checkouts of it, `make signoff GRADE=1000 THREADS=8 SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--release` (Run 34) and the same without `GRADE` (Run 35), had not
-ended at this commit.
-The record runs before it, Run 32 (1 GHz) and Run 33 (800 MHz), both at commit
+Both grades are **signed off**. Release 1.2 is commit dcb520d (tag `release-1.2`).
+From clean checkouts of it, `make signoff GRADE=1000 THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release` (Run 34) printed `SIGNOFF PASS tru-1000: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, and the same without `GRADE`
+(Run 35) printed `SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, with the lock and record checks passing; each rebuilt its
+record run's layout byte for byte (`runs/release_1_2.rst`). The record runs before it, Run 32 (1 GHz) and Run 33 (800 MHz), both at commit
 05e7612, printed SIGNOFF PASS and wrote the figures in `runs/signoff.csv`, which
 holds a row set for each grade (`tru`, `tru-1000`).
 
@@ -105,7 +107,10 @@ lists the runs and their records.
 
 Release 1.2 is commit dcb520d, which holds the RTL and testbench of release 1.1,
 the flow and constraints of Runs 32 and 33, and their figures in `runs/signoff.csv`.
-`runs/release_1_2.rst` records its two runs. What changed from release 1.1:
+`runs/release_1_2.rst` records its two runs, Runs 34 and 35, both SIGNOFF PASS with
+29 checks. Later commits change only documents, the pending list's wording and
+rows, and add the project's check of the variant's limits to `make ci`. What changed
+from release 1.1:
 
 - A 1 GHz grade from the same RTL and outline: `make GRADE=1000` reads
   `blocks/tru/grade_1000.tcl` (period, margins), builds in `build/tru-1000` and signs
@@ -178,7 +183,7 @@ the 800 MHz grade, and `lock`, `design` and `bench` of the 1 GHz grade (its benc
 cells, supply grid, floorplan and scan targets), the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design, the scan shift
 through every chain and the four-state reset run. A clean checkout of commit
-53e3775 passed it in 22 min 49 s.
+04c5558 passed it in 23 min 37 s.
 
 Every target takes `GRADE=1000` for the 1 GHz grade. Other targets: `make model`
 (Murphi models and the reference model's self-test), `make bench` (every testbench
