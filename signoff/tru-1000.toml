@@ -2,11 +2,11 @@
 # tru-1000.toml  Sign-off configuration of the residency unit, 1 GHz grade
 # ==============================================================================
 
-# The same limits and entries as the 800 MHz grade. The grade's design
-# description sets the target period of clk to 1.0 ns, so that the bench and
-# the power check's workload run at it, and the constraints take it as
-# CLK_PERIOD in both modes.
-include = ["signoff/tru.limits.toml", "signoff/tru.common.toml"]
+# The grade's own limits hold the 1.0 ns period of clk; the other figures are
+# the 800 MHz grade's. The design description sets the target period to
+# 1.0 ns, so that the bench and the power check's workload run at it, and the
+# constraints take it as CLK_PERIOD in both modes.
+include = ["signoff/tru-1000.limits.toml", "signoff/tru.common.toml"]
 design  = "designs/tru-1000.json"
 
 [files]

@@ -45,10 +45,6 @@ signoff`:
   six seed layouts (Run 31). Seed 3 of the 800 MHz grade misses at the routing stage
   at one output port, 19.0 ps optimistic net of its margin against a 15 ps limit,
   where the extraction moved the register that output ports are timed against.
-- Sign-off's lock check on the 1 GHz variant lists no limits item, since it looks
-  for a locked limits file under the variant's own name; a pending row starting
-  with 'tool:' says so, and `scripts/includes_limits.py`, run by `make ci`, checks
-  that the variant's configuration includes the locked limits.
 - Mutants 5 and 100 survive (29 of 30 caught, 19 of 20 in control logic). Mutant
   100 is proved equal at the key stage's ports by a unit proof (`make
   mutant-proofs`); mutant 5 is not proved harmless, and that target exits with it.
