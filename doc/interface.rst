@@ -491,3 +491,97 @@ its write-back slot, or of the first slot of the sweep for INVALIDATE_ALL.
    * - A quad and a fill-port message at the accept stage
      - The message takes its bubbles first, with ``req_ready`` low. It never delays a quad
        already accepted.
+
+9 ECO 1: Tail Fault Status
+==========================
+
+A tail fault is a result lane with status 4 (fault): the packed mip tail answered nonresident,
+although the driver keeps the tail resident. ECO 1 reports it on the register ring. Its layouts
+of both speed grades behave as sections 1 to 8 describe, except as this section gives. No port,
+pin, budget or timing of the other registers changes, and sections 1 to 8 remain those of the
+base design.
+
+9.1 Registers
+-------------
+
+ECO 1 adds the two register bits listed below. STATUS bits 7:5 still read 0, and CONTROL bits
+7:4 are still ignored.
+
+======== === ============= ====== ===========================================================
+Register Bit Name          Reset  Meaning
+======== === ============= ====== ===========================================================
+CONTROL  3   CLEAR_FAULT   \-     write 1 to clear STATUS bit 4; reads 0
+STATUS   4   tail fault    0      set once a result with a fault lane has been transferred
+                                  since the last clear or ``rst_n``
+======== === ============= ====== ===========================================================
+
+The flag behind STATUS bit 4 is set at every ``clk`` edge that transfers a result (``res_valid``
+and ``res_ready`` high) in which at least one lane's status field is 4. It is cleared by a write
+of 1 to CONTROL bit 3 (section 9.2) and while the core is held in reset by ``rst_n``. CONTROL
+bit 2 keeps its meaning and clears only STATUS bit 3, and bit 3 clears only bit 4, so a write
+of 0x0C clears both. Nothing else changes bit 4: neither a COMMIT, a refused write nor a
+read-back.
+
+9.2 Reading and clearing the flag
+---------------------------------
+
+The flag is held in the ``clk`` domain. STATUS bit 4 returns it through a two-flop synchronizer
+on ``ring_clk``, so a read whose data byte is taken at ``ring_clk`` edge R returns the flag as
+sampled at edge R - 2. A fault result transferred at ``clk`` edge F is therefore seen by every
+read whose data byte is taken at the fourth ``ring_clk`` edge after F or later, until a later
+clear takes effect.
+
+A write of 1 to CONTROL bit 3 is taken at the edge W that takes its data byte, and reaches the
+flag through a request and acknowledge handshake. The request rises at W, and the core takes the
+clear at exactly one ``clk`` edge C, the third or fourth ``clk`` edge after W. The flag is 0 after
+C, unless a fault result is transferred at C or later: such a result sets the flag again, so no
+fault after a clear is lost. The acknowledge returns to the ring at W + 2, the request falls at
+W + 3 and the handshake ends at W + 5, after the acknowledge has fallen.
+
+A CLEAR_FAULT written while a handshake is in flight (W + 1 to W + 5, which the three-byte frames
+make W + 3 to W + 5) is held as one pending clear and sent at W + 6. Further writes while it is
+held merge into it, because its clear edge follows all of them. The bounds below hold at both
+grades, for any ``clk`` period of at most 1.25 ns with ``ring_clk`` at 10 ns. Each assumes that
+no fault result is transferred at or after the clear edge.
+
+======================================================= ==================================================
+Case                                                    STATUS bit 4 reads 0 in every read whose data
+                                                        byte is taken at
+======================================================= ==================================================
+lone CLEAR_FAULT at W, no handshake in flight           W + 3 or later, which is the next frame
+CLEAR_FAULT at W2 while a handshake is in flight        W2 + 6 or later
+======================================================= ==================================================
+
+9.3 Resets
+----------
+
+The outcome of each reset for the flag and for a clear in flight is listed below. The request,
+the pending clear and the ring side of the handshake are in the ``ring_clk`` domain, and the
+flag and the acknowledge in the ``clk`` domain. The synchronizers of the handshake and of the flag
+have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - The flag is 0 while the core is in reset, and a read whose data byte is taken at the
+       fourth ``ring_clk`` edge after the core enters reset (edge 2 of section 7) or later returns
+       0 until the next fault result. The acknowledge follows the request while the core is in
+       reset, so a clear whose request reaches the core during the reset is acknowledged
+       without a clear edge, and no clear edge follows the reset for a request taken before
+       it. The ring's handshake ends as usual, and a pending clear is then sent and clears the
+       flag at one edge.
+   * - ``ring_rst_n`` alone
+     - The flag is unchanged and bit 4 goes on reading it. A request that has risen was taken
+       by the core before the reset can lower it (the reset reaches the request one edge after
+       W at the earliest, and C comes within four ``clk`` edges of W), so it clears the flag
+       exactly once and is never repeated. A pending clear that has not been sent is dropped:
+       software that still needs it writes CLEAR_FAULT again after the reset. A CLEAR_FAULT in
+       the first frame after the reset is held until an acknowledge from before the reset has
+       fallen, and then sent.
+   * - Both
+     - The flag is 0, a pending clear is dropped, and a read returns 0 once the node serves
+       frames again (section 7).
