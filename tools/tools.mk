@@ -8,7 +8,7 @@
 
 SYNTH_EFFORT ?= medium
 SYNTH         = gatesyn tools/synth.tcl top=$(BLOCK) threads=$(THREADS) effort=$(SYNTH_EFFORT) \
-                files=rtl/files.f sdc=constraints/func.sdc sdc_dir=/opt/signoff \
+                files=$(RTL_LIST) sdc=constraints/func.sdc sdc_dir=/opt/signoff \
                 tech=$(TECH_DIR) out=$(SYNTH_DIR) 'lead_files=$(LAYOUT_COMMON)'
 SYNTH_TOOL    = gatesyn --version
 
