@@ -32,6 +32,17 @@ BLOCK_FLOORPLAN = $(BLOCK_DIR)/macros.tcl $(BLOCK_DIR)/pins.tcl
 # signs off with signoff/BLOCK-N.toml. The constraints take the grade's clock
 # period from CLK_PERIOD (ps), which is read from the settings file.
 GRADE ?=
+# ECO on a grade's released layout. ECO=NAME applies the patches in eco/NAME to
+# a copy of rtl/, tb/ and model/ in build/NAME, synthesizes that copy, and
+# builds the ECO by its script on the grade's final database, in
+# build/BLOCK[-GRADE]-NAME. The ECO build is a variant of its own: its settings
+# file is blocks/BLOCK/grade_[GRADE-]NAME.tcl and its sign-off configuration
+# signoff/BLOCK[-GRADE]-NAME.toml. The grade's own database is built first.
+ECO ?=
+BASE_GRADE := $(GRADE)
+ifneq ($(ECO),)
+override GRADE := $(if $(GRADE),$(GRADE)-)$(ECO)
+endif
 export GRADE
 VARIANT        := $(BLOCK)$(if $(GRADE),-$(GRADE))
 GRADE_SETTINGS := $(if $(GRADE),$(BLOCK_DIR)/grade_$(GRADE).tcl)
@@ -65,7 +76,10 @@ FLOORPLAN_TARGETS = --targets $(BLOCK_DIR)/floorplan.toml --limits signoff/$(BLO
 # Inputs
 # ------------------------------------------------------------------------------
 
-RTL_SOURCES   = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' rtl/files.f 2>/dev/null)
+# An ECO synthesizes its patched copy of the RTL.
+RTL_LIST      = $(if $(ECO),$(BUILD)/$(ECO)/files.f,rtl/files.f)
+export RTL_LIST
+RTL_SOURCES   = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/dev/null)
 CONSTRAINTS   = constraints/func.sdc constraints/shift.sdc
 TECH_FILES    = $(addprefix $(TECH_DIR)/,tech.tcl layers.tcl dont_use.tcl rc.tcl tech.json)
 LAYOUT_COMMON = flow/settings.tcl $(BLOCK_DIR)/settings.tcl $(GRADE_SETTINGS)
@@ -92,6 +106,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
+.PHONY: eco-sources
 .PHONY: all ci ci-signoff tech synth floorplan place cts route finish eco views flow-ci check-grid check-placed \
         check-cells check-floorplan check-final-cells early equivalence model mutant-proofs bench signoff picture versions \
         clean FORCE hold-buffers \
@@ -126,8 +141,8 @@ rtl/files.f:
 	@echo "rtl/files.f is missing: no RTL to synthesize" >&2
 	@exit 1
 
-$(SYNTH_NETLIST).sha256: rtl/files.f $(TECH_OUT) FORCE
-	$(call stamp,rtl/files.f $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl $(LAYOUT_COMMON) $(TECH_FILES),$(SYNTH) $(shell $(SYNTH_TOOL)))
+$(SYNTH_NETLIST).sha256: $(RTL_LIST) $(TECH_OUT) FORCE
+	$(call stamp,$(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl $(LAYOUT_COMMON) $(TECH_FILES),$(SYNTH) $(shell $(SYNTH_TOOL)))
 
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	@mkdir -p $(LOG_DIR)
@@ -175,6 +190,7 @@ $(CTS_DB): $(CTS_DB).sha256
 
 cts: $(CTS_DB)
 
+ifeq ($(ECO),)
 $(ROUTE_DB).sha256: $(CTS_DB) FORCE
 	$(call stamp,$(CTS_DB) flow/route.tcl flow/clock_wires.tcl flow/scan.tcl $(STAGE_COMMON) $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
 
@@ -182,8 +198,65 @@ $(ROUTE_DB): $(ROUTE_DB).sha256
 	@mkdir -p $(LOG_DIR)
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(LOG_DIR)/4_route.log
 	test -s $@ && test -s $(DESIGN_DIR)/4_route.def
+endif
 
 route: $(ROUTE_DB)
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The patched copy of the sources. Its list names the copies by their path
+# from the project's root.
+ECO_DIR      := $(BUILD)/$(ECO)
+ECO_PATCHES   = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_ORIGINALS = $(shell find rtl tb model -type f -not -path '*/build/*' | sort)
+
+$(ECO_DIR)/files.f.sha256: FORCE | $(BUILD)
+	$(call stamp,$(ECO_ORIGINALS) $(ECO_PATCHES),patch -p1)
+
+$(ECO_DIR)/files.f: $(ECO_DIR)/files.f.sha256
+	@test -n "$(ECO_PATCHES)" || { echo "eco: eco/$(ECO) holds no patch" >&2; exit 1; }
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/build
+	cp -r rtl tb model $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) < $$patch; done
+	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' $(ECO_DIR)/rtl/files.f > $@
+
+eco-sources: $(ECO_DIR)/files.f
+
+# The start is the grade's released layout, which the grade's own flow builds
+# unchanged. The patch lists the cells and connections that the changed
+# netlist needs, and the ECO's script makes them on the start database.
+START_DIR     := $(BUILD)/$(BLOCK)$(if $(BASE_GRADE),-$(BASE_GRADE))
+START_DB      := $(START_DIR)/final.odb
+ECO_PATCH     := $(DESIGN_DIR)/eco_patch.tcl
+# The ECO's routed database takes the place of the routing stage's, so that
+# the finish stage and every later target serve the ECO unchanged.
+ECO_ROUTE_DB  := $(ROUTE_DB)
+MACRO_MODELS   = $(wildcard rtl/macros/*.v)
+export START_DIR
+
+ifneq ($(ECO),)
+$(START_DB): FORCE
+	$(MAKE) --no-print-directory finish ECO= GRADE=$(BASE_GRADE)
+
+$(ECO_PATCH): $(START_DB) $(SYNTH_NETLIST) scripts/netlist_patch.py
+	@mkdir -p $(DESIGN_DIR)/reports
+	python3 scripts/netlist_patch.py --top $(BLOCK) --prefix $(ECO) \
+	    --start $(START_DIR)/synth/$(BLOCK).v --new $(SYNTH_NETLIST) --layout $(START_DIR)/final.v \
+	    --macro-models $(MACRO_MODELS) --liberty $(TECH_DIR)/liberty_slow.txt \
+	    --out $@.new --report $(DESIGN_DIR)/reports/eco_patch.rpt
+	mv -f $@.new $@
+
+$(ECO_ROUTE_DB).sha256: $(ECO_PATCH) FORCE
+	$(call stamp,$(START_DB) $(ECO_PATCH) flow/functional_eco.tcl flow/scan.tcl $(STAGE_COMMON) $(BLOCK_DIR)/$(ECO).tcl \
+	    $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
+
+$(ECO_ROUTE_DB): $(ECO_ROUTE_DB).sha256
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT) flow/functional_eco.tcl 2>&1 | tee $(LOG_DIR)/4_route.log
+	test -s $@ && test -s $(@:.odb=.def)
+endif
 
 # Fill, the final netlist, DEF and database, the merged GDS and the routed
 # timing at both corners in both modes. Where the extracted timing misses
@@ -351,11 +424,15 @@ SIGNOFF_FLAGS ?=
 # Jobs of the sign-off command, which runs its checks side by side
 SIGNOFF_JOBS ?= $(THREADS)
 
+# An ECO's layout is made by its script, not by the flow's stages, so the stage
+# margins are not judged on it.
+SIGNOFF_CHECKS = reset-x check-routed rc-correlation $(if $(ECO),,stage-margins) clock-report
+
 signoff: $(FINAL_DB)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory -k reset-x check-routed rc-correlation stage-margins clock-report || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -370,18 +447,20 @@ FINAL_NETLIST := $(DESIGN_DIR)/final.v
 CTS_DB        := $(DESIGN_DIR)/3_cts.odb
 ROUTE_DB      := $(DESIGN_DIR)/4_route.odb
 
-# Scan shift through every chain, on the placed netlist unless told otherwise
+# Scan shift through every chain, on the placed netlist unless told otherwise.
+# An ECO adds flops to the chains after placement and reports them itself.
+SCAN_CHAINS = $(DESIGN_DIR)/reports/$(if $(ECO),4_eco,2_place)_scan_chains.rpt
 SCAN_NETLIST ?= $(DESIGN_DIR)/2_place.v
 
-scan-shift: $(PLACE_DB)
+scan-shift: $(if $(ECO),$(FINAL_DB),$(PLACE_DB))
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --sim "$(GATE_SIM)" \
-	    --chains $(DESIGN_DIR)/reports/2_place_scan_chains.rpt \
+	    --chains $(SCAN_CHAINS) \
 	    --work $(CHECK_DIR)/scan_shift/$(basename $(notdir $(SCAN_NETLIST)))
 
 # Four-state reset run of the RTL and of the synthesized netlist
 reset-x: $(SYNTH_NETLIST)
 	status=0; \
-	python3 scripts/reset_x.py --sim "$(SIM)" --work $(CHECK_DIR)/reset_x/rtl || status=1; \
+	python3 scripts/reset_x.py --sim "$(SIM)" --files $(RTL_LIST) --work $(CHECK_DIR)/reset_x/rtl || status=1; \
 	python3 scripts/reset_x.py --netlist $(SYNTH_NETLIST) --sim "$(GATE_SIM)" \
 	    --work $(CHECK_DIR)/reset_x/synth || status=1; \
 	exit $$status
@@ -539,7 +618,8 @@ ci-signoff:
 
 # Each further speed grade's checks that need no layout: the lock, the design
 # description and the bench, which runs at the grade's period.
-GRADES = $(patsubst $(BLOCK_DIR)/grade_%.tcl,%,$(wildcard $(BLOCK_DIR)/grade_*.tcl))
+# Speed grades alone: an ECO's settings file names its grade and the ECO.
+GRADES = $(shell ls $(BLOCK_DIR) | sed -n 's/^grade_\([0-9][0-9]*\)\.tcl$$/\1/p')
 
 .PHONY: ci-grades
 
@@ -549,7 +629,25 @@ ci-grades:
 	        --out $(BUILD)/signoff/$(BLOCK)-$$grade-ci || exit 1; \
 	done
 
-ci: ci-signoff ci-grades flow-ci equivalence early scan-shift reset-x
+# Each ECO's checks that need no layout, on its patched copy: the lock and the
+# design description of every grade's ECO, and the patched bench at the default
+# grade's period.
+ECOS = $(notdir $(wildcard eco/*))
+
+.PHONY: ci-ecos
+
+ci-ecos:
+	for eco in $(ECOS); do \
+	    $(MAKE) --no-print-directory eco-sources ECO=$$eco GRADE= || exit 1; \
+	    signoff run signoff/$(BLOCK)-$$eco.toml -j $(THREADS) --only lock,design,bench \
+	        --out $(BUILD)/signoff/$(BLOCK)-$$eco-ci || exit 1; \
+	    for grade in $(GRADES); do \
+	        signoff run signoff/$(BLOCK)-$$grade-$$eco.toml -j $(THREADS) --only lock,design \
+	            --out $(BUILD)/signoff/$(BLOCK)-$$grade-$$eco-ci || exit 1; \
+	    done; \
+	done
+
+ci: ci-signoff ci-grades ci-ecos flow-ci equivalence early scan-shift reset-x
 
 # ------------------------------------------------------------------------------
 # Floorplan picture
