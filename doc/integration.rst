@@ -9,15 +9,16 @@ The texture residency unit is a hardened block of the texture processor, one for
 processor. It sits between the texture processor's request side on its west edge, the texel
 cache on its east edge and the MMU on its north edge, and it is one node of the chip's register
 ring. It is hardened flat as the single level ``tru`` on ASAP7, with 23 SRAM macros. The routed
-block of Run 24: Fifth Whole Sign-Off holds 69,189 placed cells, 13,528 of them flops, at 53.4%
-of the core.
+block of Run 33: Sixth Whole Sign-Off holds 68,752 placed cells and 13,528 flops, at 53.3% of
+the core.
 
 The block is signed off: Run 24 ended with SIGNOFF PASS at commit 7a79e06, and in release 1.2
 both grades did, the 800 MHz grade in Run 33 and the 1 GHz grade in Run 32 (section 12). One
-deliverable of the flow remains open, the RC correlation, as section 13 lists. Unless another
-run is named, every figure below comes from the routed database of Run 24, and the views, their
-read-back and the model comparison of section 2 were made from that database by ``make
-views``.
+deliverable of the flow remains open, the RC correlation, as section 13 lists. Release 1.2's
+800 MHz layout is that of Run 33, which its release run (Run 35) rebuilt byte for byte. Unless
+another run is named, every figure of sections 1 to 11 comes from the routed database of Run 33.
+The views, their read-back and the model comparison of section 2 were made by ``make views`` on
+another build whose final DEF and netlist are identical to those of Run 33 byte for byte.
 
 2 Views
 =======
@@ -56,10 +57,8 @@ holds the 23 macro instances as empty cells named ``fakeram7_256x32``, ``fakeram
 -------------
 
 ``make views`` ends by reading each view back with the tool that consumes it at the chip, in
-the step ``make read-views``. The checks listed below were run on the views of Run 24: Fifth
-Whole Sign-Off. All passed except the open timer's slack of ``func`` at SS, which misses the
-finish report by more than 1 ps, as described below, so ``make read-views`` fails on these
-views.
+the step ``make read-views``. The checks listed below were run on the views of Run 33: Sixth
+Whole Sign-Off. All of them passed, so ``make read-views`` passes on these views.
 
 =================== =================================== ===============================================
 Views               Read by                             Checked
@@ -93,31 +92,29 @@ were not read at FF. ``make cases`` shows that the read-back fails on a broken c
 abstract, of the FF model, of the functional constraints and of the routed DEF, and that the
 model comparison fails on an arc shifted by 6 ps, on an arc taken out and on a missing model.
 
-The worst setup and hold slacks read back from the views of Run 24 are listed below, as setup
-and hold, against the finish report of Run 24. FF is not judged. The finish report times both
-corners in one session, with one port reference register chosen over both, while the
-read-back loads one corner, as sign-off does, with the register that the delivered constraints
-take from SS. In ``shift`` OpenSTA carries the scan enable's case analysis through the scan
-flops and drops their functional inputs, so ``shift`` is judged in the layout tool's timer only.
+The worst setup and hold slacks read back from the views of Run 33 are listed below, as setup
+and hold, against the finish report of Run 33. Only SS is judged. The finish report reads the
+constraints with only the SS scene in view, as the delivered constraints are written, so its FF
+figures take the same port reference register as the read-back and agree with it as well. In
+``shift`` OpenSTA carries the scan enable's case analysis through the scan flops and drops
+their functional inputs, so ``shift`` is judged in the layout tool's timer only.
 
 =========================== ================== ================== ==========
 Session                     Read back (ps)     Finish report (ps) Result
 =========================== ================== ================== ==========
-layout tool, ``func``, SS   177.8 / 22.5       177.8 / 21.8       pass
-layout tool, ``shift``, SS  876.8 / 22.5       875.8 / 21.8       pass
-layout tool, ``func``, FF   370.4 / 8.2        367.7 / 9.7        not judged
-OpenSTA, ``func``, SS       179.0 / 22.6       177.8 / 21.8       fail
+layout tool, ``func``, SS   160.6 / 19.1       160.6 / 19.1       pass
+layout tool, ``shift``, SS  867.8 / 19.1       867.8 / 19.1       pass
+layout tool, ``func``, FF   369.0 / 2.8        369.0 / 2.8        not judged
+OpenSTA, ``func``, SS       160.8 / 19.2       160.6 / 19.1       pass
 =========================== ================== ================== ==========
 
-OpenSTA reads the setup slack 1.2 ps above the finish report, beyond the 1 ps tolerance, and
-the hold slack 0.8 ps above it, so this check and ``make read-views`` fail on the views of
-Run 24. Run 26: Views Read-Back Trace found the cause: the layout tool timed the inputs of a
-gate that carry one signal as switching together, which OpenSTA and sign-off do not, and one
-such OA332x1 on its worst path took 4.0 ps more there; the port reference register picked over
-all scenes gave 0.69 ps of the hold gap. From release 1.2 on, the layout tool times such inputs
-one by one and reads the constraints at SS alone, and the read-back of the views of Runs 32 and
-33 passes on both grades: OpenSTA reads the ``func`` setup and hold at SS within 0.2 ps of the
-finish report (160.8 against 160.6 ps at 800 MHz, 3.8 against 3.8 ps at 1 GHz).
+OpenSTA reads the setup and hold slack of ``func`` at SS within 0.2 ps of the finish report,
+inside the 1 ps tolerance. On the views of Run 24 (release 1.1) it read the setup slack 1.2 ps
+above the finish report, and the check failed. Run 26: Views Read-Back Trace found the cause.
+The layout tool timed the inputs of a gate that carry one signal as switching together, which
+OpenSTA and sign-off do not, and one such OA332x1 on the worst path took 4.0 ps more there. The
+port reference register picked over all scenes gave 0.69 ps of the hold gap. From release 1.2
+on, the layout tool times such inputs one by one and reads the constraints at SS alone.
 
 2.3 Estimates
 -------------
@@ -165,55 +162,55 @@ chip must take the bound from the delivered constraints.
 
 Every arc must agree within 5 ps. An arc found on one side only, or a corner that gives no
 figures, also fails. The tolerance covers what the model abstraction loses at the boundary. The
-model holds each input's net as a lumped pin capacitance. In the SPEF of Run 24 the
-``fill_data`` nets carry up to 17.1 fF of wire from the north edge into the block
-(``fill_data[1]`` has 16.2 fF of wire to a single hold buffer), so the slew and delay along the
-wire are lost and those arcs move by up to 4.6 ps, the largest difference that the boundary
-explains. Clock to output agrees within 2.9 ps at the 10 fF load, and clock insertion within
-2.3 ps. The check arcs hold the block's own derates, so a chip with other derates is not
-covered by the tolerance.
+model holds each input's net as a lumped pin capacitance. In the SPEF of Run 33 the
+``fill_data`` nets carry up to 17.6 fF of wire from the north edge into the block, each to a
+single buffer (``fill_data[40]`` has 11.5 fF of wire to one ``BUFx3_ASAP7_75t_L``), so the slew
+and delay along the wire are lost and those arcs move by up to 3.4 ps, the largest difference
+that the boundary explains. Clock to output agrees within 3.0 ps at the 10 fF load, and clock
+insertion within 2.5 ps. The check arcs hold the block's own derates, so a chip with other
+derates is not covered by the tolerance.
 
 The worst difference of each port group, corner and arc is listed below, as the model's figure
 less the block's, with the port and its transition (r rising, f falling). A negative setup or
 hold difference, a negative maximum or a positive minimum clock-to-output difference means that
-the model is optimistic. The figures come from the views of Run 24. ``ring`` holds
+the model is optimistic. The figures come from the views of Run 33. ``ring`` holds
 ``ring_rst_n`` as well as the ring ports, and ``scan_in[7]`` and ``scan_out[7]`` are timed on
 ``ring_clk``.
 
 =========== ======== ======================== ======================== ========================
 Arc         Group    SS (ps)                  TT (ps)                  FF (ps)
 =========== ======== ======================== ======================== ========================
-setup       fill     +4.60 fill_data[1] f     +3.97 fill_data[1] f     +3.04 fill_data[4] f
-setup       miss     -1.89 miss_credit r      -1.75 miss_credit r      -1.81 miss_credit r
-setup       req      -1.91 req_quad[189] f    -1.78 req_quad[197] r    -1.84 req_quad[135] r
-setup       res      -1.89 res_ready f        -1.74 res_ready r        -1.80 res_ready r
-setup       ring     +2.91 ring_in_data[6] f  +3.14 ring_in_data[6] f  +3.05 ring_in_data[6] f
-setup       rst      -1.38 rst_n r            -1.35 rst_n r            -1.44 rst_n r
-setup       scan     -1.90 scan_in[0] r       -1.77 scan_in[0] r       -1.84 scan_in[0] r
-hold        fill     -3.43 fill_data[1] f     -2.94 fill_data[1] f     -2.13 fill_data[4] f
-hold        miss     +2.38 miss_credit r      +2.16 miss_credit r      +2.22 miss_credit r
-hold        req      +2.40 req_quad[10] r     +2.19 req_quad[34] r     +2.25 req_quad[198] r
-hold        res      +2.38 res_ready f        +2.16 res_ready f        +2.22 res_ready r
-hold        ring     -2.25 ring_in_data[6] f  -2.53 ring_in_data[6] f  -2.49 ring_in_data[6] f
-hold        scan     +2.40 scan_in[0] f       +2.19 scan_in[0] r       +2.25 scan_in[0] f
-output, max fill     +2.76 fill_credit r      +2.63 fill_credit r      +2.68 fill_credit r
-output, max miss     +2.82 miss_data[8] f     +2.54 miss_data[8] f     +2.68 miss_data[15] r
-output, max req      +2.74 req_ready f        +2.61 req_ready f        +2.64 req_ready f
-output, max res      +2.78 res_quad[170] r    +2.60 res_valid f        +2.66 res_quad[149] f
-output, max ring     +0.63 ring_out_valid f   +0.40 ring_out_valid f   +0.31 ring_out_data[0] f
-output, max scan     +2.84 scan_out[1] f      +2.57 scan_out[0] f      +2.73 scan_out[0] f
-output, min fill     +1.84 fill_credit f      +1.72 fill_credit f      +1.75 fill_credit r
-output, min miss     +1.86 miss_data[63] f    +1.75 miss_data[51] f    +1.84 miss_data[49] r
-output, min req      +1.85 req_ready f        +1.74 req_ready f        +1.76 req_ready r
-output, min res      +1.85 res_quad[58] f     +1.73 res_quad[41] f     +1.82 res_quad[39] r
-output, min ring     -0.16 ring_out_data[7] r +0.02 ring_out_data[6] f -0.16 ring_out_data[0] r
-output, min scan     +1.85 scan_out[3] r      +1.64 scan_out[1] f      +1.80 scan_out[0] f
-insertion   clk      +2.27 max                +2.06 max                +2.12 max
-insertion   ring_clk +0.22 max                +0.17 max                +0.14 max
+setup       fill     +3.40 fill_data[40] f    +3.15 fill_data[50] f    +2.62 fill_data[9] f
+setup       miss     -2.10 miss_credit f      -1.93 miss_credit r      -2.03 miss_credit r
+setup       req      -2.12 req_quad[190] r    -1.95 req_quad[190] r    -2.05 req_quad[190] r
+setup       res      -2.10 res_ready r        -1.94 res_ready r        -2.01 res_ready r
+setup       ring     +1.71 ring_in_data[5] f  +1.82 ring_in_data[5] f  +1.50 ring_in_data[5] f
+setup       rst      -1.52 rst_n r            -1.47 rst_n r            -1.63 rst_n r
+setup       scan     -2.10 scan_in[2] f       -1.94 scan_in[0] r       -2.04 scan_in[3] r
+hold        fill     -2.35 fill_data[40] f    -2.18 fill_data[50] f    +1.80 fill_data[42] r
+hold        miss     +2.55 miss_credit f      +2.38 miss_credit r      +2.41 miss_credit r
+hold        req      +2.55 req_quad[125] r    +2.37 req_quad[136] r    +2.40 req_quad[136] r
+hold        res      +2.53 res_ready f        +2.36 res_ready r        +2.39 res_ready r
+hold        ring     +1.69 ring_in_valid r    +1.79 ring_in_valid r    +1.80 ring_in_valid r
+hold        scan     +2.56 scan_in[0] r       +2.38 scan_in[0] r       +2.41 scan_in[0] f
+output, max fill     +2.90 fill_credit r      +2.78 fill_credit f      +2.80 fill_credit r
+output, max miss     +2.94 miss_data[36] r    +2.78 miss_data[36] f    +2.82 miss_data[33] f
+output, max req      +2.98 req_ready f        +2.77 req_ready f        +2.83 req_ready r
+output, max res      +2.94 res_valid f        +2.79 res_quad[156] f    +2.82 res_quad[156] f
+output, max ring     +2.17 ring_out_data[1] f +2.31 ring_out_valid f   +2.23 ring_out_valid f
+output, max scan     +2.95 scan_out[2] f      +2.82 scan_out[0] f      +2.88 scan_out[4] f
+output, min fill     +1.65 fill_credit f      +1.75 fill_credit r      +1.96 fill_credit r
+output, min miss     +2.05 miss_data[61] f    +1.91 miss_valid f       +2.01 miss_data[55] f
+output, min req      +1.65 req_ready f        +1.74 req_ready f        +1.94 req_ready r
+output, min res      +2.04 res_quad[103] f    +1.89 res_quad[118] f    +2.02 res_quad[111] r
+output, min ring     +1.16 ring_out_data[6] f +1.38 ring_out_data[0] f +1.38 ring_out_valid r
+output, min scan     +2.14 scan_out[3] f      +1.80 scan_out[3] f      +1.97 scan_out[0] f
+insertion   clk      +2.43 max                +2.27 max                +2.30 max
+insertion   ring_clk +1.62 max                +1.72 max                +1.73 max
 =========== ======== ======================== ======================== ========================
 
-All 2,296 arcs of each corner agree within 5 ps on the views of Run 24, so the comparison
-passes. The worst is +4.60 ps, the setup of a falling ``fill_data[1]`` at SS.
+All 2,296 arcs of each corner agree within 5 ps on the views of Run 33, so the comparison
+passes. The worst is +3.40 ps, the setup of a falling ``fill_data[40]`` at SS.
 
 The comparison failed on the views of Run 20: Fourth Whole Sign-Off (the release 1.0 layout).
 Of the 2,296 arcs of each corner, only the setup arcs of ``miss_credit`` exceeded 5 ps there:
@@ -253,20 +250,20 @@ that hold none of the block's derates, and each clock-to-output arc has one tabl
 late and the early arrival. Its models put 2,292 arcs at SS and 2,290 at TT and FF beyond 5 ps,
 the ``miss_credit`` setup arcs among them by 26.8 ps, 19.5 ps and 15.5 ps, and the early
 arrivals at the outputs up to 280 ps late. The views therefore keep the layout tool's models.
-That trial was not repeated on Run 24.
+That trial was not repeated on Run 24 or Run 33.
 
-On Run 24 the ``miss_credit`` arcs agree within 2.4 ps, and their setup arcs within 1.9 ps,
+On Run 33 the ``miss_credit`` arcs agree within 2.6 ps, and their setup arcs within 2.1 ps,
 because the adder's ``CON`` to ``SN`` arc is off the port's worst path. Read from the views of
-Run 24 in OpenSTA at SS under the delivered ``func`` constraints, the worst setup path from the
+Run 33 in OpenSTA at SS under the delivered ``func`` constraints, the worst setup path from the
 port ends at ``credits[2]`` and passes from ``A`` to ``CON`` in two full adders and from ``A`` to
 ``SN`` in a third. The worst paths to ``credits[0]`` and ``credits[1]`` pass through a ``CON``
-to ``SN`` arc and have 4.0 ps and 25.0 ps more slack. The writer still leaves the arc out, so a
+to ``SN`` arc and have 51.8 ps and 26.9 ps more slack. The writer still leaves the arc out, so a
 layout in which a path through it is the worst at a port gets an optimistic model arc again,
 and the comparison fails it only beyond 5 ps (section 13).
 
-The ``fill_data`` hold arcs of Run 24 are up to 3.4 ps optimistic, within the tolerance,
-against 8.2 ps of hold slack at FF on that bus (section 7), so the chip must keep its own hold
-margin on ``fill_data``. The early arrivals at the outputs are up to 1.9 ps late in the models,
+The ``fill_data`` hold arcs of Run 33 are up to 2.4 ps optimistic, within the tolerance,
+against 3.9 ps of hold slack at FF on that bus (section 7), so the chip must keep its own hold
+margin on ``fill_data``. The early arrivals at the outputs are up to 2.2 ps late in the models,
 which is optimistic for hold at the receiving block.
 
 3 Outline, Pins and Layers
@@ -275,7 +272,7 @@ which is optimistic for hold at the receiving block.
 The die is 264.06 x 176.04 um and the core 260.82 x 173.88 um, both 1.5:1, with the core's
 south-west corner at (1.62, 1.08) from the die origin. Coordinates below are in um from the die
 origin and give the centres of the first and last pin of each group, read from the LEF of the
-Run 9 database. The pin placement has not changed since, and the final DEF of Run 24 gives the
+Run 9 database. The pin placement has not changed since, and the final DEF of Run 33 gives the
 same centres and counts.
 
 ========================= ====== ======= ===================== ======= =========================
@@ -344,14 +341,14 @@ The static IR drop must stay within 2% of the supply on each rail, 14 mV at 0.70
 Residency Unit Specification, section 9.4). The block holds that whole budget, measured from its
 M9 straps with 3 mW assumed for each of the 23 macros. The drops of the levels add, so the chip's
 own drop down to the straps comes on top of the block's and must fit the chip's limit with it.
-The share that the block uses is listed below, from the IR check of Run 24, which feeds every M9
+The share that the block uses is listed below, from the IR check of Run 33, which feeds every M9
 strap as an ideal supply.
 
 ====== ============== ==================== =========================
 Rail   Block's        Block's drop         Left for the chip if its
        budget                              limit is also 2%
 ====== ============== ==================== =========================
-VDD    2% (14 mV)     0.94% (6.55 mV)      1.06% (7.5 mV)
+VDD    2% (14 mV)     0.87% (6.12 mV)      1.13% (7.9 mV)
 VSS    2% (14 mV)     0.70% (4.87 mV)      1.30% (9.1 mV)
 ====== ============== ==================== =========================
 
@@ -361,35 +358,36 @@ VSS    2% (14 mV)     0.70% (4.87 mV)      1.30% (9.1 mV)
 ``clk`` runs at 800 MHz and ``ring_clk`` at 100 MHz, asynchronous to each other. Both run at
 100 MHz during scan shift. The block's clock trees are built inside it from the clock pins. The
 insertion delays below are the late arrivals at the register clock pins from the clock pin, on
-extracted wires with derates and the constraints' driving cell, as the clock report of Run 24
+extracted wires with derates and the constraints' driving cell, as the clock report of Run 33
 gives them. Skew is the spread of those arrivals.
 
 ====== ============ ======== ======== ========== ========== ========== ==========
 Corner Clock        Sinks    Count    Least (ps) Mean (ps)  Most (ps)  Skew (ps)
 ====== ============ ======== ======== ========== ========== ========== ==========
-SS     ``clk``      flops    12,974   284.5      302.1      319.3      34.7
-SS     ``clk``      macros   23       174.4      216.5      237.1      62.7
-SS     ``ring_clk`` flops    554      215.8      221.6      224.3      8.6
-FF     ``clk``      flops    12,974   165.9      177.1      190.1      24.3
-FF     ``clk``      macros   23       99.0       127.4      141.8      42.8
-FF     ``ring_clk`` flops    554      132.7      134.2      138.2      5.5
+SS     ``clk``      flops    12,974   292.3      313.0      342.5      50.1
+SS     ``clk``      macros   23       140.4      224.1      248.3      107.9
+SS     ``ring_clk`` flops    554      224.9      231.0      234.1      9.2
+FF     ``clk``      flops    12,974   169.5      187.3      214.3      44.7
+FF     ``clk``      macros   23       78.4       139.0      160.5      82.1
+FF     ``ring_clk`` flops    554      131.0      133.9      139.7      8.7
 ====== ============ ======== ======== ========== ========== ========== ==========
 
 The macro clock pins take an early branch of the ``clk`` tree, so that they receive their clock
 no later than 20 ps after the flops that drive them, at FF (Texture Residency Unit
-Specification, section 9.3). The least lead was 2.7 ps at FF in Run 24. Hold into the macros is
-met by 6 hold buffers.
+Specification, section 9.3). In Run 33 no macro clock pin arrives more than 13.9 ps after the
+earliest flop that drives it at FF (``u_bank[4].u_tag_ram``), inside that bound. Hold into the
+macros is met by 10 hold buffers.
 
 The Liberty models give each clock pin a clock tree delay, which the chip must use to balance
-its clocks to the block. At an ideal input edge, without derates, the models of Run 24 give the
+its clocks to the block. At an ideal input edge, without derates, the models of Run 33 give the
 figures below (rising, earliest and latest sink).
 
 ====== ===================== =====================
 Model  ``clk`` (ps)          ``ring_clk`` (ps)
 ====== ===================== =====================
-SS     137.8 to 279.4        187.2 to 205.3
-TT     102.4 to 210.2        141.6 to 153.6
-FF     82.7 to 171.5         115.7 to 127.4
+SS     105.5 to 300.3        181.0 to 200.4
+TT     78.5 to 231.4         135.4 to 150.4
+FF     63.3 to 194.2         109.3 to 124.2
 ====== ===================== =====================
 
 The earliest ``clk`` sink is a macro clock pin, whose load rests on the typical macro view.
@@ -399,48 +397,48 @@ The earliest ``clk`` sink is a macro clock pin, whose load rests on the typical 
 
 The delivered constraints give each port an external delay against the clock at the block's
 register nearest the mean clock arrival, named in the SDC by ``-reference_pin``. A neighbour's
-budget therefore starts at the block's mean register clock arrival, about 302.1 ps after the
-``clk`` pin at SS and 177.1 ps at FF. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs
+budget therefore starts at the block's mean register clock arrival, about 313.0 ps after the
+``clk`` pin at SS and 187.3 ps at FF. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs
 load 10 fF in the delivered constraints, and the models leave the driving cell out.
 
 The worst slack of the paths from each input and to each output, read back from the delivered
-netlist, SPEF and ``func`` constraints of Run 24 by the layout tool's timer, is listed below.
+netlist, SPEF and ``func`` constraints of Run 33 by the layout tool's timer, is listed below.
 Setup is at SS and hold at FF, each corner in a session of its own.
 
 =================== ==== ============== ============ ============
 Port                Dir  External (ps)  Setup, SS    Hold, FF
 =================== ==== ============== ============ ============
-``req_valid``       in   500            192.3        35.4
-``req_quad``        in   500            307.3        10.7
-``req_ready``       out  500            251.4        99.4
-``res_valid``       out  560            241.5        130.2
-``res_quad``        out  560            358.3        27.7
-``res_ready``       in   560            179.1        29.0
-``miss_valid``      out  650            328.3        55.6
-``miss_data``       out  650            275.8        33.7
-``miss_credit``     in   650            291.4        16.6
-``fill_valid``      in   650            257.9        18.1
-``fill_data``       in   650            347.6        8.2
-``fill_credit``     out  650            222.9        107.5
-``ring_in_valid``   in   4,000          5,472.1      17.4
-``ring_in_data``    in   4,000          5,492.0      15.8
-``ring_out_valid``  out  4,000          5,557.5      76.1
-``ring_out_data``   out  4,000          5,682.1      78.5
-``scan_in``         in   625, 4,000     392.5        11.1
-``scan_out``        out  625, 4,000     292.9        81.4
+``req_valid``       in   500            180.0        20.5
+``req_quad``        in   500            282.2        2.8
+``req_ready``       out  500            271.2        118.7
+``res_valid``       out  560            205.2        135.0
+``res_quad``        out  560            365.1        33.5
+``res_ready``       in   560            160.6        33.3
+``miss_valid``      out  650            267.5        80.8
+``miss_data``       out  650            243.8        44.9
+``miss_credit``     in   650            282.5        18.0
+``fill_valid``      in   650            267.8        13.8
+``fill_data``       in   650            334.1        3.9
+``fill_credit``     out  650            208.0        117.5
+``ring_in_valid``   in   4,000          5,480.0      8.9
+``ring_in_data``    in   4,000          5,531.5      8.5
+``ring_out_valid``  out  4,000          5,558.2      75.5
+``ring_out_data``   out  4,000          5,700.7      84.9
+``scan_in``         in   625, 4,000     386.2        11.6
+``scan_out``        out  625, 4,000     291.5        57.3
 =================== ==== ============== ============ ============
 
-OpenSTA, the timer under sign-off's timing checks, reads the outputs of Run 24 19 to 38 ps
-better at SS than the layout tool's timer listed above (``fill_credit`` 256.4 ps against
-222.9 ps, for example). Both take the clock at the reference register as the capture edge, but
-OpenSTA derates that clock path late and the layout tool early. The inputs agree within 0.8 ps.
+OpenSTA, the timer under sign-off's timing checks, reads the outputs of Run 33 22 to 39 ps
+better at SS than the layout tool's timer listed above (``fill_credit`` 247.1 ps against
+208.0 ps, for example). Both take the clock at the reference register as the capture edge, but
+OpenSTA derates that clock path late and the layout tool early. The inputs agree within 0.3 ps.
 The chip should budget on the lower figures.
 
 The minimum external delay is 0 on every port. Chains 0 to 6 take 625 ps on ``clk`` and chain 7
 takes 4,000 ps on ``ring_clk`` in ``func``, and every port takes 4,000 ps in ``shift``. The
 resets have no clocked budget. Each is bounded to one ``clk`` period (1,250 ps) from the pin to
-its synchronizer, with 876.8 ps (``rst_n``) and 994.5 ps (``ring_rst_n``) of slack at SS in
-the read-back of Run 24 (875.8 ps and 994.4 ps in its finish report), and has no hold check.
+its synchronizer, with 867.8 ps (``rst_n``) and 985.0 ps (``ring_rst_n``) of slack at SS in
+the read-back of Run 33, the same as in its finish report, and has no hold check.
 ``scan_en`` is held low in ``func``. The slack of ``res_ready`` rests on the replay macros'
 typical view (section 2.3).
 
@@ -514,7 +512,7 @@ to 6, specifies.
 10 Scan
 =======
 
-The block has eight scan chains, each with its own input and output, as stitched in the Run 24
+The block has eight scan chains, each with its own input and output, as stitched in the Run 33
 database and listed below. The clock tree stage orders each chain by the leaves of the clock
 tree, so that consecutive flops mostly share their clock path. Chains never mix the domains.
 
@@ -661,10 +659,11 @@ sign-off does, so the routed timing and the hand-off SPEF equal sign-off's paras
 A partition makes its own correlation figures on its routed block with ``make rc-correlation`` and
 ``make stage-margins``, both against sign-off's SS parasitics of the final layout. The
 correlation records of this block are kept with the run that made them, in the run table, and
-their tables in Texture Residency Unit Stage Margins. In Run 24: Fifth Whole Sign-Off the stage
-margins held at every stage. The RC correlation did not: 51.1 to 66.3% of the nets over 20 um on M2
-to M7 came within 10% of sign-off's extraction against 90%, with median errors of +3.1 to +7.3%.
-A partition must read the RC correlation as open until a run of this block closes it.
+their tables in Texture Residency Unit Stage Margins. In Run 33: Sixth Whole Sign-Off the stage
+margins held at every stage. The RC correlation did not. Only 48.5 to 65.5% of the nets over
+20 um on M2 to M7 came within 10% of sign-off's extraction against 90%, with median errors
+of +2.6 to +6.7%. A partition must read the RC correlation as open until a run of this block
+closes it.
 
 12 The 1 GHz Grade
 ==================
@@ -747,15 +746,11 @@ slacks the flow's, which reads setup at SS against sign-off's register.
 The following are not delivered at this revision, or are open.
 
 * The RC correlation of section 11.3.
-* The 800 MHz figures of sections 2 to 11 are those of Run 24. Release 1.2's 800 MHz layout,
-  Run 33: Sixth Whole Sign-Off, has +163.5 ps of setup at SS, +3.6 ps of hold at FF, 0.87% and
-  0.70% of IR drop and a macro clock offset of -13.9 ps at FF; its record lists the figures that
-  moved.
 * A route for the monitor's connections (section 4).
 * The layouts of the SRAM macros, which the GDS leaves empty (section 2.1).
 
 The model writer also has a known weakness. It leaves out the full adder's arc from ``CON`` to
 ``SN`` and times the arc from ``A`` to ``SN`` in its place, so a port whose worst path passes
 through that arc gets an optimistic model arc. The arc cost 11.7 ps at SS on the views of
-Run 20, and on Run 24 it lies off the worst paths, so the models agree within 5 ps
+Run 20, and on Run 33 it lies off the worst paths, so the models agree within 5 ps
 (section 2.4).
