@@ -77,7 +77,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +tail_fault",
       "+test=random +seed=1",
       "+test=reissue +seed=2",
       "+test=invalidate +seed=3",
