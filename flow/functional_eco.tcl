@@ -94,6 +94,51 @@ foreach entry $patch_registers {
 # Connections
 # ------------------------------------------------------------------------------
 
+# New logic on an input port takes it from a buffer of its own behind the
+# port's input buffer, so that the port's own net and its buffer's loads see
+# one more pin, not the new logic and its wires. The new buffer stands at the
+# port buffer.
+set port_taps [dict create]
+set pinned    [dict create]
+proc port_tap {name} {
+  set block [ord::get_db_block]
+  set net   [port_net $name]
+  if {[[$block findBTerm $name] getIoType] ne "INPUT"} {
+    return $net
+  }
+  if {[dict exists $::port_taps $name]} {
+    return [dict get $::port_taps $name]
+  }
+  # The input buffer may stand behind a hold delay cell: the chain of single
+  # buffers from the port is followed to its end.
+  set port_buffer ""
+  while {1} {
+    set sinks [sink_iterms $net]
+    if {[llength $sinks] != 1} {
+      break
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {HB*} [[$inst getMaster] getName]]} {
+      break
+    }
+    set port_buffer $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {$port_buffer eq ""} {
+    error "functional_eco: input port $name has no input buffer"
+  }
+  set label [string map {[ _ ] {}} $name]
+  set tap [odb::dbInst_create $block [find_master $::eco_port_cell] ${::eco_prefix}_port_$label]
+  [$tap findITerm A] connect [[$port_buffer findITerm Y] getNet]
+  set tap_net [odb::dbNet_create $block ${::eco_prefix}_port_${label}_net]
+  [$tap findITerm Y] connect $tap_net
+  lappend ::new_insts $tap
+  dict set ::pinned [$tap getName] [$port_buffer getLocation]
+  touch [[$port_buffer findITerm Y] getNet]
+  dict set ::port_taps $name $tap_net
+  return $tap_net
+}
+
 # A reference names a net of the layout: the net on a pin of a start or new
 # cell, a port's net, or a new net.
 proc reference_net {reference} {
@@ -114,7 +159,7 @@ proc reference_net {reference} {
       return $net
     }
     port {
-      return [port_net $name]
+      return [port_tap $name]
     }
     new {
       set net [$block findNet $name]
@@ -238,10 +283,17 @@ set core [$block getCoreArea]
 set core_center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 set position [dict create]
 foreach inst $new_insts {
-  dict set position [$inst getName] $core_center
+  if {[dict exists $pinned [$inst getName]]} {
+    dict set position [$inst getName] [dict get $pinned [$inst getName]]
+  } else {
+    dict set position [$inst getName] $core_center
+  }
 }
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_insts {
+    if {[dict exists $pinned [$inst getName]]} {
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -420,11 +472,11 @@ dict for {clock flops} $flops_by_clock {
       set best_distance $distance
     }
   }
-  set name ${eco_prefix}_scan_enable_$clock
+  set name ${eco_prefix}_scan_enable_buffer_$clock
   set buffer [odb::dbInst_create $block [find_master $eco_enable_cell] $name]
   set trunk_net [[$best findITerm Y] getNet]
   [$buffer findITerm A] connect $trunk_net
-  set leaf_net [odb::dbNet_create $block $name]
+  set leaf_net [odb::dbNet_create $block ${eco_prefix}_scan_enable_$clock]
   [$buffer findITerm Y] connect $leaf_net
   foreach inst $flops {
     [$inst findITerm SE] connect $leaf_net

@@ -147,7 +147,7 @@ class Netlist:
 
 def family(master):
     name = re.sub(r"_ASAP7_75t_\w+$", "", master)
-    return re.sub(r"x\d+(p\d+)?(_\w+)?$", "", name)
+    return re.sub(r"xp?\d+(p\d+)?(_\w+)?$", "", name)
 
 
 def is_register(master):
@@ -374,7 +374,20 @@ class Patch:
         self.registers = []      # (name, master, clock reference)
         self.rewires = []        # (instance, pin, reference, reason)
         self.reused = 0
+        self.rejected = 0
         self.count = 0
+        self.new_values = None
+        self.layout_values = None
+
+    def same_values(self, net, anchor):
+        """Repair in the layout can move loads between a net and its complement
+        around inverter pairs, so a start cell's output need not carry the
+        function that it had in the start netlist. The layout's own net is
+        simulated before it is reused."""
+        layout_net = self.layout.pins[anchor[0]].get(anchor[1])
+        if layout_net is None:
+            return False
+        return self.layout_values.net(layout_net) == self.new_values.net(net)
 
     def reference(self, net):
         """A net of the layout that carries the new netlist's net."""
@@ -403,6 +416,9 @@ class Patch:
                 result = f"pin {tcl_word(instance)} {pin}"
             else:
                 anchor = self.anchors.get(self.new_digest.net(net))
+                if anchor is not None and not self.same_values(net, anchor):
+                    self.rejected += 1
+                    anchor = None
                 if anchor is not None:
                     self.reused += 1
                     result = f"pin {tcl_word(anchor[0])} {anchor[1]}"
@@ -493,9 +509,12 @@ def main():
     new = Netlist(args.new, args.top, macro_outputs)
     layout = Netlist(args.layout, args.top, macro_outputs)
     patch = Patch(start, new, layout, args.prefix)
-    functions = read_functions(args.liberty, set(start.cells.values()) | set(new.cells.values()))
+    functions = read_functions(args.liberty, set(start.cells.values()) | set(new.cells.values())
+                               | set(layout.cells.values()))
     start_values = Values(start, functions, args.patterns)
     new_values = Values(new, functions, args.patterns)
+    patch.new_values = new_values
+    patch.layout_values = Values(layout, functions, args.patterns)
 
     start_sinks = sinks(start)
     new_sinks = sinks(new)
@@ -552,7 +571,8 @@ def main():
               f"sinks changed  {len(changed)}", *[f"  {' '.join(k)}" for k in changed],
               f"registers added {len(patch.registers)}", *[f"  {n} {m}" for n, m, _ in patch.registers],
               f"cells copied   {len(patch.cells)}",
-              f"nets reused    {patch.reused}"]
+              f"nets reused    {patch.reused}",
+              f"nets of like structure not reused, their layout values differ: {patch.rejected}"]
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
 

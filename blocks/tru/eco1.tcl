@@ -10,6 +10,9 @@ set eco_prefix           eco1
 # leaf group of the tree gains a pin.
 set eco_enable_cell      BUFx4_ASAP7_75t_L
 
+# Buffer that takes an input port to the new logic, behind the port's buffer
+set eco_port_cell        BUFx2_ASAP7_75t_L
+
 # Hold and setup margins of the repair of the nets that the ECO touches, as the
 # routing stage's
 set eco_touch_setup_margin 10
