@@ -1262,3 +1262,109 @@ gate enables that they drive. The estimated miss was therefore not confirmed, th
 was not added, and the RTL is the same for both grades. The locked testbench runs unchanged at
 both grades, in Run 32 (bench passed, hit latency 13 cycles, 0.8766 quads a cycle) and in Run
 33: Sixth Whole Sign-Off (bench passed, with the same figures).
+
+13 ECO 1: Tail Fault Status
+===========================
+
+ECO 1 reports tail faults on the register ring. A result lane with status 4 means that the
+packed mip tail answered nonresident, although the driver keeps the tail resident, and before
+the ECO it was seen only by the texel cache. The ECO is made on the released layouts of both
+speed grades (release 1.2), whose RTL, testbench, constraints and flow stay as released, so
+that make rebuilds both start databases byte for byte. The register behaviour is given in
+Texture Residency Unit Interface, section 9. Sections 1 to 12 describe the base design, and
+this section gives what the ECO adds.
+
+13.1 Logic
+----------
+
+The change adds the ten flops listed below and the gates that feed them. The flag and the core
+side of the clear stand at the result register in the east, and the ring side and the flag's
+synchronizer at the ring node on the south edge.
+
+================================================== ============ ======================== =========
+Flop                                               Clock        Function                 Kind
+================================================== ============ ======================== =========
+``u_fault_status.fault_seen``                      ``clk``      the flag                 scan
+``u_fault_status.clear_acknowledge``               ``clk``      acknowledge of the clear scan
+``u_fault_status.u_clear_request_sync`` (2)        ``clk``      request synchronizer     plain
+``u_registers.clear_fault_request``                ``ring_clk`` request of the clear     scan
+``u_registers.clear_fault_pending``                ``ring_clk`` the held clear           scan
+``u_registers.u_clear_fault_acknowledge_sync`` (2) ``ring_clk`` acknowledge synchronizer plain
+``u_registers.u_fault_seen_sync`` (2)              ``ring_clk`` flag synchronizer        plain
+================================================== ============ ======================== =========
+
+The flag is set at an edge that transfers a result with a fault lane, cleared at the edge after
+the synchronized request first reads high, and held at 0 while the core is reset. A fault at
+the clear's own edge sets it, so no fault after a clear is lost. The acknowledge follows the
+synchronized request at every edge, also in reset, so each rise of the request clears the flag
+at exactly one edge. On the ring side the request rises when a CLEAR_FAULT or the held clear
+finds the handshake idle (request and synchronized acknowledge low), and falls when the
+acknowledge arrives. A CLEAR_FAULT written while the handshake is busy sets the held clear.
+Both ring-side flops are cleared by the ring reset. The synchronizers have no reset, as the
+read-back's acknowledge synchronizer of the base design, so that a ring reset neither changes
+what STATUS bit 4 reads nor lets the clear repeat.
+
+The bounds of the interface follow from the clock periods. The request rises at the write's
+edge W, and the core's synchronizer takes it at the first or, after metastability, the second
+``clk`` edge, so the clear edge is the third or fourth ``clk`` edge after W. With ``clk`` at most
+1.25 ns that is within 5 ns of W plus the flops' delays, well inside one ``ring_clk`` period of
+10 ns. The flag's synchronizer therefore samples the cleared flag at W + 1 and passes it at
+W + 2, and the read data register of a read whose data byte is taken at W + 3 holds it. The
+acknowledge follows the same way: it reaches the ring at W + 2, the request falls at W + 3, the
+acknowledge falls in the core within four ``clk`` edges and reaches the ring at W + 5, and the
+held clear is sent at W + 6. Its clear reaches a read at W + 9, which is W2 + 6 for the earliest
+second write W2 = W + 3.
+
+13.2 Crossings and synchronizer MTBF
+------------------------------------
+
+The flag, the request and the acknowledge are three new crossings, each a level through a
+two-flop synchronizer. They are bounded by the constraints' existing limit of one core period
+between the clocks, and the sign-off configuration of each ECO lists them with the base design's
+crossings. Their synchronizer flops are ``DFFHQNx1_ASAP7_75t_L``, as are those of the base
+design (section 12.6), and none of them is on a scan chain. The MTBF with the new synchronizers is
+restated from each grade's ECO layout in section 13.5.
+
+13.3 Scan
+---------
+
+The four new scan flops join a chain of their own clock. Each is stitched in just ahead of the
+nearest start scan flop of that clock, so the order of the rest of the chain is kept. The two
+``ring_clk`` flops join chain 7, which then holds 546 flops at both grades. The two ``clk``
+flops join chain 3 at 800 MHz, which then holds 1,854 flops, and chains 3 and 4 at 1 GHz, which
+then hold 1,853 each. The scan enable of the new flops of each clock comes from a new ``BUFx4`` buffer
+under the nearest inner buffer of the scan enable tree, so that no leaf group of the tree gains a
+pin (Texture Residency Unit Design Review, R39).
+
+13.4 Implementation as an ECO
+-----------------------------
+
+The RTL, model and testbench changes are patches under ``eco/eco1``, which make applies to a
+copy of ``rtl/``, ``tb/`` and ``model/`` in the build folder. The patched RTL is synthesized at
+the grade's period. The sinks whose function changed are found by simulating the start and the
+patched netlists on the same random values of every register, port and macro output: only the
+ring node's read data register ``u_registers.u_node.ring_out_data[4]`` changed, and the ten
+flops above are new. Synthesis restructures much of the logic after a change, so a
+comparison of structure alone would have marked thousands of sinks. The cones of the changed
+and new sinks are copied from the patched netlist, reusing each start net whose cone has the
+same structure and whose value the layout still gives, and the old read multiplexer of
+``ring_out_data[4]``, which then drives nothing, is removed.
+
+The ECO's script works on the grade's final database. The new cells start at the mean of their
+connections and are legalized with every start cell locked, so no start cell moves. A new flop
+takes its clock from the leaf net of the nearest start flop of the same clock, so the clock tree
+keeps its cells and places and gains only the new clock pins. New logic on an input port takes
+it from a new buffer behind the port's input buffer. Repair may size only new cells and buffer
+only nets that the change touched. The touched nets lose their wires and are routed again, and
+the finish stage of the base flow then fills, extracts and writes the final database, GDS and
+views.
+
+The change is an all-layer ECO. The block has no spare cells, so the new cells take free sites
+on the base layers, with fill removed and placed again, and the rerouted nets use M1 to M7. A
+metal-only change would have needed spare cells placed before the release.
+
+The ECO's own targets follow from the change and stand in each ECO's sign-off configuration as
+goals. No start cell moves. The removed cells are those of the old read multiplexer of
+``ring_out_data[4]``. The added cells are the copied cones, the ten flops, the two scan enable
+buffers, the port buffers and the repair cells of the touched nets. The rerouted nets are those
+that the change touched, and the neighbours that the router reroutes around them.
