@@ -17,7 +17,11 @@ Findings R22 and R23 come from a reading of the specification, the interface and
 the changes of R17 to R21, which found no fault in completions, the reset sweep, the reset
 assertion or the budgets. Findings R24 to R27 come from a reading of release 1.0, its flow and
 its records. Findings R28 to R34 come from a reading of release 1.1 and of the plan's 1 GHz
-grade.
+grade. Findings R35, R41 and R42 come from a reading of release 1.2 without a flow run, and R36
+to R40 from a reading of the plan of ECO 1 (specification section 13) against the interface,
+the specification and the ring, configuration and counter RTL, which found no fault in the reset
+cases, a fault at the clear's own edge, the crossing bounds at 1.0 ns, the load on ``res_ready``
+or the area.
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +459,75 @@ grade.
        Sign-Off of the 1 GHz Grade: the sdc, constrained and exceptions checks passed with a
        period of 1 ns. Run 30: Synchronizer MTBF at 800 MHz and 1 GHz, 7.5e16 years at SS at 1 GHz against 1.7e25
        at 800 MHz.
+   * - R35
+     - A pending row called the lock check's missing limits item on the 1 GHz variant a fault of
+       the command. The check looks for a locked limits file under the configuration's own name,
+       and none was locked for ``tru-1000``, so its 1.0 ns was held only by the design
+       description.
+     - minor
+     - A locked limits file stands for every configuration name (``tru``, ``tru-1000``,
+       ``tru-eco1``, ``tru-1000-eco1``), and each configuration includes its own. The pending row
+       and the project's own include check are gone.
+     - Sign-off's lock check on every configuration: it lists the limits item and passes on
+       ``tru-1000`` (release 1.3 work, and each ECO 1 run).
+   * - R36
+     - ECO 1 as first planned cleared STATUS bit 4 with CONTROL bit 2. After a ring reset had
+       cancelled a commit (bit 3 set) and a tail fault had arrived (STATUS 0x18), firmware's
+       CLEAR for bit 3 also erased bit 4, and the driver never saw the fault.
+     - serious
+     - CONTROL bit 3 clears STATUS bit 4 alone, and bit 2 keeps its meaning (Texture Residency
+       Unit Interface, section 9.1).
+     - ``+test=fault_clears +seed=12``: bit 3 set by a refused write and bit 4 by a tail fault,
+       CLEAR alone reads 0x10, CLEAR_FAULT alone 0x08, 0x0C clears both. Passes on the patched
+       copy, also within sign-off's bench run ``+test=latency +tail_fault``.
+   * - R37
+     - The planned flops could not build a handshake. A request held as a level kept the flag
+       clear for about 24 ``clk`` edges (29 at 1 GHz), so a fault result 10 edges after the clear
+       was lost, and a second CLEAR during the handshake was dropped with no bound on bit 4.
+     - serious
+     - A level request and acknowledge clear the flag at exactly one ``clk`` edge per clear taken,
+       a fault at or after that edge sets it again, and a CLEAR during a handshake is held as one
+       pending clear. The bounds are W + 3 for a lone clear and W2 + 6 for back-to-back clears
+       (Texture Residency Unit Interface, section 9.2; specification section 13.1).
+     - ``+test=fault_clear_pair +seed=13`` (0 at W2 + 6, and 1 at W2 + 5 when W2 = W + 3, which
+       shows the bound is tight) and ``+test=fault_after_clear +seed=14`` (faults 3 to 29 edges
+       after W, each read as 1). Both pass on the patched copy.
+   * - R38
+     - Keeping the clock tree in the frozen table fails on the new flops' clock pins, and leaving
+       it out checks no clock cell.
+     - minor
+     - The frozen table keeps the clock tree and names the ten new flops, whose clock pins are
+       the only new sinks, with the reason.
+     - Sign-off's frozen check of each ECO configuration.
+   * - R39
+     - The new scan flops load the scan enable, whose worst sign-off slew at 800 MHz was 0.6 ps
+       inside its limit. The layout tool does not time the constant net, so its repair does
+       nothing, and the flow's leaf-drive rule would move start cells.
+     - minor
+     - The new scan flops of each clock take the scan enable from a new buffer under an inner
+       buffer of the tree, and no leaf group gains a pin (specification section 13.3).
+     - Sign-off's electrical check on each ECO layout (worst slew no higher than the start's),
+       and its frozen check (no start cell moved).
+   * - R40
+     - The ECO layouts keep the start layouts' RC estimate, so the RC correlation misses on them
+       too, and a plan that says every target is met cannot pass.
+     - minor
+     - The RC correlation stays open, with a pending row for each ECO configuration and its
+       figures.
+     - The whole sign-off runs of the ECO configurations.
+   * - R41
+     - The flow's design repair does not see nets held constant by case analysis, so the scan
+       enable tree is sized by the leaf-drive rule alone, with its worst slew at 800 MHz 0.6 ps
+       inside the limit. A partition with a larger scan enable tree would inherit an unrepaired
+       slew.
+     - minor
+     - Open for the next revision of the base flow, which is frozen for ECO 1: repair transition
+       on the scan enable in a session without the case analysis.
+     - Sign-off's electrical check on the next base revision. Not run yet.
+   * - R42
+     - The 1 GHz synchronizer MTBF reused the 800 MHz layout's synchronizer delays and left out
+       the 35 ps of clock uncertainty, which would divide it by about 16.
+     - minor
+     - The MTBF is restated for each grade from its own ECO layout, with the uncertainty and
+       with ECO 1's synchronizers (specification section 13.5).
+     - The MTBF script on each ECO layout.

@@ -59,11 +59,12 @@ reason = "ECO 1 adds ten flops on leaf nets of the clock tree and replaces the r
 # ------------------------------------------------------------------------------
 
 # Cells added: the 54 cells that the patch copies from the patched netlist,
-# the ten new flops, the two scan enable buffers, at most three buffers behind
-# input ports and at most ten cells of repair on the touched nets.
+# the ten new flops, the two scan enable buffers, one buffer behind each of the
+# four input ports that the new logic reads, and at most ten cells of repair
+# on the touched nets.
 [[goal]]
 figure = "cells_added"
-max    = 79
+max    = 80
 
 # Cells removed: exactly the 29 cells of the old read multiplexer.
 [[goal]]
