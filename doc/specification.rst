@@ -1368,3 +1368,50 @@ goals. No start cell moves. The removed cells are those of the old read multiple
 ``ring_out_data[4]``. The added cells are the copied cones, the ten flops, the two scan enable
 buffers, the port buffers and the repair cells of the touched nets. The rerouted nets are those
 that the change touched, and the neighbours that the router reroutes around them.
+
+13.5 Synchronizer MTBF
+----------------------
+
+The ECO layouts of both grades hold twelve two-flop synchronizers, the nine of the base design
+(section 12.6) and the three of section 13.2. Their mean time between failures is stated in Run
+38: Synchronizer MTBF of ECO 1, from each grade's own routed ECO layout at its own ``clk``
+period, with the finish stage's extraction. The settling time of a synchronizer is the period
+of its capturing clock less the second flop's setup time, the skew between the two flops, the
+delay from the first flop's clock pin to the second flop's D pin and the 35 ps of setup
+uncertainty. The first stage is the ``DFFHQNx1_ASAP7_75t_L`` of section 12.6, with a time
+constant of 13.2 ps and a window of at most 2.0 ps at SS (8.2 ps and 1.6 ps at TT). Each
+handshake level and the tail fault flag are taken to change at most once a ``ring_clk`` period,
+and each reset pin once a microsecond.
+
+The least settling time of each clock's synchronizers and the block's MTBF are listed below for
+each grade.
+
+======= ================ ================ ============ ============
+Grade   ``clk``,         ``ring_clk``,    Block MTBF,  Block MTBF,
+        least settling   least settling   SS (years)   TT (years)
+        at SS (ps)       at SS (ps)
+======= ================ ================ ============ ============
+800 MHz 1,045            9,848            2.4e23       2.1e47
+1 GHz   788              9,858            9.0e14       6.8e33
+======= ================ ================ ============ ============
+
+The synchronizers added by the ECO are listed below with their settling time and MTBF at SS.
+
+============================================== ========== ============ ========== ============
+Synchronizer                                   800 MHz    800 MHz      1 GHz      1 GHz
+                                               settling   MTBF         settling   MTBF
+                                               (ps)       (years)      (ps)       (years)
+============================================== ========== ============ ========== ============
+``u_fault_status.u_clear_request_sync``        1,128      4.0e24       860        4.2e15
+``u_registers.u_clear_fault_acknowledge_sync`` 9,881      above 1e100  9,882      above 1e100
+``u_registers.u_fault_seen_sync``              9,879      above 1e100  9,883      above 1e100
+============================================== ========== ============ ========== ============
+
+The ``clk`` synchronizers set the block's figure. At 800 MHz the largest share is that of
+``u_registers.u_config.u_reload_request_sync``, and at 1 GHz that of ``u_core_reset_sync``,
+whose first flop reaches the second through 152 ps at SS in the 1 GHz layout. The ``ring_clk``
+synchronizers add nothing measurable. The figures are lower than those of section 12.6 because
+the 35 ps of uncertainty, 2.7 time constants at SS, divides each of them by about 14, and
+because each grade's own layout gives its own delays and skew. They rest on nominal devices of
+one cell and one layout of each grade, and the reset pins' rate is an assumption. FF was not
+simulated.

@@ -2,17 +2,19 @@
 # ==============================================================================
 # mtbf.py  Synchronizer MTBF from cell simulation and layout timing
 # ==============================================================================
-"""Synchronizer MTBF of the block at 800 MHz and 1 GHz, at SS and TT.
+"""Synchronizer MTBF of routed layouts, each at its own grade, at SS and TT.
 
-Run from the top of the repository once `make finish THREADS=4` has built the
-routed block:
+Run from the top of the repository on routed layouts, each given with the core
+clock period of the grade that it was built for:
 
     LAYOUT="$(make -s --no-print-directory --eval 'layout-command: ; @echo $(LAYOUT)' \\
-        layout-command THREADS=4)" python3 scripts/mtbf.py --jobs 4
+        layout-command THREADS=4)" python3 scripts/mtbf.py --jobs 4 \\
+        --design build/tru/final.odb --period 1250 --record runs/NAME.rst
 
-The command writes runs/mtbf.rst. The timing, the decks, the waveforms and the
-simulated points stay in build/mtbf, and `python3 scripts/mtbf.py --step report`
-writes the record again from them without the layout tool or the simulator.
+Each --design takes the --period that follows it. The settling paths of each
+layout, the decks, the waveforms and the simulated points stay in the work
+folder, and the same command with `--step report` writes the record again from
+them without the layout tool or the simulator.
 """
 
 import argparse
@@ -29,9 +31,6 @@ import textwrap
 from dataclasses import dataclass
 from pathlib import Path
 
-WORK = Path("build/mtbf")
-RECORD = Path("runs/mtbf.rst")
-DESIGN = Path("build/tru/final.odb")
 PATHS_SCRIPT = Path(__file__).resolve().parent / "mtbf_paths.tcl"
 
 SECONDS_PER_YEAR = 365.25 * 24 * 3600
@@ -66,11 +65,9 @@ CORNERS = [
     Corner("tt", "TT, 0.70 V, 25 C", "7nm_TT.pm", 0.70, 25.0, 500e-12),
 ]
 
-# The 1 GHz grade keeps the 800 MHz layout's synchronizer cells, delays and
-# skew, so its settling time is that of 800 MHz less the shorter period.
-GRADES = [("800 MHz", 1250.0), ("1 GHz", 1000.0)]
-LAYOUT_CORE_PERIOD = 1250.0
 CORE_CLOCK = "clk"
+# Setup uncertainty of both clocks in the constraints, in ps
+CLOCK_UNCERTAINTY = 35.0
 
 # ------------------------------------------------------------------------------
 # Crossing signals and their change rates
@@ -78,29 +75,45 @@ CORE_CLOCK = "clk"
 
 # Every handshake level changes only in answer to a change of a ring_clk flop
 # (its own or its partner's, seen through a synchronizer) or to a core reset,
-# so none changes more often than once a ring_clk period. The reset pins come
-# from outside and have no such bound: one change a microsecond is assumed.
+# so none changes more often than once a ring_clk period. The tail fault flag
+# falls only at the one clear edge of a clear handshake or at a core reset,
+# and rises only after it has fallen, so it is held to the same bound. The
+# reset pins come from outside and have no such bound: one change a
+# microsecond is assumed.
 HANDSHAKE_RATE = 100e6
 RESET_PIN_RATE = 1e6
 
+# Signal, changes a second, what changes it, and the ECO that adds it (none
+# for the base design)
 CROSSINGS = {
     "u_registers.u_config.u_copy_request_sync":
-        ("copy_request", HANDSHAKE_RATE, "request of the copy handshake"),
+        ("copy_request", HANDSHAKE_RATE, "request of the copy handshake", None),
     "u_registers.u_config.u_reload_request_sync":
-        ("reload_request", HANDSHAKE_RATE, "set by a ring reset, cleared by the read-back"),
+        ("reload_request", HANDSHAKE_RATE, "set by a ring reset, cleared by the read-back", None),
     "u_registers.u_counters.u_snapshot_request_sync":
-        ("snapshot_request", HANDSHAKE_RATE, "set by a control write, cleared at the count load"),
+        ("snapshot_request", HANDSHAKE_RATE, "set by a control write, cleared at the count load", None),
     "u_registers.u_load_request_sync":
-        ("load_request", HANDSHAKE_RATE, "raised by a core reset, dropped at the copy"),
+        ("load_request", HANDSHAKE_RATE, "raised by a core reset, dropped at the copy", None),
     "u_registers.u_copy_acknowledge_sync":
-        ("copy_acknowledge", HANDSHAKE_RATE, "acknowledge of the copy handshake"),
+        ("copy_acknowledge", HANDSHAKE_RATE, "acknowledge of the copy handshake", None),
     "u_registers.u_reload_acknowledge_sync":
-        ("reload_acknowledge", HANDSHAKE_RATE, "follows the synchronized read-back request"),
+        ("reload_acknowledge", HANDSHAKE_RATE, "follows the synchronized read-back request", None),
     "u_registers.u_snapshot_flag_sync":
-        ("snapshot_flag", HANDSHAKE_RATE, "toggles once for each snapshot request or core reset"),
-    "u_core_reset_sync": ("rst_n", RESET_PIN_RATE, "reset pin, assumed"),
-    "u_ring_reset_sync": ("ring_rst_n", RESET_PIN_RATE, "reset pin, assumed"),
+        ("snapshot_flag", HANDSHAKE_RATE, "toggles once for each snapshot request or core reset", None),
+    "u_core_reset_sync": ("rst_n", RESET_PIN_RATE, "reset pin, assumed", None),
+    "u_ring_reset_sync": ("ring_rst_n", RESET_PIN_RATE, "reset pin, assumed", None),
+    "u_fault_status.u_clear_request_sync":
+        ("clear_fault_request", HANDSHAKE_RATE, "request of the tail fault clear", "eco1"),
+    "u_registers.u_clear_fault_acknowledge_sync":
+        ("clear_acknowledge", HANDSHAKE_RATE, "follows the synchronized clear request", "eco1"),
+    "u_registers.u_fault_seen_sync":
+        ("fault_seen", HANDSHAKE_RATE, "the tail fault flag, cleared once a clear handshake", "eco1"),
 }
+ECOS = {"eco1": "ECO 1"}
+
+
+def expected_crossings(eco):
+    return {base: entry for base, entry in CROSSINGS.items() if entry[3] in (None, eco)}
 
 # ------------------------------------------------------------------------------
 # Simulation settings
@@ -352,9 +365,9 @@ def simulate(corner, direction, offset, cell, ports, probes, cell_file, folder):
             None if crossing is None else crossing - clock_mid)
 
 
-def characterize(corner, direction, cell, ports, probes, cell_file):
+def characterize(work, corner, direction, cell, ports, probes, cell_file):
     """Bisect to the setup point, then sweep the offsets around it."""
-    folder = WORK / "spice" / f"{corner.name}_{direction}"
+    folder = work / "spice" / f"{corner.name}_{direction}"
     folder.mkdir(parents=True, exist_ok=True)
     spiceinit(folder)
     points = []
@@ -465,30 +478,39 @@ def fit_resolution(points, setup_point, nominal, window=FIT_WINDOW, minimum=MINI
 # Layout timing
 # ------------------------------------------------------------------------------
 
-def run_paths(layout, design):
+def run_paths(layout, design, period, folder):
+    """Settling paths of one layout at its grade's period, into folder/paths.txt."""
     if not layout:
         raise MtbfError("LAYOUT is not set: give the layout command of tools/tools.mk")
     if not design.is_file():
-        raise MtbfError(f"missing {design}: run make finish first")
-    out = WORK / "paths.txt"
-    log = WORK / "paths.log"
+        raise MtbfError(f"missing layout {design}")
+    folder.mkdir(parents=True, exist_ok=True)
+    out = folder / "paths.txt"
+    log = folder / "paths.log"
     out.unlink(missing_ok=True)
-    environment = dict(os.environ, MTBF_INPUT=str(design), MTBF_OUT=str(out))
+    environment = dict(os.environ, MTBF_INPUT=str(design), MTBF_OUT=str(out), CLK_PERIOD=f"{period:g}")
     environment.setdefault("BLOCK", "tru")
-    result = subprocess.run(shlex.split(layout) + [str(PATHS_SCRIPT)], env=environment,
-                            capture_output=True, text=True)
+    try:
+        result = subprocess.run(shlex.split(layout) + [str(PATHS_SCRIPT)], env=environment,
+                                capture_output=True, text=True)
+    except OSError as error:
+        raise MtbfError(f"layout command failed to start: {error}")
     log.write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not out.is_file():
-        raise MtbfError(f"settling paths failed, see {log}")
-    commit = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"], capture_output=True, text=True)
-    if commit.returncode != 0:
-        raise MtbfError(f"no commit for the record: {commit.stderr.strip()}")
-    (WORK / "commit.txt").write_text(commit.stdout)
+        raise MtbfError(f"settling paths of {design} failed, see {log}")
 
 
-def read_paths(path):
+def read_paths(path, eco=None, period=None):
+    """Synchronizers of one layout, checked against the crossings expected of it.
+
+    Refuses an unparsed line, a synchronizer without a change rate or outside
+    the design or ECO given, one without a path at each corner, one fed by
+    another signal, a missing one, a core clock period other than the grade's
+    and a settling time that is not positive.
+    """
     if not path.is_file():
         raise MtbfError(f"missing {path}: run the paths step first")
+    expected = expected_crossings(eco)
     synchronizers = {}
     design = None
 
@@ -498,29 +520,43 @@ def read_paths(path):
 
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
-        if line.startswith("# input"):
+        if line.startswith("# input") and len(fields) >= 3:
             design = fields[2]
         elif fields[:1] == ["source"] and len(fields) in (4, 5):
             entry(fields[1])["sources"].append(fields[2:])
         elif fields[:1] == ["load"] and len(fields) == 4:
             entry(fields[1])["loads"].append(fields[3])
         elif fields[:1] == ["path"] and len(fields) == 16:
-            values = [float(value) for value in fields[7:]]
+            try:
+                values = [float(value) for value in fields[7:]]
+            except ValueError:
+                raise MtbfError(f"{path}:{number}: unparsed line: {line[:100]}")
             item = entry(fields[1])
             item.update(second=fields[2], clock=fields[4], first_cell=fields[5], second_cell=fields[6])
             item["paths"][fields[3]] = dict(zip(
                 ["period", "launch", "capture", "crpr", "skew", "delay", "setup", "uncertainty", "settle"], values))
         else:
             raise MtbfError(f"{path}:{number}: unparsed line: {line[:100]}")
+    if design is None:
+        raise MtbfError(f"{path}: no input line")
     for base, item in synchronizers.items():
         if base not in CROSSINGS:
             raise MtbfError(f"synchronizer {base} has no change rate")
+        if base not in expected:
+            raise MtbfError(f"synchronizer {base} belongs to {CROSSINGS[base][3]}, not to this layout")
         if sorted(item["paths"]) != sorted(corner.name for corner in CORNERS):
-            raise MtbfError(f"synchronizer {base} lacks a corner")
+            raise MtbfError(f"synchronizer {base} lacks a path at a corner")
         signal = CROSSINGS[base][0]
         if not any(re.search(rf"(^|\.){signal}(\$|$)", source[1]) for source in item["sources"]):
             raise MtbfError(f"synchronizer {base} is not fed by {signal} from another domain")
-    missing = sorted(set(CROSSINGS) - set(synchronizers))
+        for corner, timing in item["paths"].items():
+            if period is not None and item["clock"] == CORE_CLOCK and abs(timing["period"] - period) > 0.05:
+                raise MtbfError(f"synchronizer {base} at {corner}: {CORE_CLOCK} period {timing['period']:g} ps, "
+                                f"not the grade's {period:g} ps")
+            if not 0 < timing["settle"] <= timing["period"]:
+                raise MtbfError(f"synchronizer {base} at {corner}: settling time {timing['settle']:g} ps "
+                                f"outside the period")
+    missing = sorted(set(expected) - set(synchronizers))
     if missing:
         raise MtbfError(f"synchronizers not in the layout: {', '.join(missing)}")
     return design, synchronizers
@@ -551,30 +587,34 @@ def years(log_value):
     return f"{mantissa:.1f}e{exponent}"
 
 
-def settle_times(item, corner):
-    """Settling time at each grade, in ps."""
-    path = item["paths"][corner]
-    if item["clock"] != CORE_CLOCK:
-        return [path["settle"] for _ in GRADES]
-    return [path["settle"] - (LAYOUT_CORE_PERIOD - period) for _, period in GRADES]
+def grade_name(period):
+    megahertz = 1e6 / period
+    if megahertz >= 1000 and abs(megahertz / 1000 - round(megahertz / 1000, 1)) < 1e-6:
+        return f"{megahertz / 1000:g} GHz"
+    return f"{megahertz:.0f} MHz" if abs(megahertz - round(megahertz)) < 1e-6 else f"{megahertz:.1f} MHz"
 
 
-def results(synchronizers, fits):
-    """Per synchronizer and block MTBF, the worse data direction at each corner and grade."""
+def settle_time(path, uncertainty):
+    """Settling time in ps, with the clock uncertainty taken off."""
+    return path["settle"] - uncertainty
+
+
+def results(layouts, fits, uncertainty):
+    """Per synchronizer and block MTBF of each layout, the worse data direction at each corner."""
     table = {}
-    for base, item in synchronizers.items():
-        rate = CROSSINGS[base][1]
-        for corner in CORNERS:
-            for grade, settle in zip(GRADES, settle_times(item, corner.name)):
-                period = grade[1] if item["clock"] == CORE_CLOCK else item["paths"][corner.name]["period"]
-                value = min(log10_mtbf_years(settle * 1e-12, fits[(corner.name, direction)], 1e12 / period, rate)
-                            for direction in DIRECTIONS)
-                table[(base, corner.name, grade[0])] = (settle, value)
     block = {}
-    for corner in CORNERS:
-        for grade in GRADES:
-            block[(corner.name, grade[0])] = -log10_sum(
-                [-table[(base, corner.name, grade[0])][1] for base in synchronizers])
+    for layout in layouts:
+        for corner in CORNERS:
+            values = []
+            for base, item in layout["synchronizers"].items():
+                path = item["paths"][corner.name]
+                settle = settle_time(path, uncertainty)
+                value = min(log10_mtbf_years(settle * 1e-12, fits[(corner.name, direction)], 1e12 / path["period"],
+                                             CROSSINGS[base][1])
+                            for direction in DIRECTIONS)
+                table[(layout["grade"], base, corner.name)] = (settle, value)
+                values.append(-value)
+            block[(layout["grade"], corner.name)] = -log10_sum(values)
     return table, block
 
 
@@ -599,10 +639,14 @@ def title(text, mark):
     return f"{text}\n{mark * len(text)}\n"
 
 
-def write_record(design, synchronizers, runs, fits, refusal):
-    table, block = results(synchronizers, fits)
+def write_record(record, work, title_text, eco, layouts, uncertainty, runs, fits, refusal):
+    table, block = results(layouts, fits, uncertainty)
     cell = runs[("ss", "rise")]["cell"]
-    order = sorted(synchronizers, key=lambda base: (synchronizers[base]["clock"] != CORE_CLOCK, base))
+    union = {}
+    for layout in layouts:
+        union.update(layout["synchronizers"])
+    order = sorted(union, key=lambda base: (union[base]["clock"] != CORE_CLOCK, CROSSINGS[base][3] is not None, base))
+    grades = [layout["grade"] for layout in layouts]
     text = []
     add = text.append
 
@@ -615,65 +659,108 @@ def write_record(design, synchronizers, runs, fits, refusal):
         wrapped = textwrap.fill(joined, 90, break_on_hyphens=False, break_long_words=False)
         add(wrapped.replace("\0", " ") + "\n")
 
-    add(".. ============================================================================\n"
-        ".. mtbf.rst  Synchronizer MTBF, generated by scripts/mtbf.py\n"
-        ".. ============================================================================\n")
-    add("=" * 44 + "\nSynchronizer MTBF at 800 MHz and 1 GHz\n" + "=" * 44 + "\n")
-    commit_file = WORK / "commit.txt"
-    if not commit_file.is_file():
-        raise MtbfError(f"missing {commit_file}: run the paths step first")
-    commit = commit_file.read_text().strip()
+    banner = f".. {record.name}  Synchronizer MTBF, generated by scripts/mtbf.py"
+    add(".. " + "=" * 76 + "\n" + banner + "\n.. " + "=" * 76 + "\n")
+    add("=" * len(title_text) + "\n" + title_text + "\n" + "=" * len(title_text) + "\n")
+    for name in ("commit.txt", "command.txt"):
+        if not (work / name).is_file():
+            raise MtbfError(f"missing {work / name}: run the paths step first")
+    commit = (work / "commit.txt").read_text().strip()
+    command = (work / "command.txt").read_text().strip()
+    where = (f"in a working copy of commit {commit.removesuffix('-dirty')} with changes not yet committed"
+             if commit.endswith("-dirty") else f"at commit {commit}")
     say(f"This record is generated by ``scripts/mtbf.py`` and is not edited by hand. The command\n"
-        f"below ran it at commit {commit}, from the top of the repository, on the routed 800 MHz\n"
-        f"block that ``make finish THREADS=4`` built from that checkout.\n")
-    add(".. code-block:: text\n\n"
-        "   LAYOUT=\"$(make -s --no-print-directory --eval 'layout-command: ; @echo $(LAYOUT)' \\\n"
-        "       layout-command THREADS=4)\" python3 scripts/mtbf.py --jobs 4\n")
+        f"below ran it {where}, from the top of the repository, with ``LAYOUT`` set to the layout\n"
+        f"command that make gives at ``THREADS=4``. Each layout is timed at the core clock period\n"
+        f"of its own grade.\n")
+    arguments = shlex.split(command)
+    lines = ["   LAYOUT=\"$(make -s --no-print-directory --eval 'layout-command: ; @echo $(LAYOUT)' \\",
+             "       layout-command THREADS=4)\" " + shlex.join(arguments[:4]) + " \\"]
+    rest = arguments[4:]
+    while rest:
+        size = 2 if rest[0].startswith("--") and len(rest) > 1 and not rest[1].startswith("--") else 1
+        lines.append("       " + shlex.join(rest[:size]) + (" \\" if len(rest) > size else ""))
+        rest = rest[size:]
+    add(".. code-block:: text\n\n" + "\n".join(lines) + "\n")
 
-    add(title("1 Synchronizers", "="))
+    add(title("1 Layouts", "="))
+    say(f"The layouts below were read with the finish stage's extraction beside each. The settling\n"
+        f"time of each synchronizer is taken at the period of its own clock in its own layout, and\n"
+        f"the setup uncertainty of {uncertainty:g} ps is taken off it. The uncertainty column gives\n"
+        f"what the timer read from the constraints for the synchronizers' paths.\n")
+    rows = []
+    for layout in layouts:
+        found = [item["paths"][corner.name]["uncertainty"] for item in layout["synchronizers"].values()
+                 for corner in CORNERS]
+        read = (f"{min(found):.1f}" if max(found) - min(found) < 0.05 else f"{min(found):.1f} to {max(found):.1f}")
+        rows.append([layout["grade"], f"{layout['period']:g}", f"``{layout['design']}``",
+                     f"``{Path(layout['design']).with_suffix('.spef').name}``",
+                     f"{len(layout['synchronizers'])}", read, f"{uncertainty:.1f}"])
+    add(rst_table(["Grade", "Period (ps)", "Layout", "Parasitics", "Synchronizers", "Uncertainty (ps)",
+                   "Taken (ps)"], rows) + "\n")
+    defs = [layout for layout in layouts if str(layout["design"]).endswith(".def")]
+    if defs:
+        say(f"The {' and '.join(layout['grade'] for layout in defs)} layout was read from its DEF, which the\n"
+            f"finish stage writes from the same database that it saves as ``final.odb``, ahead of the\n"
+            f"extraction.\n")
+
+    add(title("2 Synchronizers", "="))
+    eco_name = ECOS.get(eco)
+    added = [base for base in order if CROSSINGS[base][3] is not None]
     say(f"Every crossing between ``clk`` and ``ring_clk`` is a two-flop synchronizer, and each\n"
-        f"reset pin has one in its own domain. The routed netlist ({design}) holds the\n"
-        f"{len(synchronizers)} synchronizers below, every flop of them a ``{cell}``. The source is the\n"
-        f"flop or pin that the timer finds behind the first stage in the other domain, and the\n"
-        f"rate is the bound on its changes that the MTBF takes. Each first stage drives one gate\n"
-        f"in the layout ({', '.join(sorted({load.split('_ASAP7')[0] for item in synchronizers.values() for load in item['loads']}))}).\n")
+        f"reset pin has one in its own domain. The timer found the first stages by the name of the\n"
+        f"synchronizer's first flop, as for the base design. Each layout holds the\n"
+        f"{len(union)} synchronizers below"
+        + (f", of which {len(added)} are added by {eco_name}" if eco_name and added else "")
+        + f". Every flop of them is a ``{cell}``. The source is the flop or pin that the timer\n"
+        f"finds behind the first stage in the other domain, and the rate is the bound on its\n"
+        f"changes that the MTBF takes. Each first stage drives one gate in the layout\n"
+        f"({', '.join(sorted({load.split('_ASAP7')[0] for item in union.values() for load in item['loads']}))}).\n")
     rows = []
     for base in order:
-        item = synchronizers[base]
-        signal, rate, reason = CROSSINGS[base]
+        item = union[base]
+        signal, rate, reason, adder = CROSSINGS[base]
         source = next(source for source in item["sources"]
                       if re.search(rf"(^|\.){signal}(\$|$)", source[1]))
         if source[0] == "port":
             launch, origin = f"``{source[1]}``", "pin"
         else:
             launch, origin = f"``{source[1].split('$')[0]}``", f"``{source[2]}``"
-        rows.append([f"``{base}``", launch, origin, f"``{item['clock']}``", f"{rate / 1e6:g}", reason])
-    add(rst_table(["Synchronizer", "Source", "From", "Sampled by", "Changes (M/s)", "What changes it"], rows) + "\n")
-    say("The seven handshake levels are bounded by the ``ring_clk`` rate. A ring-side level is\n"
-        "a ``ring_clk`` flop and changes at most once a ring period. A core-side level changes\n"
+        rows.append([f"``{base}``", ECOS.get(adder, "base"), launch, origin, f"``{item['clock']}``",
+                     f"{rate / 1e6:g}", reason])
+    add(rst_table(["Synchronizer", "Design", "Source", "From", "Sampled by", "Changes (M/s)", "What changes it"],
+                  rows) + "\n")
+    say("The handshake levels are bounded by the ``ring_clk`` rate. A ring-side level is a\n"
+        "``ring_clk`` flop and changes at most once a ring period. A core-side level changes\n"
         "only after its ring-side partner has changed and passed a ``clk`` synchronizer, or at a\n"
-        "core reset, so it changes no more often. Each phase of the four-phase handshake waits\n"
-        "at least two periods of the answering clock (its synchronizer and a register), so a\n"
-        "level changes at most twice in four ``ring_clk`` and four ``clk`` periods, about\n"
-        "45 M/s, less than half the bound taken. The reset pins come from outside the block, and\n"
-        "one change a microsecond is assumed for each. The MTBF scales inversely with these\n"
-        "rates.\n")
+        "core reset, so it changes no more often. Each phase of a four-phase handshake waits at\n"
+        "least two periods of the answering clock (its synchronizer and a register), so a level\n"
+        "changes at most twice in four ``ring_clk`` and four ``clk`` periods, about 45 M/s, less\n"
+        "than half the bound taken. The reset pins come from outside the block, and one change a\n"
+        "microsecond is assumed for each. The MTBF scales inversely with these rates.\n")
+    if "u_registers.u_fault_seen_sync" in union:
+        say("The tail fault flag ``fault_seen`` is a ``clk`` flop that a fault result sets. It falls\n"
+            "only at the one clear edge of a clear handshake or at a core reset, and rises again only\n"
+            "after it has fallen. A clear handshake takes at least six ``ring_clk`` periods from one\n"
+            "request to the next, so the flag changes at most twice in 60 ns (about 33 M/s) plus the\n"
+            "core resets, within the bound taken.\n")
 
-    add(title("2 Metastability of the First Stage", "="))
+    add(title("3 Metastability of the First Stage", "="))
     say(f"The first stage ``{cell}`` was simulated in {runs[('ss', 'rise')]['simulator']} with the kit's BSIM-CMG\n"
         f"models (OSDI) and the kit's extracted netlist of the cell, read from ``$PDK_ROOT``\n"
         f"at run time. Three resistors of 10 micro-ohm in that netlist stall the time step and\n"
         f"were raised to 10 milli-ohm. Clock and data have ramps of {RAMP * 0.8e12:.0f} ps (10 to 90%),\n"
         f"and QN drives {LOAD * 1e15:.1f} fF. A first clock pulse stores the old data, and the data\n"
         f"then changes at an offset dt ahead of the next rising edge, measured between the 50%\n"
-        f"points. The time step is {STEP * 1e12:.1f} ps and the relative tolerance {RELTOL:g}.\n")
+        f"points. The time step is {STEP * 1e12:.1f} ps and the relative tolerance {RELTOL:g}. The cell's\n"
+        f"figures do not depend on the layout, so one simulation serves every grade.\n")
     say("Resolution is read at the master latch, on the two nodes of its forward inverter in the\n"
         "extracted netlist (the gates of devices M6 and M5), as the last time their difference\n"
         "passes half the supply after the clock's 50% point. QN is not fitted, because it drifts\n"
         "toward the latch's balance level while the master hangs, so its own mid-rail crossing\n"
         "grows more slowly than the latch resolves (the QN slope in the table below, from the\n"
-        "same points). Every simulation checks that the latch and\n"
-        "QN hold the old data before the change and agree with each other at the end.\n")
+        "same points). Every simulation checks that the latch and QN hold the old data before the\n"
+        "change and agree with each other at the end.\n")
     say(f"Each corner and data direction bisected dt down to a bracket of {BRACKET_WIDTH:g} s around\n"
         f"the setup point dt0, at which the flop stops capturing, then swept ``|dt - dt0|`` from\n"
         f"{FIT_WINDOW[1]:g} to {FIT_WINDOW[0]:g} s on both sides. The fit takes every point in that range as\n"
@@ -700,102 +787,116 @@ def write_record(design, synchronizers, runs, fits, refusal):
         "window on the captured and the missed side.\n")
     add(rst_table(["Corner", "Data", "tau (ps)", "T0 (ps)", "t_nom (ps)", "Lag (ps)", "dt0 (ps)", "Points",
                    "Fitted", "RMS (ps)", "QN slope (ps)"], rows) + "\n")
-    say("The MTBF of each corner takes the data direction that gives the lower figure. A run\n"
-        "of TT with rising data and SS with falling data at a 0.5 ps time step, made by hand\n"
-        "outside this script, gave tau within 0.5% of the figures above.\n")
+    say("The MTBF of each corner takes the data direction that gives the lower figure.\n")
 
-    add(title("3 Settling Time", "="))
-    say("The settling time is the time left to the first stage's output before the second\n"
-        "stage samples it: the period less the second flop's setup time, the skew between the\n"
-        "two flops and the delay from the first flop's clock pin to the second flop's D pin\n"
-        "(clock-to-output, the one gate of the synchronous reset or the inversion, and the\n"
-        "wires). The layout tool's timer read them from the routed database with the finish\n"
-        "stage's extraction, propagated clocks and the constraints' derates. The skew is net of\n"
-        "the reconvergence pessimism of the shared clock path, and the 35 ps clock uncertainty\n"
-        "is left out. SS takes the slow Liberty and TT the typical one. The 1 GHz layout is not\n"
-        "built yet, so its figures reuse the 800 MHz synchronizers' delays and skew, and the\n"
-        "``clk`` synchronizers lose 250 ps. The ``ring_clk`` synchronizers keep their 10 ns\n"
-        "period in both grades.\n")
+    add(title("4 Settling Time", "="))
+    say(f"The settling time is the time left to the first stage's output before the second\n"
+        f"stage samples it: the period less the second flop's setup time, the skew between the\n"
+        f"two flops, the delay from the first flop's clock pin to the second flop's D pin\n"
+        f"(clock-to-output, the one gate of the synchronous reset or the inversion, and the\n"
+        f"wires) and the clock uncertainty. The layout tool's timer read them from each routed\n"
+        f"layout with the finish stage's extraction, propagated clocks, the constraints' derates\n"
+        f"and the grade's ``clk`` period. The skew is net of the reconvergence pessimism of the\n"
+        f"shared clock path. SS takes the slow Liberty and TT the typical one. The paths are\n"
+        f"listed below in ps for each grade, with the {uncertainty:g} ps of uncertainty taken off at\n"
+        f"both corners.\n")
+    for layout in layouts:
+        rows = []
+        for base in order:
+            item = layout["synchronizers"][base]
+            for corner in CORNERS:
+                path = item["paths"][corner.name]
+                rows.append([f"``{base}``", corner.name.upper(), f"{path['period']:.0f}", picoseconds(path["setup"]),
+                             picoseconds(path["skew"]), picoseconds(path["delay"]), f"{uncertainty:.1f}",
+                             picoseconds(table[(layout["grade"], base, corner.name)][0])])
+        say(f"The settling paths of the {layout['grade']} layout are listed below.\n")
+        add(rst_table(["Synchronizer", "Corner", "Period", "Setup", "Skew", "Delay", "Uncertainty", "Settling"],
+                      rows) + "\n")
+    say("The least settling time of each grade, clock and corner is listed below in ps.\n")
     rows = []
-    for base in order:
-        item = synchronizers[base]
-        for corner in CORNERS:
-            path = item["paths"][corner.name]
-            settles = settle_times(item, corner.name)
-            rows.append([f"``{base}``", corner.name.upper(), f"{path['period']:.0f}", picoseconds(path["setup"]),
-                         picoseconds(path["skew"]), picoseconds(path["delay"]), picoseconds(settles[0]),
-                         picoseconds(settles[1])])
-    say("The settling paths are listed below in ps, with the period of the routed block.\n")
-    add(rst_table(["Synchronizer", "Corner", "Period", "Setup", "Skew", "Delay", "800 MHz", "1 GHz"], rows) + "\n")
+    for layout in layouts:
+        for clock in sorted({item["clock"] for item in layout["synchronizers"].values()},
+                            key=lambda name: name != CORE_CLOCK):
+            members = [base for base, item in layout["synchronizers"].items() if item["clock"] == clock]
+            least = {corner.name: min(members, key=lambda base: table[(layout["grade"], base, corner.name)][0])
+                     for corner in CORNERS}
+            rows.append([layout["grade"], f"``{clock}``", f"{len(members)}"]
+                        + [picoseconds(table[(layout["grade"], least[corner.name], corner.name)][0])
+                           for corner in CORNERS]
+                        + [f"``{least['ss']}``"])
+    add(rst_table(["Grade", "Clock", "Synchronizers"] + [f"{corner.name.upper()}" for corner in CORNERS]
+                  + ["Least at SS"], rows) + "\n")
 
-    add(title("4 MTBF", "="))
+    add(title("5 MTBF", "="))
     say("Each synchronizer's MTBF is ``exp(t/tau) / (T0 f_clk f_data)``, with t its settling time,\n"
         "f_clk the frequency of the clock that samples it and f_data the changes a second of\n"
         "its signal. The figures below are in years.\n")
+    columns = [(corner, grade) for corner in CORNERS for grade in grades]
     rows = []
     for base in order:
-        rows.append([f"``{base}``"] + [years(table[(base, corner.name, grade)][1])
-                                             for corner in CORNERS for grade, _ in GRADES])
-    rows.append(["block"] + [years(block[(corner.name, grade)]) for corner in CORNERS for grade, _ in GRADES])
-    add(rst_table(["Synchronizer", "SS 800 MHz", "SS 1 GHz", "TT 800 MHz", "TT 1 GHz"], rows) + "\n")
-    worst_base = min(synchronizers, key=lambda base: table[(base, "ss", "1 GHz")][1])
+        rows.append([f"``{base}``"] + [years(table[(grade, base, corner.name)][1]) for corner, grade in columns])
+    rows.append(["block"] + [years(block[(grade, corner.name)]) for corner, grade in columns])
+    add(rst_table(["Synchronizer"] + [f"{corner.name.upper()} {grade}" for corner, grade in columns], rows) + "\n")
     ss_tau = max(fits[("ss", direction)]["tau"] for direction in DIRECTIONS) * 1e12
-    say(f"The block's failure rate is the sum of the synchronizers' rates. Its MTBF at SS is\n"
-        f"{years(block[('ss', '800 MHz')])} years at 800 MHz and {years(block[('ss', '1 GHz')])} years at 1 GHz, set by "
-        f"``{worst_base}``\nand the other ``clk`` synchronizers. The 250 ps that the 1 GHz grade takes from "
-        f"them is\n{250 / ss_tau:.0f} times tau at SS, a factor of 10^{250 / ss_tau / math.log(10):.1f} on the MTBF. "
-        f"Taking the 35 ps clock\nuncertainty off the settling time as well would lower every figure by a factor of\n"
-        f"10^{35 / ss_tau / math.log(10):.1f} at SS.\n")
+    worst = {grade: min(order, key=lambda base: table[(grade, base, "ss")][1]) for grade in grades}
+    say("The block's failure rate is the sum of the synchronizers' rates. Its MTBF at SS is "
+        + " and ".join(f"{years(block[(grade, 'ss')])} years at {grade}" for grade in grades)
+        + ", set by " + " and ".join(f"``{worst[grade]}``" for grade in grades)
+        + f" respectively, with the other ``clk`` synchronizers close behind. The {uncertainty:g} ps of\n"
+        f"uncertainty is {uncertainty / ss_tau:.1f} times tau at SS, a factor of\n"
+        f"10^{uncertainty / ss_tau / math.log(10):.1f} on every figure.\n")
 
-    add(title("5 Check of the Fit", "="))
+    add(title("6 Check of the Fit", "="))
     say("``tests/cases/mtbf_bad.py`` gives the fit and the reader of the settling paths bad\n"
         "inputs, each of which must be refused, and good ones, which must pass. Its output in\n"
         "this run is below: every bad input was refused.\n")
     add(".. code-block:: text\n\n" + "\n".join("   " + line for line in refusal.splitlines()) + "\n")
 
-    add(title("6 Not Covered", "="))
+    add(title("7 Not Covered", "="))
     say("The simulation covers one cell at two corners, with nominal devices and no\n"
         "variation. The deck's ramps and load stand in for each synchronizer's own and were\n"
-        "not varied. FF was not simulated. The settling times come from one placement seed and\n"
-        "the finish stage's extraction, not sign-off's, and the 1 GHz figures from the 800 MHz\n"
-        "layout. The reset pins' rate is an assumption, not a bound. Noise, supply droop and\n"
-        "clock jitter beyond the timer's derates are not modelled.\n")
-    RECORD.write_text("\n".join(text))
+        "not varied. FF was not simulated. The settling times come from one layout of each\n"
+        "grade and the finish stage's extraction, not sign-off's. The reset pins' rate is an\n"
+        "assumption, not a bound. Noise, supply droop and clock jitter beyond the timer's\n"
+        "derates and the clock uncertainty are not modelled.\n")
+    record.parent.mkdir(parents=True, exist_ok=True)
+    record.write_text("\n".join(text))
+    return table, block
 
 
 # ------------------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------------------
 
-def step_simulate(synchronizers, jobs):
-    cells = {item["first_cell"] for item in synchronizers.values()}
+def step_simulate(work, layouts, jobs):
+    cells = {item["first_cell"] for layout in layouts for item in layout["synchronizers"].values()}
     if len(cells) != 1:
         raise MtbfError(f"first stages use several cells: {sorted(cells)}")
     cell = cells.pop()
     if shutil.which("ngspice") is None:
         raise MtbfError("ngspice is not on PATH")
-    (WORK / "spice").mkdir(parents=True, exist_ok=True)
-    cell_file = WORK / "spice" / f"{cell}.sp"
+    (work / "spice").mkdir(parents=True, exist_ok=True)
+    cell_file = work / "spice" / f"{cell}.sp"
     ports, raised, probes = write_cell(cell, cell_file)
     print(f"mtbf: {cell} from {kit_netlist(cell)}, {raised} resistors raised to 10 milli-ohm, "
           f"master latch at {probes[0]} and {probes[1]}")
     tasks = [(corner, direction) for corner in CORNERS for direction in DIRECTIONS]
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {pool.submit(characterize, corner, direction, cell, ports, probes, cell_file): (corner, direction)
-                   for corner, direction in tasks}
+        futures = {pool.submit(characterize, work, corner, direction, cell, ports, probes, cell_file):
+                   (corner, direction) for corner, direction in tasks}
         for future in concurrent.futures.as_completed(futures):
             corner, direction = futures[future]
             run = future.result()
-            (WORK / f"points_{corner.name}_{direction}.json").write_text(json.dumps(run, indent=1))
+            (work / f"points_{corner.name}_{direction}.json").write_text(json.dumps(run, indent=1))
             print(f"mtbf: {corner.name} {direction}: {len(run['points'])} simulations, "
                   f"setup point {run['setup_point'] * 1e12:.4f} ps")
 
 
-def load_runs():
+def load_runs(work):
     runs = {}
     for corner in CORNERS:
         for direction in DIRECTIONS:
-            path = WORK / f"points_{corner.name}_{direction}.json"
+            path = work / f"points_{corner.name}_{direction}.json"
             if not path.is_file():
                 raise MtbfError(f"missing {path}: run the simulate step first")
             runs[(corner.name, direction)] = json.loads(path.read_text())
@@ -811,29 +912,75 @@ def refusal_case():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Synchronizer MTBF at SS and TT, 800 MHz and 1 GHz.")
+    parser = argparse.ArgumentParser(description="Synchronizer MTBF of routed layouts at SS and TT, "
+                                                 "each at its own grade.")
     parser.add_argument("--step", choices=["all", "paths", "simulate", "report"], default="all")
     parser.add_argument("--jobs", type=int, default=4, help="parallel simulations, at most 4")
     parser.add_argument("--layout", default=os.environ.get("LAYOUT", ""), help="layout command (default $LAYOUT)")
-    parser.add_argument("--design", type=Path, default=DESIGN)
+    parser.add_argument("--design", type=Path, action="append", required=True,
+                        help="routed layout (.odb or .def) with its .spef beside it; repeat for each grade")
+    parser.add_argument("--period", type=float, action="append", required=True,
+                        help="core clock period in ps of the grade of the --design before it")
+    parser.add_argument("--uncertainty", type=float, default=CLOCK_UNCERTAINTY,
+                        help=f"clock uncertainty in ps taken off every settling time (default {CLOCK_UNCERTAINTY:g})")
+    parser.add_argument("--eco", choices=sorted(ECOS), help="the layouts hold this ECO's synchronizers too")
+    parser.add_argument("--record", type=Path, required=True, help="record to write")
+    parser.add_argument("--title", default="Synchronizer MTBF", help="title of the record")
+    parser.add_argument("--work", type=Path, default=Path("build/mtbf"), help="work folder")
     args = parser.parse_args()
     if not 1 <= args.jobs <= 4:
         parser.error("--jobs must be 1 to 4")
-    WORK.mkdir(parents=True, exist_ok=True)
+    if len(args.design) != len(args.period):
+        parser.error("give one --period for each --design")
+    if any(period <= 0 for period in args.period) or len(set(args.period)) != len(args.period):
+        parser.error("periods must be positive and differ between layouts")
+    if args.uncertainty < 0:
+        parser.error("--uncertainty must not be negative")
+    work = args.work
+    work.mkdir(parents=True, exist_ok=True)
+    layouts = [{"design": design, "period": period, "grade": grade_name(period),
+                "folder": work / f"period_{period:g}"} for design, period in zip(args.design, args.period)]
     try:
         if args.step in ("all", "paths"):
-            run_paths(args.layout, args.design)
-        design, synchronizers = read_paths(WORK / "paths.txt")
+            for layout in layouts:
+                run_paths(args.layout, layout["design"], layout["period"], layout["folder"])
+            commit = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"],
+                                    capture_output=True, text=True)
+            if commit.returncode != 0:
+                raise MtbfError(f"no commit for the record: {commit.stderr.strip()}")
+            (work / "commit.txt").write_text(commit.stdout)
+            (work / "command.txt").write_text(shlex.join(["python3", "scripts/mtbf.py"] + sys.argv[1:]) + "\n")
+        for layout in layouts:
+            read, synchronizers = read_paths(layout["folder"] / "paths.txt", args.eco, layout["period"])
+            if read != str(layout["design"]):
+                raise MtbfError(f"{layout['folder'] / 'paths.txt'} was read from {read}, not {layout['design']}")
+            layout["synchronizers"] = synchronizers
+            for base, item in synchronizers.items():
+                for corner, path in item["paths"].items():
+                    if settle_time(path, args.uncertainty) <= 0:
+                        raise MtbfError(f"synchronizer {base} at {corner}: no settling time left after "
+                                        f"{args.uncertainty:g} ps of uncertainty")
+            print(f"mtbf: {layout['grade']}: {len(synchronizers)} synchronizers in {layout['design']}:")
+            for base in sorted(synchronizers):
+                item = synchronizers[base]
+                print(f"mtbf:   {base} ({item['clock']}) settles "
+                      + ", ".join(f"{corner.name} {settle_time(item['paths'][corner.name], args.uncertainty):.1f} ps"
+                                  for corner in CORNERS))
         if args.step in ("all", "simulate"):
-            step_simulate(synchronizers, args.jobs)
+            step_simulate(work, layouts, args.jobs)
         if args.step in ("all", "report"):
-            runs = load_runs()
+            runs = load_runs(work)
             fits = {key: fit_resolution(run["points"], run["setup_point"], run["nominal"])
                     for key, run in runs.items()}
-            write_record(design, synchronizers, runs, fits, refusal_case())
+            table, block = write_record(args.record, work, args.title, args.eco, layouts, args.uncertainty, runs,
+                                        fits, refusal_case())
             for (corner, direction), fit in sorted(fits.items()):
                 print(f"mtbf: {corner} {direction}: tau {fit['tau'] * 1e12:.2f} ps, T0 {fit['t0'] * 1e12:.3f} ps")
-            print(f"mtbf: wrote {RECORD}")
+            for layout in layouts:
+                print(f"mtbf: {layout['grade']}: block MTBF "
+                      + ", ".join(f"{corner.name} {years(block[(layout['grade'], corner.name)])} years"
+                                  for corner in CORNERS))
+            print(f"mtbf: wrote {args.record}")
     except MtbfError as error:
         print(f"mtbf: FAIL: {error}", file=sys.stderr)
         return 1

@@ -2,7 +2,8 @@
 # mtbf_paths.tcl  Settling paths of the synchronizers, SS and TT
 # ==============================================================================
 
-# Environment: MTBF_INPUT (routed .odb with its .spef beside it) and MTBF_OUT.
+# Environment: MTBF_INPUT (routed .odb or .def with its .spef beside it),
+# MTBF_OUT, and CLK_PERIOD for a grade other than 800 MHz.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $threads
@@ -27,7 +28,11 @@ set design_input $env(MTBF_INPUT)
 if {![file exists $design_input]} {
   error "mtbf_paths: missing design $design_input"
 }
-read_db $design_input
+if {[file extension $design_input] eq ".def"} {
+  read_def $design_input
+} else {
+  read_db $design_input
+}
 
 set ::clock_tree_built 1
 read_sdc $func_sdc

@@ -4,6 +4,8 @@
 # ==============================================================================
 
 import math
+import os
+import subprocess
 import sys
 from pathlib import Path
 
@@ -66,41 +68,90 @@ else:
 # Settling paths
 # ------------------------------------------------------------------------------
 
-lines = ["# input final.odb"]
-for base, (signal, _, _) in mtbf.CROSSINGS.items():
-    first = base + (".reset_n_meta$_DFF_P_" if "reset" in base and "reload" not in base else ".meta$_DFF_P_")
-    lines.append(f"source {first} port {signal}")
-    for corner in mtbf.CORNERS:
-        lines.append(f"path {first} {base}.q {corner.name} clk DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L "
-                     "1250.0 290.0 250.0 40.0 0.0 78.0 12.0 35.0 1160.0")
+def table_lines(eco, period=1250.0):
+    lines = ["# input final.odb"]
+    for base, (signal, _, _, _) in mtbf.expected_crossings(eco).items():
+        first = base + (".reset_n_meta$_DFF_P_" if "reset" in base and "reload" not in base else ".meta$_DFF_P_")
+        lines.append(f"source {first} port {signal}")
+        for corner in mtbf.CORNERS:
+            lines.append(f"path {first} {base}.q {corner.name} clk DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L "
+                         f"{period:.1f} 290.0 250.0 40.0 0.0 78.0 12.0 35.0 {period - 90:.1f}")
+    return lines
+
+
+lines = table_lines(None)
+eco_lines = table_lines("eco1", 1000.0)
+good_tables = [
+    ("complete table of the base design", lines, None, 1250.0),
+    ("complete table of ECO 1 at 1 GHz", eco_lines, "eco1", 1000.0),
+]
 bad_tables = [
-    ("a synchronizer missing", [line for line in lines if "u_ring_reset_sync" not in line]),
-    ("a path line cut short", lines[:3] + [" ".join(lines[3].split()[:-1])] + lines[4:]),
+    ("a synchronizer missing", [line for line in lines if "u_ring_reset_sync" not in line], None, 1250.0),
+    ("a path line cut short", lines[:3] + [" ".join(lines[3].split()[:-1])] + lines[4:], None, 1250.0),
     ("a synchronizer fed by another signal", [line.replace("port copy_request", "port ring_in_valid")
-                                              for line in lines]),
+                                              for line in lines], None, 1250.0),
+    ("a synchronizer without its SS path", [line for line in lines
+                                            if not line.startswith("path u_registers.u_load_request_sync.meta$_DFF_P_"
+                                                                   " u_registers.u_load_request_sync.q ss")],
+     None, 1250.0),
+    ("an ECO 1 synchronizer missing", [line for line in eco_lines if "u_fault_seen_sync" not in line], "eco1",
+     1000.0),
+    ("an ECO 1 synchronizer in a base layout", eco_lines, None, 1000.0),
+    ("a 1 GHz layout timed at 1250 ps", lines, None, 1000.0),
+    ("a settling time below zero", [line.rsplit(" ", 1)[0] + " -4.0" if line.startswith("path") else line
+                                    for line in lines], None, 1250.0),
 ]
 SCRATCH.mkdir(parents=True, exist_ok=True)
 table = SCRATCH / "paths.txt"
-table.write_text("\n".join(lines) + "\n")
-try:
-    mtbf.read_paths(table)
-except mtbf.MtbfError as error:
-    print(f"FAIL      complete table refused: {error}")
-    status = 1
-else:
-    print(f"accepted  complete table of {len(mtbf.CROSSINGS)} synchronizers")
-for name, table_lines in bad_tables:
-    table.write_text("\n".join(table_lines) + "\n")
+for name, table_lines_given, eco, period in good_tables:
+    table.write_text("\n".join(table_lines_given) + "\n")
     try:
-        mtbf.read_paths(table)
+        _, found = mtbf.read_paths(table, eco, period)
+    except mtbf.MtbfError as error:
+        print(f"FAIL      {name} refused: {error}")
+        status = 1
+    else:
+        print(f"accepted  {name}: {len(found)} synchronizers")
+for name, table_lines_given, eco, period in bad_tables:
+    table.write_text("\n".join(table_lines_given) + "\n")
+    try:
+        mtbf.read_paths(table, eco, period)
     except mtbf.MtbfError as error:
         print(f"refused   {name}: {error}")
     else:
         print(f"FAIL      {name}: accepted")
         status = 1
 
+# ------------------------------------------------------------------------------
+# Missing layout, layout tool and simulator
+# ------------------------------------------------------------------------------
+
+SCRIPT = Path(__file__).resolve().parents[2] / "scripts" / "mtbf.py"
+work = SCRATCH / "work"
+(work / "period_1250").mkdir(parents=True, exist_ok=True)
+design = SCRATCH / "final.odb"
+design.write_text("")
+no_simulator = dict(os.environ, PATH=str(Path(sys.executable).parent))
+bad_runs = [
+    ("a missing layout", ["--step", "paths", "--design", str(SCRATCH / "missing.odb")], {"LAYOUT": "true"}),
+    ("a missing layout tool", ["--step", "paths", "--design", str(design)], {"LAYOUT": str(SCRATCH / "missing_tool")}),
+    ("a layout tool that writes no paths", ["--step", "paths", "--design", str(design)], {"LAYOUT": "true"}),
+    ("a missing simulator", ["--step", "simulate", "--design", "final.odb"], no_simulator),
+]
+for name, arguments, environment in bad_runs:
+    (work / "period_1250" / "paths.txt").write_text("\n".join(lines) + "\n")
+    command = [sys.executable, str(SCRIPT), *arguments, "--period", "1250", "--work", str(work),
+               "--record", str(SCRATCH / "record.rst")]
+    result = subprocess.run(command, env=dict(os.environ, **environment), capture_output=True, text=True)
+    failure = [line for line in result.stderr.splitlines() if line.startswith("mtbf: FAIL")]
+    if result.returncode != 0 and failure:
+        print(f"refused   {name}: {failure[0].removeprefix('mtbf: FAIL: ')}")
+    else:
+        print(f"FAIL      {name}: exit {result.returncode}")
+        status = 1
+
 if status:
     print("mtbf_bad: FAIL, a bad input was accepted or a good one refused")
 else:
-    print(f"mtbf_bad: PASS, {len(bad_fits)} bad fits and {len(bad_tables)} bad tables refused")
+    print(f"mtbf_bad: PASS, {len(bad_fits)} bad fits, {len(bad_tables)} bad tables and {len(bad_runs)} bad runs refused")
 sys.exit(status)
