@@ -40,6 +40,8 @@ GRADE ?=
 # signoff/BLOCK[-GRADE]-NAME.toml. The grade's own database is built first.
 ECO ?=
 BASE_GRADE := $(GRADE)
+# Make passes GRADE on to its own calls, which give the grade again, as
+# BASE_GRADE.
 ifneq ($(ECO),)
 override GRADE := $(if $(GRADE),$(GRADE)-)$(ECO)
 endif
@@ -431,8 +433,8 @@ SIGNOFF_CHECKS = reset-x check-routed rc-correlation $(if $(ECO),,stage-margins)
 signoff: $(FINAL_DB)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) GRADE=$(BASE_GRADE) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) GRADE=$(BASE_GRADE) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -1207,7 +1207,8 @@ second) and each reset pin assumed to change once a microsecond, the block's MTB
 the block's MTBF at SS is 7.5e16 years (at TT 1.1e50 and 4.7e36 years). The 1 GHz figures take
 the 800 MHz layout's synchronizer delays and skew, and leave out the 35 ps of clock
 uncertainty, which would divide each figure by about 16; no device variation and no FF corner
-were simulated.
+were simulated. Section 13.5 restates the MTBF from each grade's own ECO 1 layout, with the
+uncertainty.
 
 12.7 Path of ``res_ready``
 --------------------------
