@@ -520,7 +520,8 @@ and ``res_ready`` high) in which at least one lane's status field is 4. It is cl
 of 1 to CONTROL bit 3 (section 9.2) and while the core is held in reset by ``rst_n``. CONTROL
 bit 2 keeps its meaning and clears only STATUS bit 3, and bit 3 clears only bit 4, so a write
 of 0x0C clears both. Nothing else changes bit 4: neither a COMMIT, a refused write nor a
-read-back.
+read-back. CLEAR_FAULT is not a configuration write, so it is taken also while STATUS bit 2 is
+set.
 
 9.2 Reading and clearing the flag
 ---------------------------------
@@ -581,7 +582,9 @@ have no reset.
        exactly once and is never repeated. A pending clear that has not been sent is dropped:
        software that still needs it writes CLEAR_FAULT again after the reset. A CLEAR_FAULT in
        the first frame after the reset is held until an acknowledge from before the reset has
-       fallen, and then sent.
+       fallen, and then sent. That acknowledge falls within three ``ring_clk`` edges of the
+       reset's first edge, so after a reset of at least three edges it has fallen before the
+       first frame, and the lone clear's bound holds.
    * - Both
      - The flag is 0, a pending clear is dropped, and a read returns 0 once the node serves
        frames again (section 7).
