@@ -14,7 +14,7 @@ the core.
 
 The block is signed off: Run 24 ended with SIGNOFF PASS at commit 7a79e06, and in release 1.2
 both grades did, the 800 MHz grade in Run 33 and the 1 GHz grade in Run 32 (section 12). One
-deliverable of the flow remains open, the RC correlation, as section 13 lists. Release 1.2's
+deliverable of the flow remains open, the RC correlation, as section 14 lists. Release 1.2's
 800 MHz layout is that of Run 33, which its release run (Run 35) rebuilt byte for byte. Unless
 another run is named, every figure of sections 1 to 11 comes from the routed database of Run 33.
 The views, their read-back and the model comparison of section 2 were made by ``make views`` on
@@ -259,7 +259,7 @@ port ends at ``credits[2]`` and passes from ``A`` to ``CON`` in two full adders 
 ``SN`` in a third. The worst paths to ``credits[0]`` and ``credits[1]`` pass through a ``CON``
 to ``SN`` arc and have 51.8 ps and 26.9 ps more slack. The writer still leaves the arc out, so a
 layout in which a path through it is the worst at a port gets an optimistic model arc again,
-and the comparison fails it only beyond 5 ps (section 13).
+and the comparison fails it only beyond 5 ps (section 14).
 
 The ``fill_data`` hold arcs of Run 33 are up to 2.4 ps optimistic, within the tolerance,
 against 3.9 ps of hold slack at FF on that bus (section 7), so the chip must keep its own hold
@@ -740,7 +740,40 @@ results on the views of Run 32 pass: both timers read the delivered netlist and 
 flat timing. The clock figures are the clock report's on the flow's extraction, and the port
 slacks the flow's, which reads setup at SS against sign-off's register.
 
-13 Open Items
+13 ECO 1: Tail Fault Status
+===========================
+
+ECO 1 adds STATUS bit 4 (tail fault seen) and CONTROL bit 3 (its clear) to the register ring,
+as Texture Residency Unit Interface, section 9 gives. For the chip it changes the ring's
+register map alone: no port, pin, pin order, outline, layer, supply or budget changes, and the
+driver must use CONTROL bit 3, not bit 2, to clear the new bit. Each grade has its ECO layout,
+``tru-eco1`` (800 MHz) and ``tru-1000-eco1`` (1 GHz), made by ``make finish ECO=eco1`` (with
+``GRADE=1000`` for the faster grade) on the released layout, and its views by ``make views`` with
+the same variables, in ``build/tru-eco1/views`` and ``build/tru-1000-eco1/views``.
+
+The views of both ECO layouts were written and read back as section 2 describes, and every check
+passed. Each ECO's LEF equals its start's line for line, apart from the comment lines that name
+the run, so a floorplan built on release 1.2 takes the ECO unchanged. The figures of the views
+are listed below.
+
+================================  ===============================  ===============================
+Figure                            ``tru-eco1``, Run 36             ``tru-1000-eco1``, Run 37
+================================  ===============================  ===============================
+read-back, ``func`` at SS,        157.7 / 18.8 ps, the finish      6.3 / 23.5 ps, the finish
+layout tool (setup / hold)        report's figures                 report's figures
+read-back, OpenSTA                157.9 / 18.8 ps                  6.1 / 23.3 ps
+worst model arc                   +3.39 ps, ``fill_data[40]``      +4.62 ps, ``fill_data[34]``
+                                  input setup at SS                input setup at SS
+LEF against the start's           equal                            equal
+================================  ===============================  ===============================
+
+The ECO's timing at the ports differs from the start's by a few picoseconds. The port buffer that
+takes ``res_ready`` to the new logic adds one pin to the net of its input buffer, so the paths
+from ``res_ready`` lose 5.9 ps of setup at SS at 800 MHz, and the other port paths move by less.
+The synchronizer MTBF of each grade is restated from its ECO layout in Texture Residency Unit
+Specification, section 13.5.
+
+14 Open Items
 =============
 
 The following are not delivered at this revision, or are open.
