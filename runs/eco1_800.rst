@@ -132,8 +132,15 @@ net of that path gained a pin and none was rerouted. The extraction gives its ne
 more (``scan_en`` 15.32 to 15.40 fF, ``net6216`` 13.57 to 13.72 fF), from rerouted wires beside
 them. Only this one attempt was made.
 
-The stage margins are not judged, since the flow's stages did not make the ECO's layout. The RC
-correlation misses as at the start (its figures stand in the pending list). Hand-made changes to
+The project's checks ran at commit 9846b6c, once the make calls of ``make signoff`` on an ECO
+had been mended (they had added the ECO's name to the grade twice and stopped). Being run at
+four threads, they first rebuilt the start and the ECO, to the same files. Scan shift through
+every chain, the four-state reset run of the patched RTL and netlist, check-routed (14 of 14)
+and the clock report pass. The rebuild left the final DEF newer than sign-off's extraction, so
+the RC correlation's script was run by hand on the same DEF (sha256 as above) without its age
+check: 53.9, 65.6, 63.3, 48.8, 56.3 and 54.7% of nets over 20 um on M2 to M7 within 10% of
+sign-off's extraction, a miss as at the start. The stage margins are not judged, since the
+flow's stages did not make the ECO's layout. Hand-made changes to
 the new logic that the ECO's bench does not catch, and why, are in the bench's own notes
 (Texture Residency Unit Testbench): a clear that wins over a fault at its own edge, a held clear
 kept through a ring reset, and the acknowledge cleared by the core reset.
