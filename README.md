@@ -8,7 +8,9 @@ tile is not resident are reissued one level coarser until the packed mip tail;
 misses wait in a 16-entry queue for the MMU; a 64-slot replay buffer returns the
 results in order. The block is hardened flat as `tru` on ASAP7 in two speed grades
 from one RTL and one outline: the default grade at 800 MHz and a 1 GHz grade
-(`tru-1000`), each with about 69,500 placed cells and 23 SRAM macros.
+(`tru-1000`), each with about 69,500 placed cells and 23 SRAM macros. ECO 1 adds a
+tail fault flag to the register ring (STATUS bit 4, cleared by CONTROL bit 3) as an
+ECO on the released layouts of both grades (`tru-eco1`, `tru-1000-eco1`).
 
 ![Floorplan of the routed 800 MHz block](doc/layout.png)
 
@@ -23,15 +25,20 @@ the signal routing and the supply grid.
 
 ## Status
 
-Both grades are **signed off**. Release 1.2 is commit dcb520d (tag `release-1.2`).
-From clean checkouts of it, `make signoff GRADE=1000 THREADS=8 SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--release` (Run 34) printed `SIGNOFF PASS tru-1000: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, and the same without `GRADE`
-(Run 35) printed `SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`, with the lock and record checks passing; each rebuilt its
-record run's layout byte for byte (`runs/release_1_2.rst`). The record runs before it, Run 32 (1 GHz) and Run 33 (800 MHz), both at commit
-05e7612, printed SIGNOFF PASS and wrote the figures in `runs/signoff.csv`, which
-holds a row set for each grade (`tru`, `tru-1000`).
+Both grades are **signed off** as release 1.2, commit dcb520d (tag `release-1.2`):
+Runs 34 (1 GHz) and 35 (800 MHz) printed `SIGNOFF PASS tru-1000: 29 passed` and
+`SIGNOFF PASS tru: 29 passed` with `--release` from clean checkouts
+(`runs/release_1_2.rst`). Make rebuilds both layouts byte for byte from that RTL
+and those scripts, which ECO 1 leaves unchanged.
+
+ECO 1 passed its record runs, not yet its release runs. From clean checkouts,
+`make signoff ECO=eco1 THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` printed
+`SIGNOFF PASS tru-eco1: 29 passed` (Run 36, commit e67e9cc) and the same with
+`GRADE=1000` printed `SIGNOFF PASS tru-1000-eco1: 29 passed` (Run 37, commit
+9846b6c), each with the frozen check judged against its grade's released layout
+and the final netlist proved equal to the patched netlist. Release 1.3 (the
+`--release` runs of all four configurations at one commit) is not made yet, and
+the ECO's scan enable target below is missed.
 
 Open, each in `signoff/pending` with its figures where it is a check of `make
 signoff`:
@@ -45,6 +52,15 @@ signoff`:
   six seed layouts (Run 31). Seed 3 of the 800 MHz grade misses at the routing stage
   at one output port, 19.0 ps optimistic net of its margin against a 15 ps limit,
   where the extraction moved the register that output ports are timed against.
+- ECO 1, scan enable slew: the ECO's target is a worst scan enable slew no higher
+  than the start's (design review R39). It rose 0.12 ps at 800 MHz (0.249486 ns,
+  Run 36) and 0.32 ps at 1 GHz (0.222101 ns, Run 37), from the ECO's new and
+  rerouted wires beside unchanged nets of the tree; no net of those paths gained a
+  pin. One attempt so far; the limit of 0.25 ns holds.
+- RC correlation of both ECO layouts, with the start's estimate: 48.8 to 65.6%
+  (Run 36) and 49.3 to 68.1% (Run 37).
+- The flow's design repair does not time the constant scan enable, so its tree is
+  sized by the leaf-drive rule alone (design review R41, for the next base flow).
 - Mutants 5 and 100 survive (29 of 30 caught, 19 of 20 in control logic). Mutant
   100 is proved equal at the key stage's ports by a unit proof (`make
   mutant-proofs`); mutant 5 is not proved harmless, and that target exits with it.
@@ -60,9 +76,11 @@ Also noted:
   the routing stage gives its buffers at least the leaf cell's drive. The worst
   sign-off slew of the 800 MHz grade, 0.2494 ns at a clock gate's scan enable, is
   0.6 ps inside the limit.
-- The 1 GHz grade's synchronizers have 904 ps to settle at SS; the block's MTBF at SS
-  is 7.5e16 years at 1 GHz and 1.7e25 years at 800 MHz (Run 30), from the 800 MHz
-  layout's synchronizer delays and without the 35 ps of clock uncertainty.
+- The synchronizer MTBF is restated from each grade's own ECO 1 layout, with the
+  35 ps of clock uncertainty and the ECO's three new synchronizers: 2.4e23 years at
+  800 MHz and 9.0e14 years at 1 GHz at SS (Run 38). Release 1.2 stated 1.7e25 and
+  7.5e16 years (Run 30), from the 800 MHz layout's delays and without the
+  uncertainty.
 - The plan expected the path from `res_ready` to the replay read address to limit
   the 1 GHz grade. It closes in the flow (+34.3 ps at SS in Run 32), so the RTL is
   the same for both grades; the request and fill inputs and the clock gates they
@@ -74,30 +92,65 @@ Also noted:
 ## Targets and results
 
 Figures of the 800 MHz grade come from Run 33 and those of the 1 GHz grade from Run
-32, both at commit 05e7612, unless the row names another run. `runs/README.rst`
-lists the runs and their records.
+32, both at commit 05e7612; those of ECO 1 from its record runs, Run 36 (commit
+e67e9cc) and Run 37 (commit 9846b6c); unless the row names another run.
+`runs/README.rst` lists the runs and their records.
 
-| Target | Specification | 800 MHz (Run 33) | 1 GHz (Run 32) |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +163.5 ps at SS, +308.1 at TT, +379.7 at FF | setup +6.3 ps at SS, +103.0 at TT, +142.6 at FF |
-| Hold | met at every corner | +3.6 ps at FF, +14.6 at TT, +22.3 at SS | +5.4 ps at FF, +13.9 at TT, +23.4 at SS |
-| Hit latency | at most 13 cycles | 13 cycles | 13 cycles |
-| Sustained throughput, resident-heavy workload | at least 0.8 quads a cycle | 0.8766 | 0.8766 (bench at 1.0 ns) |
-| Cells | about 50,000 (limit 100,000) | 59,330 logic (sign-off count), 68,752 placed, 60,089 synthesized | 59,482 logic (sign-off count), 69,559 placed, 60,313 synthesized |
-| SLVT share | at most 28% | 0.5% (340 cells) | 7.6% (5,278 cells) |
-| SRAM macros | 23 | 23 | 23 |
-| Outline | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2 | the same |
-| Routed utilization | at most 54% | 53.3% | 53.4% |
-| Static IR drop | within 2% per rail | 0.87% VDD, 0.70% VSS | 1.24% VDD, 0.80% VSS |
-| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2494 ns, a clock gate's scan enable | no pin over; worst slew 0.2218 ns |
-| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (72,140 stock markers); 0; LVS passes | none beyond stock (69,972 stock markers); 0; LVS passes |
-| Power at TT on the workload | recorded | 138.1 mW, 128.0 mW of it in the macros | 154.4 mW, 142.0 mW of it in the macros |
-| Macro clock offset | at least -20 ps at FF | -13.9 ps at the least | -9.5 ps at the least |
-| Hold buffers, routing stage's share | at most a tenth | 2,724, 63 from routing (2.3%) | 2,744, 72 from routing (2.6%) |
-| Stage setup margins | within 15 ps of sign-off | every stage holds; worst +5.2 ps (routing) net of margin | every stage holds; worst -0.5 ps (routing) net of margin |
-| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 48.5 to 65.5%: open | 49.3 to 68.3%: open |
-| Views read-back and models | read-back within 1 ps; models within 5 ps | within 0.2 ps; arcs within 3.40 ps | within 0.2 ps; arcs within 4.61 ps |
-| Synchronizer MTBF at SS | stated | 1.7e25 years (Run 30) | 7.5e16 years (Run 30) |
+| Target | Specification | 800 MHz (Run 33) | 1 GHz (Run 32) | ECO 1, 800 MHz (Run 36) | ECO 1, 1 GHz (Run 37) |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +163.5 ps at SS, +308.1 at TT, +379.7 at FF | setup +6.3 ps at SS, +103.0 at TT, +142.6 at FF | +157.6 ps at SS, +306.9 at TT, +378.7 at FF | +6.1 ps at SS, +103.0 at TT, +142.8 at FF |
+| Hold | met at every corner | +3.6 ps at FF, +14.6 at TT, +22.3 at SS | +5.4 ps at FF, +13.9 at TT, +23.4 at SS | +3.4 ps at FF, +14.9 at TT, +19.1 at SS | +6.0 ps at FF, +16.0 at TT, +23.4 at SS |
+| Hit latency | at most 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles |
+| Sustained throughput, resident-heavy workload | at least 0.8 quads a cycle | 0.8766 | 0.8766 (bench at 1.0 ns) | 0.8766 | 0.8766 (at 1.0 ns) |
+| Cells | about 50,000 (limit 100,000) | 59,330 logic (sign-off count), 68,752 placed, 60,089 synthesized | 59,482 logic (sign-off count), 69,559 placed, 60,313 synthesized | 59,502 logic, 68,795 placed | 59,485 logic, 69,645 placed |
+| SLVT share | at most 28% | 0.5% (340 cells) | 7.6% (5,278 cells) | 0.5% (344 cells) | 7.6% (5,282 cells) |
+| SRAM macros | 23 | 23 | 23 | 23 | 23 |
+| Outline, pins | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2 | the same | the start's (frozen check) | the start's (frozen check) |
+| Routed utilization | at most 54% | 53.3% | 53.4% | 53.3% | 53.4% |
+| Static IR drop | within 2% per rail | 0.87% VDD, 0.70% VSS | 1.24% VDD, 0.80% VSS | 0.87% VDD, 0.70% VSS | 1.24% VDD, 0.80% VSS |
+| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2494 ns, a clock gate's scan enable | no pin over; worst slew 0.2218 ns | no pin over; worst slew 0.2495 ns, the same pin | no pin over; worst slew 0.2221 ns, the same pin |
+| Scan enable slew (ECO, R39) | no higher than the start's | | | +0.12 ps: missed | +0.32 ps: missed |
+| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (72,140 stock markers); 0; LVS passes | none beyond stock (69,972 stock markers); 0; LVS passes | none beyond stock (72,215); 0; passes | none beyond stock (70,094); 0; passes |
+| Power at TT on the workload | recorded | 138.1 mW, 128.0 mW of it in the macros | 154.4 mW, 142.0 mW of it in the macros | 138.2 mW, 128.0 mW in the macros | 154.4 mW, 142.0 mW in the macros |
+| Macro clock offset | at least -20 ps at FF | -13.9 ps at the least | -9.5 ps at the least | -14.0 ps at the least | -9.5 ps at the least |
+| Hold buffers, routing stage's share | at most a tenth | 2,724, 63 from routing (2.3%) | 2,744, 72 from routing (2.6%) | the start's | the start's, and 1 of the ECO |
+| Stage setup margins | within 15 ps of sign-off | every stage holds; worst +5.2 ps (routing) net of margin | every stage holds; worst -0.5 ps (routing) net of margin | not judged (no flow stage) | not judged (no flow stage) |
+| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 48.5 to 65.5%: open | 49.3 to 68.3%: open | 48.8 to 65.6%: open | 49.3 to 68.1%: open |
+| Views read-back and models | read-back within 1 ps; models within 5 ps | within 0.2 ps; arcs within 3.40 ps | within 0.2 ps; arcs within 4.61 ps | within 0.2 ps; arcs within 3.39 ps; LEF equal to the start's | within 0.2 ps; arcs within 4.62 ps; LEF equal to the start's |
+| Synchronizer MTBF at SS | stated | 1.7e25 years (Run 30) | 7.5e16 years (Run 30) | 2.4e23 years with uncertainty (Run 38) | 9.0e14 years with uncertainty (Run 38) |
+| ECO goals: cells added, removed, moved; nets rerouted | derived from the change | | | 72, 29, 0; 306 | 115, 29, 0; 537 |
+
+## ECO 1
+
+ECO 1 is made the way a released block is changed: the release's RTL, testbench,
+constraints and flow stay as they are, so make rebuilds both start layouts byte
+for byte, and the change is a scripted stage on each grade's routed database.
+`make signoff ECO=eco1` (add `GRADE=1000` for the faster grade) builds the grade's
+released layout, applies the patches of `eco/eco1` (RTL, testbench, model) to a
+copy of `rtl/`, `tb/` and `model/` in `build/eco1`, synthesizes the copy, makes the
+ECO and signs it off with `signoff/tru[-1000]-eco1.toml`:
+
+- `scripts/netlist_patch.py` finds the sinks whose function changed by simulating
+  the start and patched netlists on the same random values (one register, the
+  STATUS read's `ring_out_data[4]`, and ten new flops), and lists the cells to copy
+  from the patched netlist, reusing start nets whose cones match in structure and
+  in their layout values.
+- `flow/functional_eco.tcl` makes the change on the final database: new cells
+  placed near their connections with every start cell locked, clock pins on the
+  nearest leaf net of their clock, the new scan flops in their own domain's chains
+  with a scan enable buffer of their own under an inner node of the tree, a buffer
+  behind each input port that the new logic reads, repair limited to new cells and
+  touched nets, and incremental routing; the finish stage then fills, extracts and
+  writes the views. It is an all-layer ECO, since the block has no spare cells.
+- The frozen check holds ports, pins, pin order, outline, placement and the clock
+  tree to the released layout, naming the ten new flops and the 29 removed cells
+  of the old read multiplexer; the ECO's goals bound the cells added and removed
+  and the nets rerouted, with no start cell moved or resized.
+
+The bench of the patched copy (six directed runs, run after the latency run in
+sign-off's twelve) and the reference model follow Texture Residency Unit
+Interface, section 9; the design is in the specification's section 13, and the
+records are `runs/eco1_800.rst`, `runs/eco1_1000.rst` and `runs/mtbf_eco1.rst`.
 
 ## Release 1.2
 
@@ -152,8 +205,9 @@ command at twelve jobs.
 | `doc/` | specification, interface, protocol models, design review, stage margins, integration notes, the floorplan pictures |
 | `constraints/` | `func.sdc` and `shift.sdc`, whose core period follows the grade |
 | `flow/` | technology set-up generator and the layout stages, common to every partition and grade |
-| `blocks/tru/` | the unit's own make variables, layout settings, macro and pin placement, floorplan targets and the 1 GHz grade's settings |
-| `designs/` | the design description of the 1 GHz grade |
+| `blocks/tru/` | the unit's own make variables, layout settings, macro and pin placement, floorplan targets, the 1 GHz grade's settings and ECO 1's |
+| `designs/` | the design descriptions of the 1 GHz grade and of each grade's ECO 1 |
+| `eco/` | each ECO's patches to the released RTL, testbench and model |
 | `scripts/` | the project's own checks, reports and the layout picture |
 | `signoff/` | sign-off configurations of both grades, the entries they share, locked limits and the list of open items |
 | `runs/` | the table of runs and the record of each run that decided something |
@@ -174,14 +228,17 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` of
-the 800 MHz grade, and `lock`, `design` and `bench` of the 1 GHz grade (its bench at
-1.0 ns), the flow from synthesis through placement with its checks (constraints,
+the 800 MHz grade, `lock`, `design` and `bench` of the 1 GHz grade (its bench at
+1.0 ns), `lock`, `design` and `bench` of ECO 1 on its patched copy and `lock` and
+`design` of the 1 GHz grade's ECO 1, the flow from synthesis through placement with its checks (constraints,
 cells, supply grid, floorplan and scan targets), the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design, the scan shift
 through every chain and the four-state reset run. A clean checkout of commit
-04c5558 passed it in 23 min 37 s.
+92db938 passed it in 30 min 34 s, beside two flow runs and a sign-off run on the
+same machine; commit 04c5558, without the ECO's checks, took 23 min 37 s.
 
-Every target takes `GRADE=1000` for the 1 GHz grade. Other targets: `make model`
+Every target takes `GRADE=1000` for the 1 GHz grade, and `ECO=eco1` for that
+grade's ECO 1. Other targets: `make model`
 (Murphi models and the reference model's self-test), `make bench` (every testbench
 run), `make workload-seeds` (the workload on 20 draws), `make finish` (the layout to
 GDS; `PLACE_SEED=n` draws another placement), `make views` (the hand-off views, their
