@@ -507,7 +507,12 @@ or the area.
      - The new scan flops of each clock take the scan enable from a new buffer under an inner
        buffer of the tree, and no leaf group gains a pin (specification section 13.3).
      - Sign-off's electrical check on each ECO layout (worst slew no higher than the start's),
-       and its frozen check (no start cell moved).
+       and its frozen check (no start cell moved). Runs 36 and 37: no start cell moved, but the
+       worst scan enable slew rose 0.12 ps (800 MHz) and 0.32 ps (1 GHz), from coupling to new
+       and rerouted wires beside unchanged nets of the tree. Run 39: ECO 1 Scan Enable Slew,
+       Second Attempt (three times the spacing on rerouted nets): +0.03 and +0.30 ps, but 1,459
+       nets rerouted at 800 MHz against the goal of 450, so it was withdrawn. Missed, and listed
+       in the pending list.
    * - R40
      - The ECO layouts keep the start layouts' RC estimate, so the RC correlation misses on them
        too, and a plan that says every target is met cannot pass.

@@ -56,7 +56,9 @@ signoff`:
   than the start's (design review R39). It rose 0.12 ps at 800 MHz (0.249486 ns,
   Run 36) and 0.32 ps at 1 GHz (0.222101 ns, Run 37), from the ECO's new and
   rerouted wires beside unchanged nets of the tree; no net of those paths gained a
-  pin. One attempt so far; the limit of 0.25 ns holds.
+  pin. A second attempt (Run 39), three times the spacing on every rerouted net,
+  left +0.03 ps and +0.30 ps but rerouted 1,459 nets at 800 MHz against the ECO's
+  goal of 450, and was withdrawn. The limit of 0.25 ns holds.
 - RC correlation of both ECO layouts, with the start's estimate: 48.8 to 65.6%
   (Run 36) and 49.3 to 68.1% (Run 37).
 - The flow's design repair does not time the constant scan enable, so its tree is
