@@ -469,7 +469,7 @@ or the area.
        ``tru-eco1``, ``tru-1000-eco1``), and each configuration includes its own. The pending row
        and the project's own include check are gone.
      - Sign-off's lock check on every configuration: it lists the limits item and passes on
-       ``tru-1000`` (release 1.3 work, and each ECO 1 run).
+       ``tru-1000`` (Run 41) and on both ECO 1 configurations (Runs 36 and 37).
    * - R36
      - ECO 1 as first planned cleared STATUS bit 4 with CONTROL bit 2. After a ring reset had
        cancelled a commit (bit 3 set) and a tail fault had arrived (STATUS 0x18), firmware's

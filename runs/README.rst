@@ -56,6 +56,8 @@ Run    Record                   Commit      Stage     WNS (ps)  TNS     Hold    
 37     eco1_1000                9846b6c     signoff   +6.1      0       +6.0      0      0 [21]      24,224 [1]
 38     mtbf_eco1                206fdff     check                                                    [22]
 39     eco1_slew_2              70ec9ab     finish    +156.9    0       +6.1      0                  [23]
+40     grade_records_1_3        9846b6c     signoff   +163.5    0       +3.6      0      0 [20]      24,158 [1]
+41     grade_records_1_3        9846b6c     signoff   +6.3      0       +5.4      0      0 [20]      24,215 [1]
 =====  =======================  ==========  ========  ========  ======  ========  =====  ==========  ===========
 
 [1] Standard cells and macros together; the macros are 13,342 um2. Run 5 rebuilt run 4's

@@ -36,9 +36,11 @@ ECO 1 passed its record runs, not yet its release runs. From clean checkouts,
 `SIGNOFF PASS tru-eco1: 29 passed` (Run 36, commit e67e9cc) and the same with
 `GRADE=1000` printed `SIGNOFF PASS tru-1000-eco1: 29 passed` (Run 37, commit
 9846b6c), each with the frozen check judged against its grade's released layout
-and the final netlist proved equal to the patched netlist. Release 1.3 (the
-`--release` runs of all four configurations at one commit) is not made yet, and
-the ECO's scan enable target below is missed.
+and the final netlist proved equal to the patched netlist. The grades' own
+record runs at commit 9846b6c, Runs 40 and 41, printed `SIGNOFF PASS tru: 28
+passed` and `SIGNOFF PASS tru-1000: 28 passed` with the figures of release 1.2.
+Release 1.3 (the `--release` runs of all four configurations at one commit) is
+not made yet, and the ECO's scan enable target below is missed.
 
 Open, each in `signoff/pending` with its figures where it is a check of `make
 signoff`:
@@ -236,8 +238,9 @@ the 800 MHz grade, `lock`, `design` and `bench` of the 1 GHz grade (its bench at
 cells, supply grid, floorplan and scan targets), the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design, the scan shift
 through every chain and the four-state reset run. A clean checkout of commit
-92db938 passed it in 30 min 34 s, beside two flow runs and a sign-off run on the
-same machine; commit 04c5558, without the ECO's checks, took 23 min 37 s.
+8479513 passed it in 28 min 22 s, beside a whole sign-off run on the same machine
+(92db938 took 30 min 34 s beside two flow runs and a sign-off); commit 04c5558,
+without the ECO's checks, took 23 min 37 s.
 
 Every target takes `GRADE=1000` for the 1 GHz grade, and `ECO=eco1` for that
 grade's ECO 1. Other targets: `make model`
