@@ -460,11 +460,14 @@ scan-shift: $(if $(ECO),$(FINAL_DB),$(PLACE_DB))
 	    --work $(CHECK_DIR)/scan_shift/$(basename $(notdir $(SCAN_NETLIST)))
 
 # Four-state reset run of the RTL and of the synthesized netlist
-reset-x: $(SYNTH_NETLIST)
+# An ECO's layout is not the synthesized netlist, so its final netlist runs too.
+reset-x: $(SYNTH_NETLIST) $(if $(ECO),$(FINAL_DB))
 	status=0; \
 	python3 scripts/reset_x.py --sim "$(SIM)" --files $(RTL_LIST) --work $(CHECK_DIR)/reset_x/rtl || status=1; \
 	python3 scripts/reset_x.py --netlist $(SYNTH_NETLIST) --sim "$(GATE_SIM)" \
 	    --work $(CHECK_DIR)/reset_x/synth || status=1; \
+	$(if $(ECO),python3 scripts/reset_x.py --netlist $(FINAL_NETLIST) --sim "$(GATE_SIM)" \
+	    --work $(CHECK_DIR)/reset_x/final || status=1;) \
 	exit $$status
 
 # Keep-out, pins, macros and chains of the routed layout

@@ -116,3 +116,9 @@ rose by 0.32 ps to 0.222101 ns, so the ECO's target that it be no higher than th
 (Texture Residency Unit Design Review, R39) is missed here as at 800 MHz, with 28 ps to the
 limit. The stage margins are not judged on an ECO layout, and the RC correlation misses as at
 the start.
+
+The four-state reset run of the ECO's final netlist was not part of ``make signoff`` at the
+record run's commit, which ran it on the patched RTL and synthesized netlist. It was run by hand
+afterwards, in the same checkout on the same final netlist, with ``scripts/reset_x.py --netlist``,
+and passed (no control output unknown after the resets, 9 of 9 outputs). ``make signoff`` on an
+ECO runs it from the next commit on.

@@ -144,3 +144,9 @@ flow's stages did not make the ECO's layout. Hand-made changes to
 the new logic that the ECO's bench does not catch, and why, are in the bench's own notes
 (Texture Residency Unit Testbench): a clear that wins over a fault at its own edge, a held clear
 kept through a ring reset, and the acknowledge cleared by the core reset.
+
+The four-state reset run of the ECO's final netlist was not part of ``make signoff`` at the
+record run's commit, which ran it on the patched RTL and synthesized netlist. It was run by hand
+afterwards, in the same checkout on the same final netlist, with ``scripts/reset_x.py --netlist``,
+and passed (no control output unknown after the resets, 9 of 9 outputs). ``make signoff`` on an
+ECO runs it from the next commit on.
