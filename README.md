@@ -238,9 +238,8 @@ the 800 MHz grade, `lock`, `design` and `bench` of the 1 GHz grade (its bench at
 cells, supply grid, floorplan and scan targets), the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design, the scan shift
 through every chain and the four-state reset run. A clean checkout of commit
-8479513 passed it in 28 min 22 s, beside a whole sign-off run on the same machine
-(92db938 took 30 min 34 s beside two flow runs and a sign-off); commit 04c5558,
-without the ECO's checks, took 23 min 37 s.
+268c8c8 passed it in 21 min 18 s, beside a second CI run; with a whole sign-off
+run beside it, 8479513 took 28 min 22 s.
 
 Every target takes `GRADE=1000` for the 1 GHz grade, and `ECO=eco1` for that
 grade's ECO 1. Other targets: `make model`
