@@ -232,6 +232,7 @@ eco-sources: $(ECO_DIR)/files.f
 START_DIR     := $(BUILD)/$(BLOCK)$(if $(BASE_GRADE),-$(BASE_GRADE))
 START_DB      := $(START_DIR)/final.odb
 ECO_PATCH     := $(DESIGN_DIR)/eco_patch.tcl
+ECO_GUARD     := $(DESIGN_DIR)/eco_enable_guard.txt
 # The ECO's routed database takes the place of the routing stage's, so that
 # the finish stage and every later target serve the ECO unchanged.
 ECO_ROUTE_DB  := $(ROUTE_DB)
@@ -250,8 +251,20 @@ $(ECO_PATCH): $(START_DB) $(SYNTH_NETLIST) scripts/netlist_patch.py
 	    --out $@.new --report $(DESIGN_DIR)/reports/eco_patch.rpt
 	mv -f $@.new $@
 
-$(ECO_ROUTE_DB).sha256: $(ECO_PATCH) FORCE
-	$(call stamp,$(START_DB) $(ECO_PATCH) flow/functional_eco.tcl flow/scan.tcl $(STAGE_COMMON) $(BLOCK_DIR)/$(ECO).tcl \
+# The scan enable nets that the ECO's wires keep clear of, from the start's
+# own timing
+$(ECO_GUARD).sha256: $(START_DB) FORCE
+	$(call stamp,$(START_DB) $(START_DIR)/final.spef flow/scan_enable_worst.tcl flow/scan.tcl $(LAYOUT_COMMON) \
+	    $(BLOCK_DIR)/$(ECO).tcl $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
+
+$(ECO_GUARD): $(ECO_GUARD).sha256
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT) flow/scan_enable_worst.tcl 2>&1 | tee $(LOG_DIR)/4_eco_guard.log
+	test -s $@
+
+$(ECO_ROUTE_DB).sha256: $(ECO_PATCH) $(ECO_GUARD) FORCE
+	$(call stamp,$(START_DB) $(ECO_PATCH) $(ECO_GUARD) flow/functional_eco.tcl flow/eco_keep_clear.tcl flow/scan.tcl \
+	    $(STAGE_COMMON) $(BLOCK_DIR)/$(ECO).tcl \
 	    $(CONSTRAINTS) $(TECH_FILES),$(LAYOUT) $(shell $(LAYOUT_TOOL)))
 
 $(ECO_ROUTE_DB): $(ECO_ROUTE_DB).sha256

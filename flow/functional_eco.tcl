@@ -26,6 +26,25 @@ set patch_connections {}
 set patch_rewires     {}
 source $results_dir/eco_patch.tcl
 
+# Scan enable nets that the ECO's wires keep clear of (scan_enable_worst.tcl)
+source [file join [file dirname [info script]] eco_keep_clear.tcl]
+set guard_file $results_dir/eco_enable_guard.txt
+if {![file exists $guard_file]} {
+  error "functional_eco: no $guard_file"
+}
+set guarded_nets {}
+set input [open $guard_file r]
+foreach line [split [read $input] \n] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match #* $line]} {
+    lappend guarded_nets $line
+  }
+}
+close $input
+if {[llength $guarded_nets] == 0} {
+  error "functional_eco: $guard_file lists no net"
+}
+
 set start_insts {}
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] 1
@@ -463,8 +482,18 @@ dict for {clock flops} $flops_by_clock {
   }
   set x [expr {$sum_x / [llength $flops]}]
   set y [expr {$sum_y / [llength $flops]}]
-  set best ""
+  # A guarded net gains no pin, unless every inner buffer drives one.
+  set candidates {}
   foreach trunk $trunks {
+    if {[[[$trunk findITerm Y] getNet] getName] ni $guarded_nets} {
+      lappend candidates $trunk
+    }
+  }
+  if {[llength $candidates] == 0} {
+    set candidates $trunks
+  }
+  set best ""
+  foreach trunk $candidates {
     lassign [$trunk getLocation] tx ty
     set distance [expr {abs($tx - $x) + abs($ty - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -693,7 +722,71 @@ foreach inst $new_flops {
   }
 }
 
+# The new and rerouted wires keep clear of the guarded scan enable nets. The
+# cells whose pins are routed again keep their pin access.
+set route_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    lappend route_insts $inst
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $touched_nets [$net getName]]} {
+      lappend route_insts $inst
+      break
+    }
+  }
+}
+set kept_guarded {}
+set rerouted_guarded {}
+foreach name $guarded_nets {
+  if {[dict exists $touched_nets $name]} {
+    lappend rerouted_guarded $name
+  } else {
+    lappend kept_guarded $name
+  }
+}
+tee -file $summary -append [list puts "\nKeep-clear round the scan enable tree's worst nets"]
+tee -file $summary -append [list puts "Guarded nets that the ECO reroutes: [llength $rerouted_guarded] $rerouted_guarded"]
+set keep_clear_report [keep_clear_create $kept_guarded $route_insts $eco_clear_tracks $eco_clear_layer_min \
+  $signal_layer_max 1]
+tee -file $summary -append [list puts [join $keep_clear_report \n]]
+tee -file $summary -append [list puts "Start wires on the kept tracks: [dict size $::keep_clear_occupants]"]
+
 detailed_route -output_drc $reports_dir/4_eco_drc.rpt -verbose 1
+
+# A neighbour that the router moved onto a kept track loses its wires and is
+# routed again with the kept tracks closed.
+for {set round 1} {1} {incr round} {
+  set intruders [keep_clear_intruders $kept_guarded]
+  tee -file $summary -append [list puts "Round $round: [llength $intruders] nets on the kept tracks\
+    [join $intruders {, }]"]
+  foreach line $::keep_clear_intruder_shapes {
+    tee -file $summary -append [list puts "  $line"]
+  }
+  if {[llength $intruders] == 0 || $round > $eco_clear_rounds} {
+    break
+  }
+  keep_clear_remove
+  global_route -start_incremental
+  foreach name $intruders {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      lappend route_insts [$iterm getInst]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set keep_clear_report [keep_clear_create $kept_guarded $route_insts $eco_clear_tracks $eco_clear_layer_min \
+    $signal_layer_max]
+  tee -file $summary -append [list puts [join $keep_clear_report \n]]
+  detailed_route -output_drc $reports_dir/4_eco_drc.rpt -verbose 1
+}
+tee -file $summary -append [list puts "Keep-clear obstructions removed after routing: [keep_clear_remove]"]
 check_antennas -report_file $reports_dir/4_eco_antennas.rpt
 
 write_db  $results_dir/4_route.odb
