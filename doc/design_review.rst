@@ -511,8 +511,12 @@ or the area.
        worst scan enable slew rose 0.12 ps (800 MHz) and 0.32 ps (1 GHz), from coupling to new
        and rerouted wires beside unchanged nets of the tree. Run 39: ECO 1 Scan Enable Slew,
        Second Attempt (three times the spacing on rerouted nets): +0.03 and +0.30 ps, but 1,459
-       nets rerouted at 800 MHz against the goal of 450, so it was withdrawn. Missed, and listed
-       in the pending list.
+       nets rerouted at 800 MHz against the goal of 450, so it was withdrawn. Run 42: ECO 1 Scan
+       Enable Slew, Third Attempt: the rise came from new and rerouted wires beside the worst
+       sink's leaf net; with the ECO's wires kept off the seven nets that lead to the worst sinks
+       (specification section 13.4), the worst slew was 1.48 ps (800 MHz) and 0.03 ps (1 GHz)
+       below the start's on trial layouts, with 375 and 584 nets rerouted. Met; the ECO records
+       were made again with the change.
    * - R40
      - The ECO layouts keep the start layouts' RC estimate, so the RC correlation misses on them
        too, and a plan that says every target is met cannot pass.

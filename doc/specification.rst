@@ -1335,7 +1335,8 @@ nearest start scan flop of that clock, so the order of the rest of the chain is 
 flops join chain 3 at 800 MHz, which then holds 1,854 flops, and chains 3 and 4 at 1 GHz, which
 then hold 1,853 each. The scan enable of the new flops of each clock comes from a new ``BUFx4`` buffer
 under the nearest inner buffer of the scan enable tree, so that no leaf group of the tree gains a
-pin (Texture Residency Unit Design Review, R39).
+pin (Texture Residency Unit Design Review, R39). That inner buffer's output is not one of the nets
+that lead to the tree's worst sinks (section 13.4).
 
 13.4 Implementation as an ECO
 -----------------------------
@@ -1359,6 +1360,18 @@ it from a new buffer behind the port's input buffer. Repair may size only new ce
 only nets that the change touched. The touched nets lose their wires and are routed again, and
 the finish stage of the base flow then fills, extracts and writes the final database, GDS and
 views.
+
+The ECO keeps its wires off the scan enable nets that set the tree's worst slew, so that the
+worst slew does not rise (Texture Residency Unit Design Review, R39). A stage before the ECO
+times the start layout at SS on its own extraction and lists the leaf nets of the sinks within
+5 ps of the worst slew and every net above them to the ``scan_en`` port: seven nets at each
+grade. During the ECO's routing, temporary obstructions close the free parts of two tracks on
+each side of those nets on their own layers and of the tracks over them two layers up and down,
+on M2 to M7. Every existing shape is cut out with its spacing, and the cells whose pins the ECO
+routes keep a micron round them free. After routing, any net with a wire on a closed track that
+was not there at the start is routed again with the track closed, for up to three passes, and
+the obstructions are then removed. Run 42: ECO 1 Scan Enable Slew, Third Attempt, gives the
+cause and the trial figures.
 
 The change is an all-layer ECO. The block has no spare cells, so the new cells take free sites
 on the base layers, with fill removed and placed again, and the rerouted nets use M1 to M7. A
