@@ -1388,8 +1388,10 @@ that the change touched, and the neighbours that the router reroutes around them
 
 The ECO layouts of both grades hold twelve two-flop synchronizers, the nine of the base design
 (section 12.6) and the three of section 13.2. Their mean time between failures is stated in Run
-38: Synchronizer MTBF of ECO 1, from each grade's own routed ECO layout at its own ``clk``
-period, with the finish stage's extraction. The settling time of a synchronizer is the period
+43: Synchronizer MTBF of ECO 1, Third Attempt Layouts, from each grade's own routed ECO layout
+as the scan enable keep-clear of section 13.4 leaves it, at its own ``clk`` period, with the
+finish stage's extraction. Run 38 gave 2.4e23 and 9.0e14 years at SS for the layouts of Runs 36
+and 37. The settling time of a synchronizer is the period
 of its capturing clock less the second flop's setup time, the skew between the two flops, the
 delay from the first flop's clock pin to the second flop's D pin and the 35 ps of setup
 uncertainty. The first stage is the ``DFFHQNx1_ASAP7_75t_L`` of section 12.6, with a time
@@ -1406,7 +1408,7 @@ Grade   ``clk``,         ``ring_clk``,    Block MTBF,  Block MTBF,
         at SS (ps)       at SS (ps)
 ======= ================ ================ ============ ============
 800 MHz 1,045            9,848            2.4e23       2.1e47
-1 GHz   788              9,858            9.0e14       6.8e33
+1 GHz   787              9,858            1.0e15       7.3e33
 ======= ================ ================ ============ ============
 
 The synchronizers added by the ECO are listed below with their settling time and MTBF at SS.
@@ -1416,7 +1418,7 @@ Synchronizer                                   800 MHz    800 MHz      1 GHz    
                                                settling   MTBF         settling   MTBF
                                                (ps)       (years)      (ps)       (years)
 ============================================== ========== ============ ========== ============
-``u_fault_status.u_clear_request_sync``        1,128      4.0e24       860        4.2e15
+``u_fault_status.u_clear_request_sync``        1,128      4.0e24       872        1.1e16
 ``u_registers.u_clear_fault_acknowledge_sync`` 9,881      above 1e100  9,882      above 1e100
 ``u_registers.u_fault_seen_sync``              9,879      above 1e100  9,883      above 1e100
 ============================================== ========== ============ ========== ============

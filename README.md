@@ -54,13 +54,6 @@ signoff`:
   six seed layouts (Run 31). Seed 3 of the 800 MHz grade misses at the routing stage
   at one output port, 19.0 ps optimistic net of its margin against a 15 ps limit,
   where the extraction moved the register that output ports are timed against.
-- ECO 1, scan enable slew: the ECO's target is a worst scan enable slew no higher
-  than the start's (design review R39). It rose 0.12 ps at 800 MHz (0.249486 ns,
-  Run 36) and 0.32 ps at 1 GHz (0.222101 ns, Run 37), from the ECO's new and
-  rerouted wires beside unchanged nets of the tree; no net of those paths gained a
-  pin. A second attempt (Run 39), three times the spacing on every rerouted net,
-  left +0.03 ps and +0.30 ps but rerouted 1,459 nets at 800 MHz against the ECO's
-  goal of 450, and was withdrawn. The limit of 0.25 ns holds.
 - RC correlation of both ECO layouts, with the start's estimate: 48.8 to 65.6%
   (Run 36) and 49.3 to 68.1% (Run 37).
 - The flow's design repair does not time the constant scan enable, so its tree is
@@ -82,7 +75,8 @@ Also noted:
   0.6 ps inside the limit.
 - The synchronizer MTBF is restated from each grade's own ECO 1 layout, with the
   35 ps of clock uncertainty and the ECO's three new synchronizers: 2.4e23 years at
-  800 MHz and 9.0e14 years at 1 GHz at SS (Run 38). Release 1.2 stated 1.7e25 and
+  800 MHz and 1.0e15 years at 1 GHz at SS (Run 43, on the layouts that keep the
+  scan enable clear; Run 38 gave 9.0e14 at 1 GHz before). Release 1.2 stated 1.7e25 and
   7.5e16 years (Run 30), from the 800 MHz layout's delays and without the
   uncertainty.
 - The plan expected the path from `res_ready` to the replay read address to limit
@@ -121,7 +115,7 @@ e67e9cc) and Run 37 (commit 9846b6c); unless the row names another run.
 | Stage setup margins | within 15 ps of sign-off | every stage holds; worst +5.2 ps (routing) net of margin | every stage holds; worst -0.5 ps (routing) net of margin | not judged (no flow stage) | not judged (no flow stage) |
 | RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 48.5 to 65.5%: open | 49.3 to 68.3%: open | 48.8 to 65.6%: open | 49.3 to 68.1%: open |
 | Views read-back and models | read-back within 1 ps; models within 5 ps | within 0.2 ps; arcs within 3.40 ps | within 0.2 ps; arcs within 4.61 ps | within 0.2 ps; arcs within 3.39 ps; LEF equal to the start's | within 0.2 ps; arcs within 4.62 ps; LEF equal to the start's |
-| Synchronizer MTBF at SS | stated | 1.7e25 years (Run 30) | 7.5e16 years (Run 30) | 2.4e23 years with uncertainty (Run 38) | 9.0e14 years with uncertainty (Run 38) |
+| Synchronizer MTBF at SS | stated | 1.7e25 years (Run 30) | 7.5e16 years (Run 30) | 2.4e23 years with uncertainty (Run 43) | 1.0e15 years with uncertainty (Run 43) |
 | ECO goals: cells added, removed, moved; nets rerouted | derived from the change | | | 72, 29, 0; 306 | 115, 29, 0; 537 |
 
 ## ECO 1
@@ -146,6 +140,11 @@ ECO and signs it off with `signoff/tru[-1000]-eco1.toml`:
   behind each input port that the new logic reads, repair limited to new cells and
   touched nets, and incremental routing; the finish stage then fills, extracts and
   writes the views. It is an all-layer ECO, since the block has no spare cells.
+- `flow/scan_enable_worst.tcl` times the start layout on its own extraction and
+  lists the scan enable nets that lead to the sinks within 5 ps of the worst slew;
+  the ECO stage keeps its new and rerouted wires off their tracks with temporary
+  obstructions (`flow/eco_keep_clear.tcl`), and reroutes any neighbour that the
+  router moved onto one, so that the worst scan enable slew does not rise (Run 42).
 - The frozen check holds ports, pins, pin order, outline, placement and the clock
   tree to the released layout, naming the ten new flops and the 29 removed cells
   of the old read multiplexer; the ECO's goals bound the cells added and removed
