@@ -515,8 +515,10 @@ or the area.
        Enable Slew, Third Attempt: the rise came from new and rerouted wires beside the worst
        sink's leaf net; with the ECO's wires kept off the seven nets that lead to the worst sinks
        (specification section 13.4), the worst slew was 1.48 ps (800 MHz) and 0.03 ps (1 GHz)
-       below the start's on trial layouts, with 375 and 584 nets rerouted. Met; the ECO records
-       were made again with the change.
+       below the start's on trial layouts, with 375 and 584 nets rerouted. The record runs of
+       the ECO with the change, Runs 44 and 45, rebuilt those layouts byte for byte and gave
+       the same slews (0.247884 and 0.221755 ns, against the start's 0.249365 and 0.221785 ns).
+       Met.
    * - R40
      - The ECO layouts keep the start layouts' RC estimate, so the RC correlation misses on them
        too, and a plan that says every target is met cannot pass.

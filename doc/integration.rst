@@ -752,24 +752,30 @@ driver must use CONTROL bit 3, not bit 2, to clear the new bit. Each grade has i
 the same variables, in ``build/tru-eco1/views`` and ``build/tru-1000-eco1/views``.
 
 The views of both ECO layouts were written and read back as section 2 describes, and every check
-passed. Each ECO's LEF equals its start's line for line, apart from the comment lines that name
-the run, so a floorplan built on release 1.2 takes the ECO unchanged. The figures of the views
+passed. Each ECO's LEF equals its start's byte for byte, so a floorplan built on release 1.2
+takes the ECO unchanged. The figures of the views
 are listed below.
 
 ================================  ===============================  ===============================
-Figure                            ``tru-eco1``, Run 36             ``tru-1000-eco1``, Run 37
+Figure                            ``tru-eco1``, Run 44             ``tru-1000-eco1``, Run 45
 ================================  ===============================  ===============================
-read-back, ``func`` at SS,        157.7 / 18.8 ps, the finish      6.3 / 23.5 ps, the finish
+read-back, ``func`` at SS,        157.1 / 18.2 ps, the finish      8.2 / 25.5 ps, the finish
 layout tool (setup / hold)        report's figures                 report's figures
-read-back, OpenSTA                157.9 / 18.8 ps                  6.1 / 23.3 ps
-worst model arc                   +3.39 ps, ``fill_data[40]``      +4.62 ps, ``fill_data[34]``
+read-back, OpenSTA                157.2 / 18.3 ps                  8.2 / 25.4 ps
+worst model arc                   +3.39 ps, ``fill_data[40]``      +4.61 ps, ``fill_data[34]``
                                   input setup at SS                input setup at SS
 LEF against the start's           equal                            equal
 ================================  ===============================  ===============================
 
+The views were read with ``make read-views ECO=eco1 THREADS=4`` (and ``GRADE=1000``) in the
+checkouts of the record runs, Runs 44 and 45, and each LEF was compared with the start's, which
+the same checkout wrote. Runs 36 and 37, before the scan enable keep-clear, gave the same worst
+model arcs (+3.39 and +4.62 ps).
+
 The ECO's timing at the ports differs from the start's by a few picoseconds. The port buffer that
 takes ``res_ready`` to the new logic adds one pin to the net of its input buffer, so the paths
-from ``res_ready`` lose 5.9 ps of setup at SS at 800 MHz, and the other port paths move by less.
+from ``res_ready`` lose 5.9 ps of setup at SS at 800 MHz (Run 36), and the other port paths move
+by less.
 The synchronizer MTBF of each grade is restated from its ECO layout in Texture Residency Unit
 Specification, section 13.5.
 

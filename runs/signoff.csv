@@ -42,14 +42,14 @@ tru-eco1,die_area_um2,46485.1
 tru-eco1,die_aspect,1.5
 tru-eco1,excepted_endpoints,2648
 tru-eco1,exceptions,14
-tru-eco1,hold_slack_ns,0.003361
+tru-eco1,hold_slack_ns,0.003506
 tru-eco1,max_delays_ns,1.25
 tru-eco1,period_ns,1.25
 tru-eco1,power_mw,138.15
-tru-eco1,setup_slack_ns,0.157588
+tru-eco1,setup_slack_ns,0.156937
 tru-eco1,synth_cells,60213
 tru-eco1,timed_endpoints,58624
-tru-eco1,wire_length_um,730119
+tru-eco1,wire_length_um,730141
 tru-1000-eco1,bench_cycles,9126
 tru-1000-eco1,bench_hit_latency_cycles,13
 tru-1000-eco1,bench_quads_per_cycle,0.8766
@@ -59,11 +59,11 @@ tru-1000-eco1,die_area_um2,46485.1
 tru-1000-eco1,die_aspect,1.5
 tru-1000-eco1,excepted_endpoints,2648
 tru-1000-eco1,exceptions,14
-tru-1000-eco1,hold_slack_ns,0.005998
+tru-1000-eco1,hold_slack_ns,0.006443
 tru-1000-eco1,max_delays_ns,1
 tru-1000-eco1,period_ns,1
 tru-1000-eco1,power_mw,154.434
-tru-1000-eco1,setup_slack_ns,0.00609
+tru-1000-eco1,setup_slack_ns,0.005413
 tru-1000-eco1,synth_cells,60167
 tru-1000-eco1,timed_endpoints,58624
-tru-1000-eco1,wire_length_um,728833
+tru-1000-eco1,wire_length_um,728783

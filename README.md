@@ -31,16 +31,18 @@ Runs 34 (1 GHz) and 35 (800 MHz) printed `SIGNOFF PASS tru-1000: 29 passed` and
 (`runs/release_1_2.rst`). Make rebuilds both layouts byte for byte from that RTL
 and those scripts, which ECO 1 leaves unchanged.
 
-ECO 1 passed its record runs, not yet its release runs. From clean checkouts,
-`make signoff ECO=eco1 THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` printed
-`SIGNOFF PASS tru-eco1: 29 passed` (Run 36, commit e67e9cc) and the same with
-`GRADE=1000` printed `SIGNOFF PASS tru-1000-eco1: 29 passed` (Run 37, commit
-9846b6c), each with the frozen check judged against its grade's released layout
-and the final netlist proved equal to the patched netlist. The grades' own
-record runs at commit 9846b6c, Runs 40 and 41, printed `SIGNOFF PASS tru: 28
-passed` and `SIGNOFF PASS tru-1000: 28 passed` with the figures of release 1.2.
-Release 1.3 (the `--release` runs of all four configurations at one commit) is
-not made yet, and the ECO's scan enable target below is missed.
+ECO 1 passed its record runs. From clean checkouts of commit 63a2cac,
+`make signoff ECO=eco1 THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` printed
+`SIGNOFF PASS tru-eco1: 29 passed` (Run 44) and the same with `GRADE=1000` printed
+`SIGNOFF PASS tru-1000-eco1: 29 passed` (Run 45), each with the frozen check judged
+against its grade's released layout and the final netlist proved equal to the
+patched netlist. Those layouts keep the ECO's wires off the scan enable nets that
+set the worst slew (Run 42), which met the ECO's scan enable target that Runs 36
+and 37 had missed. The grades' own record runs at commit 9846b6c, Runs 40 and 41,
+printed `SIGNOFF PASS tru: 28 passed` and `SIGNOFF PASS tru-1000: 28 passed` with
+the figures of release 1.2. Release 1.3 is made by the `--release` runs of all
+four configurations from clean checkouts of one commit; its verdicts stand in the
+section Release 1.3 below once those runs are made.
 
 Open, each in `signoff/pending` with its figures where it is a check of `make
 signoff`:
@@ -54,8 +56,8 @@ signoff`:
   six seed layouts (Run 31). Seed 3 of the 800 MHz grade misses at the routing stage
   at one output port, 19.0 ps optimistic net of its margin against a 15 ps limit,
   where the extraction moved the register that output ports are timed against.
-- RC correlation of both ECO layouts, with the start's estimate: 48.8 to 65.6%
-  (Run 36) and 49.3 to 68.1% (Run 37).
+- RC correlation of both ECO layouts, with the start's estimate: 48.6 to 65.6%
+  (Run 44) and 49.4 to 68.0% (Run 45).
 - The flow's design repair does not time the constant scan enable, so its tree is
   sized by the leaf-drive rule alone (design review R41, for the next base flow).
 - Mutants 5 and 100 survive (29 of 30 caught, 19 of 20 in control logic). Mutant
@@ -90,14 +92,14 @@ Also noted:
 ## Targets and results
 
 Figures of the 800 MHz grade come from Run 33 and those of the 1 GHz grade from Run
-32, both at commit 05e7612; those of ECO 1 from its record runs, Run 36 (commit
-e67e9cc) and Run 37 (commit 9846b6c); unless the row names another run.
+32, both at commit 05e7612; those of ECO 1 from its record runs with the scan enable
+keep-clear, Runs 44 and 45 (commit 63a2cac); unless the row names another run.
 `runs/README.rst` lists the runs and their records.
 
-| Target | Specification | 800 MHz (Run 33) | 1 GHz (Run 32) | ECO 1, 800 MHz (Run 36) | ECO 1, 1 GHz (Run 37) |
+| Target | Specification | 800 MHz (Run 33) | 1 GHz (Run 32) | ECO 1, 800 MHz (Run 44) | ECO 1, 1 GHz (Run 45) |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +163.5 ps at SS, +308.1 at TT, +379.7 at FF | setup +6.3 ps at SS, +103.0 at TT, +142.6 at FF | +157.6 ps at SS, +306.9 at TT, +378.7 at FF | +6.1 ps at SS, +103.0 at TT, +142.8 at FF |
-| Hold | met at every corner | +3.6 ps at FF, +14.6 at TT, +22.3 at SS | +5.4 ps at FF, +13.9 at TT, +23.4 at SS | +3.4 ps at FF, +14.9 at TT, +19.1 at SS | +6.0 ps at FF, +16.0 at TT, +23.4 at SS |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +163.5 ps at SS, +308.1 at TT, +379.7 at FF | setup +6.3 ps at SS, +103.0 at TT, +142.6 at FF | +156.9 ps at SS, +306.9 at TT, +378.7 at FF | +5.4 ps at SS, +102.6 at TT, +143.1 at FF |
+| Hold | met at every corner | +3.6 ps at FF, +14.6 at TT, +22.3 at SS | +5.4 ps at FF, +13.9 at TT, +23.4 at SS | +3.5 ps at FF, +15.0 at TT, +18.5 at SS | +6.4 ps at FF, +15.2 at TT, +22.8 at SS |
 | Hit latency | at most 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles |
 | Sustained throughput, resident-heavy workload | at least 0.8 quads a cycle | 0.8766 | 0.8766 (bench at 1.0 ns) | 0.8766 | 0.8766 (at 1.0 ns) |
 | Cells | about 50,000 (limit 100,000) | 59,330 logic (sign-off count), 68,752 placed, 60,089 synthesized | 59,482 logic (sign-off count), 69,559 placed, 60,313 synthesized | 59,502 logic, 68,795 placed | 59,485 logic, 69,645 placed |
@@ -106,17 +108,17 @@ e67e9cc) and Run 37 (commit 9846b6c); unless the row names another run.
 | Outline, pins | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2 | the same | the start's (frozen check) | the start's (frozen check) |
 | Routed utilization | at most 54% | 53.3% | 53.4% | 53.3% | 53.4% |
 | Static IR drop | within 2% per rail | 0.87% VDD, 0.70% VSS | 1.24% VDD, 0.80% VSS | 0.87% VDD, 0.70% VSS | 1.24% VDD, 0.80% VSS |
-| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2494 ns, a clock gate's scan enable | no pin over; worst slew 0.2218 ns | no pin over; worst slew 0.2495 ns, the same pin | no pin over; worst slew 0.2221 ns, the same pin |
-| Scan enable slew (ECO, R39) | no higher than the start's | | | +0.12 ps: missed | +0.32 ps: missed |
-| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (72,140 stock markers); 0; LVS passes | none beyond stock (69,972 stock markers); 0; LVS passes | none beyond stock (72,215); 0; passes | none beyond stock (70,094); 0; passes |
+| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2494 ns, a clock gate's scan enable | no pin over; worst slew 0.2218 ns | no pin over; worst slew 0.2479 ns, the same pin | no pin over; worst slew 0.2218 ns, the same pin |
+| Scan enable slew (ECO, R39) | no higher than the start's | | | -1.48 ps (0.247884 ns): met | -0.03 ps (0.221755 ns): met |
+| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (72,140 stock markers); 0; LVS passes | none beyond stock (69,972 stock markers); 0; LVS passes | none beyond stock (72,226); 0; passes | none beyond stock (70,130); 0; passes |
 | Power at TT on the workload | recorded | 138.1 mW, 128.0 mW of it in the macros | 154.4 mW, 142.0 mW of it in the macros | 138.2 mW, 128.0 mW in the macros | 154.4 mW, 142.0 mW in the macros |
 | Macro clock offset | at least -20 ps at FF | -13.9 ps at the least | -9.5 ps at the least | -14.0 ps at the least | -9.5 ps at the least |
 | Hold buffers, routing stage's share | at most a tenth | 2,724, 63 from routing (2.3%) | 2,744, 72 from routing (2.6%) | the start's | the start's, and 1 of the ECO |
 | Stage setup margins | within 15 ps of sign-off | every stage holds; worst +5.2 ps (routing) net of margin | every stage holds; worst -0.5 ps (routing) net of margin | not judged (no flow stage) | not judged (no flow stage) |
-| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 48.5 to 65.5%: open | 49.3 to 68.3%: open | 48.8 to 65.6%: open | 49.3 to 68.1%: open |
-| Views read-back and models | read-back within 1 ps; models within 5 ps | within 0.2 ps; arcs within 3.40 ps | within 0.2 ps; arcs within 4.61 ps | within 0.2 ps; arcs within 3.39 ps; LEF equal to the start's | within 0.2 ps; arcs within 4.62 ps; LEF equal to the start's |
+| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 48.5 to 65.5%: open | 49.3 to 68.3%: open | 48.6 to 65.6%: open | 49.4 to 68.0%: open |
+| Views read-back and models | read-back within 1 ps; models within 5 ps | within 0.2 ps; arcs within 3.40 ps | within 0.2 ps; arcs within 4.61 ps | within 0.1 ps; arcs within 3.39 ps; LEF equal to the start's | within 0.1 ps; arcs within 4.61 ps; LEF equal to the start's |
 | Synchronizer MTBF at SS | stated | 1.7e25 years (Run 30) | 7.5e16 years (Run 30) | 2.4e23 years with uncertainty (Run 43) | 1.0e15 years with uncertainty (Run 43) |
-| ECO goals: cells added, removed, moved; nets rerouted | derived from the change | | | 72, 29, 0; 306 | 115, 29, 0; 537 |
+| ECO goals: cells added, removed, moved; nets rerouted | derived from the change | | | 72, 29, 0; 375 (goal 450) | 115, 29, 0; 584 (goal 600) |
 
 ## ECO 1
 
@@ -153,7 +155,10 @@ ECO and signs it off with `signoff/tru[-1000]-eco1.toml`:
 The bench of the patched copy (six directed runs, run after the latency run in
 sign-off's twelve) and the reference model follow Texture Residency Unit
 Interface, section 9; the design is in the specification's section 13, and the
-records are `runs/eco1_800.rst`, `runs/eco1_1000.rst` and `runs/mtbf_eco1.rst`.
+records are `runs/eco1_800.rst`, `runs/eco1_1000.rst`, `runs/mtbf_eco1.rst`, the
+scan enable attempts `runs/eco1_slew_2.rst` and `runs/eco1_slew_3.rst`, the MTBF
+of the final ECO layouts `runs/mtbf_eco1_3.rst` and their record runs
+`runs/eco1_records_1_3.rst`.
 
 ## Release 1.2
 
