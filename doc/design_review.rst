@@ -196,8 +196,10 @@ or the area.
      - minor
      - None. The check is conservative, and a pass under it meets the requirement. The power
        record states both figures (section 9.4).
-     - Not yet run. The first power run must give the instance table for a bank macro and a
-       replay macro.
+     - The power check of every whole sign-off run. In Run 49 (Release 1.3) its instance table
+       gives 2.28 mW for a bank macro (``u_bank[0].u_data_ram``) and 4.44 mW for a replay macro
+       (``u_replay.u_slot_ram0``) from the kit's views; with 3 mW added to each of the 23, the
+       macros draw 128.0 mW, and the IR drop check passed with 0.87% on VDD.
    * - R17
      - The queue is empty. Quad 0's tile is nonresident, and before its coarser key reaches
        classify, quads 1 to 4 allocate all 16 entries with four new keys each. The coarser key

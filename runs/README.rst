@@ -62,6 +62,10 @@ Run    Record                   Commit      Stage     WNS (ps)  TNS     Hold    
 43     mtbf_eco1_3              269ef81     check                                                    [25]
 44     eco1_records_1_3         63a2cac     signoff   +156.9    0       +3.5      0      0 [26]      24,164 [1]
 45     eco1_records_1_3         63a2cac     signoff   +5.4      0       +6.4      0      0 [26]      24,224 [1]
+46     release_1_3              15f735d     signoff   +6.3      0       +5.4      0      0 [27]      24,215 [1]
+47     release_1_3              15f735d     signoff   +163.5    0       +3.6      0      0 [27]      24,158 [1]
+48     release_1_3              15f735d     signoff   +5.4      0       +6.4      0      0 [27]      24,224 [1]
+49     release_1_3              15f735d     signoff   +156.9    0       +3.5      0      0 [27]      24,164 [1]
 =====  =======================  ==========  ========  ========  ======  ========  =====  ==========  ===========
 
 [1] Standard cells and macros together; the macros are 13,342 um2. Run 5 rebuilt run 4's
@@ -153,3 +157,9 @@ script.
 [26] The record runs of ECO 1 with the scan enable keep-clear, Run 44 at 800 MHz and Run 45 at
 1 GHz, each from a clean checkout; slack and hold are sign-off's, and the DRC column counts router
 markers as in [20].
+
+[27] The release runs of release 1.3 from clean checkouts of one commit: Run 46 the 1 GHz
+grade, Run 47 the 800 MHz grade, Run 48 ECO 1 at 1 GHz and Run 49 ECO 1 at 800 MHz. Each rebuilt
+its record run's layout byte for byte; slack and hold are sign-off's, and the DRC column counts
+router markers as in [20]. Run 49 was cut off when the machine stopped and was run again,
+alone, on its replacement from the same checkout with an empty build folder.

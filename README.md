@@ -25,24 +25,21 @@ the signal routing and the supply grid.
 
 ## Status
 
-Both grades are **signed off** as release 1.2, commit dcb520d (tag `release-1.2`):
-Runs 34 (1 GHz) and 35 (800 MHz) printed `SIGNOFF PASS tru-1000: 29 passed` and
-`SIGNOFF PASS tru: 29 passed` with `--release` from clean checkouts
-(`runs/release_1_2.rst`). Make rebuilds both layouts byte for byte from that RTL
-and those scripts, which ECO 1 leaves unchanged.
+Both grades and ECO 1 on each are **signed off** as release 1.3, commit 15f735d
+(tag `release-1.3`): from clean checkouts of that commit, `make signoff` with
+`SIGNOFF_FLAGS=--release` printed SIGNOFF PASS for all four configurations, `tru-1000`
+(Run 46), `tru` (Run 47), `tru-1000-eco1` (Run 48) and `tru-eco1` (Run 49), each
+rebuilding its record run's layout byte for byte (`runs/release_1_3.rst`). Both ECO
+runs judged the frozen check against their grade's released layout and passed it,
+and proved the ECO's final netlist equal to the patched RTL. Make rebuilds both
+start layouts byte for byte from release 1.2's RTL and scripts, which ECO 1 leaves
+unchanged, so the grades' figures are those of release 1.2 (commit dcb520d, tag
+`release-1.2`, Runs 34 and 35).
 
-ECO 1 passed its record runs. From clean checkouts of commit 63a2cac,
-`make signoff ECO=eco1 THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` printed
-`SIGNOFF PASS tru-eco1: 29 passed` (Run 44) and the same with `GRADE=1000` printed
-`SIGNOFF PASS tru-1000-eco1: 29 passed` (Run 45), each with the frozen check judged
-against its grade's released layout and the final netlist proved equal to the
-patched netlist. Those layouts keep the ECO's wires off the scan enable nets that
-set the worst slew (Run 42), which met the ECO's scan enable target that Runs 36
-and 37 had missed. The grades' own record runs at commit 9846b6c, Runs 40 and 41,
-printed `SIGNOFF PASS tru: 28 passed` and `SIGNOFF PASS tru-1000: 28 passed` with
-the figures of release 1.2. Release 1.3 is made by the `--release` runs of all
-four configurations from clean checkouts of one commit; its verdicts stand in the
-section Release 1.3 below once those runs are made.
+The record runs behind the release are Runs 40 and 41 for the grades (commit
+9846b6c) and Runs 44 and 45 for the ECOs (commit 63a2cac), whose layouts keep the
+ECO's wires off the scan enable nets that set the worst slew (Run 42); that met the
+ECO's scan enable target that Runs 36 and 37 had missed.
 
 Open, each in `signoff/pending` with its figures where it is a check of `make
 signoff`:
@@ -94,7 +91,10 @@ Also noted:
 Figures of the 800 MHz grade come from Run 33 and those of the 1 GHz grade from Run
 32, both at commit 05e7612; those of ECO 1 from its record runs with the scan enable
 keep-clear, Runs 44 and 45 (commit 63a2cac); unless the row names another run.
-`runs/README.rst` lists the runs and their records.
+The release runs of release 1.3, Runs 46 to 49 (commit 15f735d), gave the same
+setup and hold slack, IR drop, power, utilization and cell counts at each of the
+four configurations (`runs/release_1_3.rst`). `runs/README.rst` lists the runs and
+their records.
 
 | Target | Specification | 800 MHz (Run 33) | 1 GHz (Run 32) | ECO 1, 800 MHz (Run 44) | ECO 1, 1 GHz (Run 45) |
 |---|---|---|---|---|---|
@@ -159,6 +159,42 @@ records are `runs/eco1_800.rst`, `runs/eco1_1000.rst`, `runs/mtbf_eco1.rst`, the
 scan enable attempts `runs/eco1_slew_2.rst` and `runs/eco1_slew_3.rst`, the MTBF
 of the final ECO layouts `runs/mtbf_eco1_3.rst` and their record runs
 `runs/eco1_records_1_3.rst`.
+
+## Release 1.3
+
+Release 1.3 is commit 15f735d (tag `release-1.3`): release 1.2's RTL, testbench,
+constraints and flow for both grades, and ECO 1 on each grade's released layout.
+`runs/release_1_3.rst` records its four runs, each `make signoff ... SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit, each of which rebuilt its record run's layout
+byte for byte:
+
+    SIGNOFF PASS tru-1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tru-1000-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tru-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both ECO runs judged the frozen check against their grade's released layout and
+passed it, and proved the ECO's final netlist equal to the patched RTL. Later
+commits change only documents. What changed from release 1.2:
+
+- ECO 1: STATUS bit 4 (tail fault seen) and CONTROL bit 3 (its clear), with the
+  clear carried into `clk` by a request and acknowledge handshake that holds one
+  pending clear (Texture Residency Unit Interface, section 9; the specification's
+  section 13). The RTL, testbench and model changes are patches in `eco/eco1`
+  that make applies to a copy in the build folder; `rtl/`, `tb/` and `model/` stay
+  as released, and the start layouts' figures do not change.
+- The ECO stage on each grade's routed database, its two sign-off configurations
+  with a frozen check against the released layout and the ECO's own goals, and
+  the keep-clear of the scan enable tree's worst nets (section ECO 1 above).
+- The synchronizer MTBF restated from each grade's ECO layout with the clock
+  uncertainty (Run 43), design review rows R35 to R42 (R41 open), the
+  integration notes' section 13 on ECO 1's views and sections 1 to 11 brought to
+  Run 33.
+- The lock holds a limits file for each configuration; the 1 GHz grade includes
+  its own, which sign-off's lock check now lists, so the project's own check of
+  that include and its pending row were removed. CI runs the lock, design and
+  bench checks of the 800 MHz grade's ECO 1 on its patched copy, and the lock and
+  design checks of the 1 GHz grade's.
 
 ## Release 1.2
 
@@ -243,7 +279,7 @@ cells, supply grid, floorplan and scan targets), the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design, the scan shift
 through every chain and the four-state reset run. A clean checkout of commit
 268c8c8 passed it in 21 min 18 s, beside a second CI run; with a whole sign-off
-run beside it, 8479513 took 28 min 22 s.
+run beside it, 8479513 took 28 min 22 s, and the release commit 15f735d 32 min 8 s.
 
 Every target takes `GRADE=1000` for the 1 GHz grade, and `ECO=eco1` for that
 grade's ECO 1. Other targets: `make model`
