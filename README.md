@@ -279,7 +279,8 @@ cells, supply grid, floorplan and scan targets), the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design, the scan shift
 through every chain and the four-state reset run. A clean checkout of commit
 268c8c8 passed it in 21 min 18 s, beside a second CI run; with a whole sign-off
-run beside it, 8479513 took 28 min 22 s, and the release commit 15f735d 32 min 8 s.
+run beside it, 8479513 took 28 min 22 s, and the release commit 15f735d 32 min 8 s;
+alone, ee60cb4 (the release 1.3 record) took 23 min 4 s.
 
 Every target takes `GRADE=1000` for the 1 GHz grade, and `ECO=eco1` for that
 grade's ECO 1. Other targets: `make model`
