@@ -17,6 +17,7 @@ rtl/tru_classify.sv
 rtl/tru_coarser.sv
 rtl/tru_config.sv
 rtl/tru_counters.sv
+rtl/tru_fault_status.sv
 rtl/tru_drain.sv
 rtl/tru_fill_buffer.sv
 rtl/tru_miss_queue.sv

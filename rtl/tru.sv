@@ -128,6 +128,12 @@ module tru
   logic [2:0]                 count_replays;
   logic                       count_fill;
 
+  lane_result_t [LANES-1:0]   result_lanes;
+  logic                       result_fault;
+  logic                       fault_seen;
+  logic                       clear_fault_request;
+  logic                       clear_fault_acknowledge;
+
   // ---------------------------------------------------------------------------
   // Accept
   // ---------------------------------------------------------------------------
@@ -376,7 +382,35 @@ module tru
     .count_misses        (count_misses),
     .count_reissues      (count_reissues),
     .count_replays       (count_replays),
-    .count_fill          (count_fill)
+    .count_fill              (count_fill),
+    .fault_seen              (fault_seen),
+    .clear_fault_request     (clear_fault_request),
+    .clear_fault_acknowledge (clear_fault_acknowledge)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Tail fault flag
+  // ---------------------------------------------------------------------------
+
+  assign result_lanes = res_quad;
+
+  always_comb begin
+    result_fault = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (result_lanes[lane].status == STATUS_FAULT) begin
+        result_fault = 1'b1;
+      end
+    end
+    result_fault = result_fault && res_valid && res_ready;
+  end
+
+  tru_fault_status u_fault_status (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .result_fault      (result_fault),
+    .clear_request     (clear_fault_request),
+    .clear_acknowledge (clear_fault_acknowledge),
+    .fault_seen        (fault_seen)
   );
 
 endmodule

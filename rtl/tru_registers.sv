@@ -25,7 +25,11 @@ module tru_registers (
   input  logic [2:0]        count_misses,
   input  logic [2:0]        count_reissues,
   input  logic [2:0]        count_replays,
-  input  logic              count_fill
+  input  logic              count_fill,
+
+  input  logic              fault_seen,
+  output logic              clear_fault_request,
+  input  logic              clear_fault_acknowledge
 );
 
   // ---------------------------------------------------------------------------
@@ -81,6 +85,12 @@ module tru_registers (
   logic [7:0][31:0]  snapshot;
   logic [7:0][31:0]  count_register;
 
+  logic              clear_fault_write;
+  logic              clear_fault_idle;
+  logic              clear_fault_pending;
+  logic              clear_fault_acknowledge_sync;
+  logic              fault_seen_sync;
+
   // ---------------------------------------------------------------------------
   // Ring node
   // ---------------------------------------------------------------------------
@@ -114,7 +124,8 @@ module tru_registers (
     end else if (access_address == ADDRESS_REISSUE_LIMIT) begin
       access_read_data = {5'd0, ring_config.reissue_limit};
     end else if (access_address == ADDRESS_STATUS) begin
-      access_read_data = {4'd0,
+      access_read_data = {3'd0,
+                          fault_seen_sync,
                           config_lost,
                           reload_request,
                           snapshot_request,
@@ -319,6 +330,49 @@ module tru_registers (
       count_register <= '0;
     end else begin
       count_register <= snapshot;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tail fault flag: read and clear
+  // ---------------------------------------------------------------------------
+
+  tru_sync u_fault_seen_sync (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (fault_seen),
+    .q     (fault_seen_sync)
+  );
+
+  tru_sync u_clear_fault_acknowledge_sync (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (clear_fault_acknowledge),
+    .q     (clear_fault_acknowledge_sync)
+  );
+
+  assign clear_fault_write = write_control && access_write_data[3];
+  assign clear_fault_idle  = !clear_fault_request && !clear_fault_acknowledge_sync;
+
+  // Level handshake, as for the commit. A clear written while one is in
+  // flight waits as the one pending clear.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      clear_fault_request <= 1'b0;
+    end else if (clear_fault_request) begin
+      clear_fault_request <= !clear_fault_acknowledge_sync;
+    end else begin
+      clear_fault_request <= clear_fault_idle && (clear_fault_pending || clear_fault_write);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      clear_fault_pending <= 1'b0;
+    end else if (clear_fault_idle) begin
+      clear_fault_pending <= 1'b0;
+    end else if (clear_fault_write) begin
+      clear_fault_pending <= 1'b1;
     end
   end
 

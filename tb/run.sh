@@ -28,6 +28,12 @@ runs=(
   "+test=ring_reset +seed=8"
   "+test=queue_head +seed=9"
   "+test=stale +seed=10 +random_macros"
+  "+test=fault_set +seed=11"
+  "+test=fault_clears +seed=12"
+  "+test=fault_clear_pair +seed=13"
+  "+test=fault_after_clear +seed=14"
+  "+test=fault_resets +seed=15"
+  "+test=fault_first_frame +seed=16"
 )
 period_ns=1.25
 

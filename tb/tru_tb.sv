@@ -36,6 +36,7 @@ module tru_tb;
   end
 
   initial begin
+    tru_tb_model::ring_period = ring_period;
     #3.71;
     forever #(ring_period / 2.0) ring_clk = ~ring_clk;
   end
@@ -49,9 +50,16 @@ module tru_tb;
   bit [2:0] reset_history = 3'b111;
   bit       reset_due     = 1'b0;
 
+  realtime  core_entered_at = 0.0;
+
   always @(posedge clk) begin
     reset_history = sample_reset(reset_history, rst_n);
     reset_due     = !reset_history[1] && reset_history[2];
+    if (reset_due) begin
+      core_entered_at = $realtime;
+      tru_tb_model::flag_core_reset($realtime);
+    end
+    tru_tb_model::flag_clk_edge($realtime);
   end
 
   always @(negedge clk) begin
@@ -3322,6 +3330,634 @@ module tru_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Tail fault status
+  // ---------------------------------------------------------------------------
+
+  // Results of FAULT_HANDLE name its tail tile, which the MMU holds nonresident
+  localparam bit [11:0] FAULT_HANDLE = 12'd6;
+
+  bit fault_up = 1'b0;
+
+  task automatic fault_bring_up();
+    if (fault_up)
+      return;
+    fault_up = 1'b1;
+    tru_tb_model::policy = tru_tb_model::POLICY_LEVELS;
+    tru_tb_model::tail_lod_of[12'd0]             = 4'd6;
+    tru_tb_model::resident_from_of[12'd0]        = 0;
+    tru_tb_model::tail_lod_of[12'd1]             = 4'd6;
+    tru_tb_model::resident_from_of[12'd1]        = 1;
+    tru_tb_model::tail_lod_of[FAULT_HANDLE]      = 4'd2;
+    tru_tb_model::tail_resident_of[FAULT_HANDLE] = 1'b0;
+    mmu.round_trip = 30;
+    bring_up(0);
+  endtask
+
+  // Four lanes on the tail tile, one lookup and four fault lanes
+  function automatic quad_t fault_quad();
+    return footprint(FAULT_HANDLE, 9'd3, 4'd0, 14'd100, 14'd100, 8'h20);
+  endfunction
+
+  // Traffic without faults, with a fault quad every tenth quad when asked
+  task automatic push_traffic(int count, bit faults);
+    for (int quad = 0; quad < count; quad++) begin
+      if (faults && quad % 10 == 9)
+        source.push(fault_quad());
+      else
+        source.push(random_quad(2, 2, 1, 3));
+    end
+  endtask
+
+  // Traffic on keys that the cache holds, so that results flow at the reset
+  task automatic warm_traffic();
+    push_traffic(150, 1'b1);
+    wait_idle();
+    push_traffic(300, 1'b1);
+    cycles(60);
+  endtask
+
+  task automatic set_flag();
+    longint results_before;
+    results_before = tru_tb_model::fault_results;
+    source.push(fault_quad());
+    wait_idle();
+    if (tru_tb_model::fault_results == results_before)
+      tru_tb_model::fail("bench error: the fault quad returned no fault result");
+  endtask
+
+  // One fault result offered and held at the result port, with nothing else in the unit
+  task automatic offer_fault(string what);
+    int waited;
+    wait_idle();
+    sink.hold_for_release();
+    source.push(fault_quad());
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (res_valid !== 1'b1 && waited < 2000);
+    if (res_valid !== 1'b1)
+      tru_tb_model::fail($sformatf("bench error: %s: no fault result offered", what));
+  endtask
+
+  // The held result transfers at the given clk edge after a time
+  task automatic release_fault(realtime from, int at_edge, string what);
+    longint results_before;
+    int     waited;
+    if (at_edge < 2)
+      tru_tb_model::fail($sformatf("bench error: %s: a held result cannot transfer at clk edge %0d", what, at_edge));
+    results_before = tru_tb_model::fault_results;
+    sink.release_at(from, at_edge);
+    waited = 0;
+    while (tru_tb_model::fault_results == results_before && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    if (sink.released_edge != at_edge)
+      tru_tb_model::fail($sformatf("bench error: %s: the fault result transferred at clk edge %0d after %0.3f ns, not %0d",
+                                   what, sink.released_edge, from, at_edge));
+    sink.releasing = 1'b0;
+  endtask
+
+  // ring_clk edges after a time, up to and including an edge
+  function automatic int ring_edges_after(realtime from, realtime at_edge);
+    int count;
+    count = 0;
+    for (realtime at = at_edge; at > from + 0.001; at -= ring_period)
+      count++;
+    return count;
+  endfunction
+
+  // Frames for the next burst
+  bit [7:0] burst_commands [$];
+  bit [7:0] burst_values [$];
+  int       burst_gaps [$];
+
+  function automatic void burst_start();
+    burst_commands.delete();
+    burst_values.delete();
+    burst_gaps.delete();
+  endfunction
+
+  function automatic void burst_control(bit [7:0] value, int gap = 0);
+    burst_commands.push_back({1'b1, REG_CONTROL});
+    burst_values.push_back(value);
+    burst_gaps.push_back(gap);
+  endfunction
+
+  function automatic void burst_status(int gap = 0);
+    burst_commands.push_back({1'b0, REG_STATUS});
+    burst_values.push_back(8'($urandom));
+    burst_gaps.push_back(gap);
+  endfunction
+
+  task automatic wait_ring_idle();
+    while (ring.completed < ring.posted)
+      @(negedge clk);
+  endtask
+
+  task automatic send_burst();
+    wait_ring_idle();
+    ring.send_burst(burst_commands, burst_values, burst_gaps);
+  endtask
+
+  // A read of the last burst held to a value of bit 4, which the flag model must give too
+  function automatic void expect_fault_bit(int index, bit expected, string what);
+    bit value;
+    value = ring.burst_data[index][STATUS_BIT_FAULT];
+    if (value != expected)
+      tru_tb_model::fail($sformatf("%s: STATUS bit 4 reads %0d at %0.3f ns, expected %0d", what, value,
+                                   ring.burst_edges[index], expected));
+    if (ring.burst_allowed[index] != (expected ? 2'b10 : 2'b01))
+      tru_tb_model::fail($sformatf("bench error: %s: the flag model allows %b at %0.3f ns", what,
+                                   ring.burst_allowed[index], ring.burst_edges[index]));
+  endfunction
+
+  function automatic void expect_status(int index, bit [7:0] expected, string what);
+    if (ring.burst_data[index] != expected)
+      tru_tb_model::fail($sformatf("%s: STATUS reads %02h at %0.3f ns, expected %02h", what,
+                                   ring.burst_data[index], ring.burst_edges[index], expected));
+    expect_fault_bit(index, expected[STATUS_BIT_FAULT], what);
+  endfunction
+
+  // A STATUS read on its own, held to a value of bit 4
+  task automatic expect_flag(bit expected, string what);
+    burst_start();
+    burst_status();
+    send_burst();
+    expect_fault_bit(0, expected, what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A fault sets STATUS bit 4
+  // ---------------------------------------------------------------------------
+
+  // Reads back to back while the fault result transfers 2 to 25 clk edges after
+  // the first read's data byte. Every read at the fourth ring_clk edge after the
+  // result or later returns 1, and every read sampled before it returns 0.
+  task automatic run_fault_set();
+    realtime fault_at;
+    realtime at_edge;
+    int      after;
+    int      at_bound;
+    int      one_early;
+    string   what;
+    fault_bring_up();
+    expect_flag(1'b0, "after reset");
+    at_bound  = 0;
+    one_early = 0;
+    for (int offset = 2; offset <= 25; offset++) begin
+      what = $sformatf("fault result %0d clk edges after a read", offset);
+      offer_fault(what);
+      burst_start();
+      burst_control(CONTROL_CLEAR_FAULT);
+      for (int read = 0; read < 6; read++)
+        burst_status();
+      fork
+        send_burst();
+        begin
+          wait (ring.burst_taken >= 2);
+          release_fault(ring.burst_edges[1], offset, what);
+        end
+      join
+      fault_at = tru_tb_model::last_fault_at;
+      for (int index = 1; index < 7; index++) begin
+        at_edge  = ring.burst_edges[index];
+        after = ring_edges_after(fault_at, at_edge);
+        if (after >= 4) begin
+          expect_fault_bit(index, 1'b1, $sformatf("%s, read at ring_clk edge %0d after it", what, after));
+          if (after == 4)
+            at_bound++;
+        end else if (after <= 2 && fault_at - (at_edge - 2.0 * ring_period) > tru_tb_model::SAMPLE_MARGIN) begin
+          expect_fault_bit(index, 1'b0, $sformatf("%s, read at ring_clk edge %0d after it", what, after));
+        end else if (after == 3 && ring.burst_allowed[index] == 2'b10) begin
+          one_early++;
+        end
+      end
+    end
+    if (at_bound == 0 || one_early == 0)
+      tru_tb_model::fail($sformatf("bench error: %0d reads at the fourth edge after a fault, %0d at the third held to 1",
+                                   at_bound, one_early));
+    $display("fault set: %0d reads at the fourth ring_clk edge after the result, %0d at the third held to 1",
+             at_bound, one_early);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CLEAR and CLEAR_FAULT alone, and both
+  // ---------------------------------------------------------------------------
+
+  // STATUS bit 3 set by a SHAPE write refused while the read-back is pending.
+  // The read-back lands before the first frame at the functional period, so
+  // clk runs at 1 us across this ring reset.
+  task automatic refuse_write(string what);
+    real      saved_period;
+    bit [7:0] value;
+    saved_period = clk_period;
+    clk_period   = 1000.0;
+    cycles(2);
+    ring_reset_pulse(3);
+    tru_tb_model::ring_reset_registers();
+    ring.read_register(REG_STATUS, value);
+    if (!value[STATUS_BIT_READBACK])
+      tru_tb_model::fail($sformatf("bench error: %s: STATUS %02h, the read-back is not pending", what, value));
+    ring.write_register(REG_SHAPE + 7'd6, 8'h45);
+    tru_tb_model::write_refused();
+    clk_period = saved_period;
+    wait_status_clear(STATUS_BIT_READBACK, what);
+    settle_after_ring_reset(what);
+  endtask
+
+  // A write to CONTROL, then STATUS in the next frame and five edges later
+  task automatic control_then_status(bit [7:0] control, bit [7:0] expected, string what);
+    burst_start();
+    burst_control(control);
+    burst_status();
+    burst_status(5);
+    send_burst();
+    expect_status(1, expected, $sformatf("%s, next frame", what));
+    expect_status(2, expected, $sformatf("%s, later", what));
+  endtask
+
+  task automatic run_fault_clears();
+    bit [31:0] counts [8];
+    fault_bring_up();
+    set_flag();
+    burst_start();
+    burst_status();
+    send_burst();
+    expect_status(0, 8'h10, "after a fault");
+
+    refuse_write("refused write with bit 4 set");
+    burst_start();
+    burst_status();
+    send_burst();
+    expect_status(0, 8'h18, "after a refused write");
+    control_then_status(CONTROL_CLEAR, 8'h10, "CLEAR alone");
+    tru_tb_model::clear_lost();
+
+    refuse_write("second refused write with bit 4 set");
+    control_then_status(CONTROL_CLEAR_FAULT, 8'h08, "CLEAR_FAULT alone");
+
+    set_flag();
+    control_then_status(8'h00, 8'h18, "CONTROL 0x00 with both bits set");
+    control_then_status(CONTROL_CLEAR | CONTROL_CLEAR_FAULT, 8'h00, "CLEAR and CLEAR_FAULT in one write");
+    tru_tb_model::clear_lost();
+
+    // bits 7:4 are ignored, and COMMIT and SNAPSHOT leave bit 4
+    set_flag();
+    control_then_status(8'hf0, 8'h10, "CONTROL bits 7:4");
+    commit_config();
+    snapshot(counts);
+    control_then_status(8'h00, 8'h10, "after COMMIT and SNAPSHOT");
+    control_then_status(8'hf8, 8'h00, "CLEAR_FAULT with bits 7:4");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-to-back CLEAR_FAULTs
+  // ---------------------------------------------------------------------------
+
+  // CLEAR_FAULT at W1 and again at W2, W1 + 3 or W1 + 5, with a fault result
+  // transferred after the first clear edge. The second is held and sent at
+  // W1 + 6, so bit 4 reads 0 from W2 + 6, and 1 at W2 + 5 when W2 is W1 + 3.
+  task automatic run_fault_clear_pair();
+    int    offsets [3];
+    string what;
+    int    cases;
+    fault_bring_up();
+    offsets = '{5, 14, 24};
+    cases   = 0;
+    for (int second = 0; second <= 2; second += 2) begin
+      for (int read_gap = 2; read_gap <= 3; read_gap++) begin
+        foreach (offsets[index]) begin
+          what = $sformatf("CLEAR_FAULT at W1 and W1 + %0d, fault result %0d clk edges after W1, read at W2 + %0d",
+                           3 + second, offsets[index], 3 + read_gap);
+          set_flag();
+          offer_fault(what);
+          burst_start();
+          burst_control(CONTROL_CLEAR_FAULT);
+          burst_control(CONTROL_CLEAR_FAULT, second);
+          burst_status(read_gap);
+          burst_status();
+          burst_status();
+          fork
+            send_burst();
+            begin
+              wait (ring.burst_taken >= 1);
+              release_fault(ring.burst_edges[0], offsets[index], what);
+            end
+          join
+          if (tru_tb_model::last_fault_at > ring.burst_edges[0] + 6.0 * ring_period)
+            tru_tb_model::fail($sformatf("bench error: %s: the fault result came after the held clear was sent", what));
+          if (read_gap == 3 || second == 0)
+            expect_fault_bit(2, read_gap == 2, what);
+          expect_fault_bit(3, 1'b0, $sformatf("%s, next frame", what));
+          expect_fault_bit(4, 1'b0, $sformatf("%s, frame after", what));
+          cases++;
+        end
+      end
+    end
+    $display("back-to-back CLEAR_FAULT: %0d cases", cases);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A fault result after the clear edge
+  // ---------------------------------------------------------------------------
+
+  // The clear edge C is the third or fourth clk edge after W, so results at
+  // edges 4 to 29 after W are at C or 5 to 25 edges after it, and every one
+  // must set the flag again. A result at edge 3 may be before C, so only the
+  // flag model judges it.
+  task automatic run_fault_after_clear();
+    realtime fault_at;
+    realtime at_edge;
+    realtime sample;
+    string   what;
+    int      cleared;
+    fault_bring_up();
+    set_flag();
+    cleared = 0;
+    for (int offset = 3; offset <= 29; offset++) begin
+      what = $sformatf("fault result %0d clk edges after CLEAR_FAULT", offset);
+      offer_fault(what);
+      burst_start();
+      burst_control(CONTROL_CLEAR_FAULT);
+      for (int read = 0; read < 4; read++)
+        burst_status();
+      fork
+        send_burst();
+        begin
+          wait (ring.burst_taken >= 1);
+          release_fault(ring.burst_edges[0], offset, what);
+        end
+      join
+      fault_at = tru_tb_model::last_fault_at;
+      for (int index = 1; index < 5; index++) begin
+        at_edge   = ring.burst_edges[index];
+        sample = at_edge - 2.0 * ring_period;
+        if (offset >= 4 && ring_edges_after(fault_at, at_edge) >= 4) begin
+          expect_fault_bit(index, 1'b1, what);
+        end else if (sample > ring.burst_edges[0] + 4.0 * clk_period + tru_tb_model::SAMPLE_MARGIN &&
+                     sample < fault_at - tru_tb_model::SAMPLE_MARGIN) begin
+          expect_fault_bit(index, 1'b0, $sformatf("%s, before the result", what));
+          cleared++;
+        end
+      end
+      if (offset >= 4)
+        expect_fault_bit(4, 1'b1, $sformatf("%s, last read", what));
+    end
+    if (cleared == 0)
+      tru_tb_model::fail("bench error: no read between a clear edge and the fault result after it");
+    $display("fault after CLEAR_FAULT: offsets 3 to 29, %0d reads between the clear and the result", cleared);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets with a clear in flight
+  // ---------------------------------------------------------------------------
+
+  task automatic show_traffic(string what);
+    $display("%s at %0t: request transfer %0d, result offered %0d, misses awaiting fills %0d, messages in the unit %0d, quads in the unit %0d",
+             what, $realtime, req_valid && req_ready, res_valid, mmu.fills.size(), mmu.inflight.size(),
+             tru_tb_model::outstanding());
+  endtask
+
+  // CLEAR_FAULT at W, further reads, and rst_n falling 300 ps before clk edge
+  // edge + 1 after W, held for six edges. Bit 4 reads 0 from the fourth ring_clk
+  // edge after the core enters reset. With held, a second CLEAR_FAULT at W + 3
+  // is pending at the reset.
+  task automatic core_reset_with_clear(int at_edge, bit held);
+    string what;
+    what = $sformatf("rst_n %0d clk edges after CLEAR_FAULT", at_edge);
+    if (held)
+      what = {what, " with a second one held"};
+    warm_traffic();
+    burst_start();
+    burst_control(CONTROL_CLEAR_FAULT);
+    if (held)
+      burst_control(CONTROL_CLEAR_FAULT);
+    for (int read = 0; read < 8; read++)
+      burst_status();
+    fork
+      send_burst();
+      begin
+        wait (ring.burst_taken >= 1);
+        repeat (at_edge) @(posedge clk);
+        #(clk_period - RESET_LEAD);
+        show_traffic(what);
+        hold_core_reset(6);
+        release_core_reset();
+      end
+    join
+    for (int index = 1; index < ring.burst_edges.size(); index++)
+      if (burst_commands[index] == {1'b0, REG_STATUS} && ring_edges_after(core_entered_at, ring.burst_edges[index]) >= 4)
+        expect_fault_bit(index, 1'b0, $sformatf("%s, read %0d", what, index));
+    wait_ready_after_reset();
+    wait_idle();
+    expect_flag(1'b1, $sformatf("%s, faults after the reset", what));
+    control_then_status(CONTROL_CLEAR_FAULT, 8'h00, $sformatf("%s, CLEAR_FAULT after the reset", what));
+  endtask
+
+  // CLEAR_FAULT at W and ring_rst_n falling 300 ps before W + 1, in traffic.
+  // The request has risen, so the flag is cleared once.
+  task automatic ring_reset_with_clear(string what);
+    longint first;
+    wait_ring_idle();
+    ring.allow_partial = 1'b1;
+    ring.send_frame(8'h00, {1'b1, REG_CONTROL}, CONTROL_CLEAR_FAULT, first);
+    #(ring_period - RESET_LEAD - 1.0);
+    show_traffic(what);
+    ring_reset_now(3);
+    tru_tb_model::ring_reset_registers();
+    ring.received.delete();
+    ring.frame_byte    = 0;
+    ring.allow_partial = 1'b0;
+  endtask
+
+  task automatic run_fault_resets();
+    int      edges [7];
+    string   what;
+    fault_bring_up();
+    sink.ready_percent = 80;
+    mmu.round_trip     = 40;
+
+    // rst_n alone, before, at and after the clear edge and through the handshake
+    edges = '{1, 2, 3, 6, 12, 24, 36};
+    foreach (edges[index])
+      core_reset_with_clear(edges[index], 1'b0);
+    core_reset_with_clear(1, 1'b1);
+    core_reset_with_clear(12, 1'b1);
+
+    // ring_rst_n alone in traffic: cleared once, and set again by later faults
+    push_traffic(150, 1'b0);
+    wait_idle();
+    set_flag();
+    push_traffic(300, 1'b0);
+    cycles(60);
+    ring_reset_with_clear("ring_rst_n after CLEAR_FAULT in traffic");
+    expect_flag(1'b0, "first frame after ring_rst_n with a clear in flight");
+    push_traffic(100, 1'b1);
+    wait_idle();
+    expect_flag(1'b1, "faults after ring_rst_n");
+
+    // ring_rst_n alone: a result just after the reset is not cleared again
+    for (int offset = 2; offset <= 42; offset += 8) begin
+      what = $sformatf("fault result %0d clk edges after ring_rst_n is released", offset);
+      offer_fault(what);
+      ring_reset_with_clear(what);
+      release_fault($realtime, offset, what);
+      burst_start();
+      for (int read = 0; read < 6; read++)
+        burst_status();
+      send_burst();
+      expect_fault_bit(5, 1'b1, what);
+    end
+
+    // ring_rst_n alone with a second CLEAR_FAULT held: it is dropped, and a
+    // fault result between the clears stays seen
+    set_flag();
+    what = "ring_rst_n with a CLEAR_FAULT held";
+    offer_fault(what);
+    burst_start();
+    burst_control(CONTROL_CLEAR_FAULT);
+    burst_control(CONTROL_CLEAR_FAULT);
+    ring.allow_partial = 1'b1;
+    fork
+      send_burst();
+      begin
+        wait (ring.burst_taken >= 1);
+        release_fault(ring.burst_edges[0], 12, what);
+      end
+      begin
+        wait (ring.burst_taken >= 2);
+        #(ring_period - RESET_LEAD);
+        ring_reset_now(3);
+        tru_tb_model::ring_reset_registers();
+      end
+    join
+    ring.allow_partial = 1'b0;
+    expect_flag(1'b1, $sformatf("%s, first frame after it", what));
+    control_then_status(CONTROL_CLEAR_FAULT, 8'h00, $sformatf("%s, CLEAR_FAULT written again", what));
+
+    // both resets with a clear in flight
+    warm_traffic();
+    burst_start();
+    burst_control(CONTROL_CLEAR_FAULT);
+    send_burst();
+    show_traffic("both resets after CLEAR_FAULT");
+    before_edge();
+    hold_core_reset(3);
+    before_ring_edge();
+    ring_reset_now(3);
+    tru_tb_model::ring_reset_registers();
+    expect_flag(1'b0, "first frame after both resets");
+    release_core_reset();
+    wait_ready_after_reset();
+    wait_idle();
+    expect_flag(1'b1, "faults after both resets");
+    control_then_status(CONTROL_CLEAR_FAULT, 8'h00, "CLEAR_FAULT after both resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // The first frame after each reset
+  // ---------------------------------------------------------------------------
+
+  // Reads back to back with rst_n asserted after the second and released so
+  // that the core leaves reset just before the data byte of frame 5, which is
+  // a STATUS read or a CLEAR_FAULT
+  task automatic first_frame_after_core_reset(bit clear, string what);
+    burst_start();
+    for (int frame = 0; frame < 5; frame++)
+      burst_status();
+    if (clear)
+      burst_control(CONTROL_CLEAR_FAULT);
+    else
+      burst_status();
+    for (int frame = 0; frame < 3; frame++)
+      burst_status();
+    fork
+      send_burst();
+      begin
+        wait (ring.burst_taken >= 2);
+        before_edge();
+        rst_n = 1'b0;
+        wait (ring.burst_taken >= 5);
+        #(3.0 * ring_period - 2.8 - 0.37 * clk_period);
+        release_core_reset();
+      end
+    join
+    if (!clear)
+      expect_fault_bit(5, 1'b0, what);
+    expect_fault_bit(6, 1'b0, $sformatf("%s, next frame", what));
+    wait_ready_after_reset();
+    wait_idle();
+  endtask
+
+  task automatic run_fault_first_frame();
+    longint first;
+    fault_bring_up();
+
+    // ring_rst_n alone, a read and then a clear as the first frame
+    set_flag();
+    ring_reset_pulse(3);
+    tru_tb_model::ring_reset_registers();
+    expect_flag(1'b1, "first frame after ring_rst_n alone");
+    ring_reset_pulse(3);
+    tru_tb_model::ring_reset_registers();
+    control_then_status(CONTROL_CLEAR_FAULT, 8'h00, "CLEAR_FAULT in the first frame after ring_rst_n alone");
+
+    // the same with a clear in flight at the reset, and a fault after its clear edge
+    set_flag();
+    offer_fault("first frame after ring_rst_n with a clear in flight");
+    wait_ring_idle();
+    ring.allow_partial = 1'b1;
+    ring.send_frame(8'h00, {1'b1, REG_CONTROL}, CONTROL_CLEAR_FAULT, first);
+    fork
+      release_fault(ring.data_edge, 12, "first frame after ring_rst_n with a clear in flight");
+      begin
+        #(ring_period - RESET_LEAD - 1.0);
+        ring_reset_now(3);
+        tru_tb_model::ring_reset_registers();
+      end
+    join
+    ring.received.delete();
+    ring.frame_byte    = 0;
+    ring.allow_partial = 1'b0;
+    control_then_status(CONTROL_CLEAR_FAULT, 8'h00,
+                        "CLEAR_FAULT in the first frame after ring_rst_n with a clear in flight");
+
+    // rst_n alone
+    set_flag();
+    first_frame_after_core_reset(1'b0, "STATUS in the first frame after rst_n alone");
+    set_flag();
+    first_frame_after_core_reset(1'b1, "CLEAR_FAULT in the first frame after rst_n alone");
+    set_flag();
+    control_then_status(CONTROL_CLEAR_FAULT, 8'h00, "CLEAR_FAULT after the one in the first frame after rst_n");
+
+    // both resets, the ring released first
+    set_flag();
+    before_edge();
+    hold_core_reset(3);
+    before_ring_edge();
+    ring_reset_now(3);
+    tru_tb_model::ring_reset_registers();
+    expect_flag(1'b0, "first frame after both resets");
+    release_core_reset();
+    wait_ready_after_reset();
+    wait_idle();
+    set_flag();
+    control_then_status(CONTROL_CLEAR_FAULT, 8'h00, "CLEAR_FAULT after both resets");
+  endtask
+
+  task automatic run_tail_fault();
+    run_fault_set();
+    run_fault_clears();
+    run_fault_clear_pair();
+    run_fault_after_clear();
+    run_fault_resets();
+    run_fault_first_frame();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
 
@@ -3348,7 +3984,9 @@ module tru_tb;
     tru_tb_model::test_name = test;
     tru_tb_model::verbose   = $test$plusargs("verbose");
     if (!(test inside {"workload", "latency", "random", "reissue", "invalidate", "queue_full", "fill_race",
-                       "ring", "core_reset", "ring_reset", "queue_head", "stale"})) begin
+                       "ring", "core_reset", "ring_reset", "queue_head", "stale", "fault_set", "fault_clears",
+                       "fault_clear_pair", "fault_after_clear", "fault_resets", "fault_first_frame",
+                       "tail_fault"})) begin
       tru_tb_model::fail($sformatf("unknown test %s", test));
       finish_run();
     end
@@ -3356,7 +3994,9 @@ module tru_tb;
 
   // Each run is a process of its own, which keeps the simulator's code for each small
   initial if (chosen("workload"))   begin run_workload();   end_run(); end
-  initial if (chosen("latency"))    begin run_latency();    end_run(); end
+  // ECO 1: the tail fault runs follow the latency run in one simulation, so
+  // that sign-off's twelve runs hold every test
+  initial if (chosen("latency"))    begin run_latency();    if ($test$plusargs("tail_fault")) run_tail_fault(); end_run(); end
   initial if (chosen("random"))     begin run_random();     end_run(); end
   initial if (chosen("reissue"))    begin run_reissue();    end_run(); end
   initial if (chosen("invalidate")) begin run_invalidate(); end_run(); end
@@ -3367,5 +4007,12 @@ module tru_tb;
   initial if (chosen("ring_reset")) begin run_ring_reset(); end_run(); end
   initial if (chosen("queue_head")) begin run_queue_head(); end_run(); end
   initial if (chosen("stale"))      begin run_stale();      end_run(); end
+  initial if (chosen("fault_set"))         begin run_fault_set();         end_run(); end
+  initial if (chosen("fault_clears"))      begin run_fault_clears();      end_run(); end
+  initial if (chosen("fault_clear_pair"))  begin run_fault_clear_pair();  end_run(); end
+  initial if (chosen("fault_after_clear")) begin run_fault_after_clear(); end_run(); end
+  initial if (chosen("fault_resets"))      begin run_fault_resets();      end_run(); end
+  initial if (chosen("fault_first_frame")) begin run_fault_first_frame(); end_run(); end
+  initial if (chosen("tail_fault"))        begin run_tail_fault();        end_run(); end
 
 endmodule

@@ -459,6 +459,237 @@ package tru_tb_model;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Tail fault flag
+  // ---------------------------------------------------------------------------
+
+  // STATUS bit 4 returns the flag as a ring_clk edge sampled it. A change closer
+  // than this to that edge may be read either way, as a synchronizer flop may
+  // resolve it either way.
+  localparam realtime SAMPLE_MARGIN = 0.3;
+  localparam realtime NEVER         = 1.0e15;
+
+  // Kinds in their order of precedence at one edge: a fault result at the clear
+  // edge sets the flag again, and the core reset wins over a result at its edge
+  typedef enum int { FLAG_CLEAR, FLAG_SET, FLAG_RESET } flag_kind_t;
+
+  // A change of the flag at one of its possible edges. A clear takes the third
+  // or fourth clk edge after its request, a core reset the second or third
+  // after rst_n falls.
+  typedef struct {
+    flag_kind_t kind;
+    realtime    from;
+    realtime    at [2];
+    int         choices;
+    int         edges;
+    bit         optional;
+    bit         held;
+  } flag_event_t;
+
+  flag_event_t flag_events [$];
+  bit [1:0]    flag_settled    = 2'b11;
+  realtime     ring_period     = 10.0;
+  realtime     handshake_start = -NEVER;
+  realtime     held_send       = -NEVER;
+  realtime     clear_guard     = -NEVER;
+  longint      fault_results   = 0;
+  realtime     last_fault_at   = -1.0;
+  longint      clears_written  = 0;
+  longint      fault_reads [3];
+
+  function automatic void add_flag_event(flag_kind_t kind, realtime from, int choices, bit held);
+    flag_event_t change;
+    change.kind     = kind;
+    change.from     = from;
+    change.at[0]    = (kind == FLAG_CLEAR) ? NEVER : from;
+    change.at[1]    = NEVER;
+    change.choices  = choices;
+    change.edges    = 0;
+    change.optional = 1'b0;
+    change.held     = held;
+    flag_events.push_back(change);
+  endfunction
+
+  function automatic void flag_fault_result(realtime at_edge);
+    fault_results++;
+    last_fault_at = at_edge;
+    add_flag_event(FLAG_SET, at_edge, 1, 1'b0);
+  endfunction
+
+  // The core enters reset at the edge given, the second after rst_n fell
+  function automatic void flag_core_reset(realtime at_edge);
+    add_flag_event(FLAG_RESET, at_edge, 2, 1'b0);
+  endfunction
+
+  // Each clk edge places the clears and resets that wait for it
+  function automatic void flag_clk_edge(realtime at_edge);
+    foreach (flag_events[index]) begin
+      if (at_edge <= flag_events[index].from + 0.001)
+        continue;
+      if (flag_events[index].kind == FLAG_CLEAR && flag_events[index].edges < 4) begin
+        flag_events[index].edges++;
+        if (flag_events[index].edges == 3)
+          flag_events[index].at[0] = at_edge;
+        if (flag_events[index].edges == 4)
+          flag_events[index].at[1] = at_edge;
+      end
+      if (flag_events[index].kind == FLAG_RESET && flag_events[index].edges < 1) begin
+        flag_events[index].edges++;
+        flag_events[index].at[1] = at_edge;
+      end
+    end
+  endfunction
+
+  // A write of 1 to CONTROL bit 3 taken at a ring_clk edge. The request rises
+  // there unless a handshake is in flight, which holds one clear for the edge
+  // six after the handshake's own.
+  function automatic void clear_fault_written(realtime at_edge);
+    clears_written++;
+    if (at_edge < clear_guard)
+      fail("bench error: CLEAR_FAULT written before an acknowledge from before the ring reset is known to have fallen");
+    if (held_send > at_edge - ring_period / 2.0)
+      return;
+    if (at_edge < handshake_start + 5.5 * ring_period) begin
+      held_send       = handshake_start + 6.0 * ring_period;
+      handshake_start = held_send;
+      add_flag_event(FLAG_CLEAR, held_send, 2, 1'b1);
+    end else begin
+      handshake_start = at_edge;
+      add_flag_event(FLAG_CLEAR, at_edge, 2, 1'b0);
+    end
+  endfunction
+
+  // ring_rst_n was low at this ring_clk edge and the node is in reset from the
+  // next. A request that has risen is served, and a held clear not yet sent is
+  // dropped; one due at this very edge may go either way.
+  function automatic void flag_ring_reset(realtime at_edge);
+    for (int index = flag_events.size() - 1; index >= 0; index--) begin
+      if (flag_events[index].kind != FLAG_CLEAR || !flag_events[index].held)
+        continue;
+      if (flag_events[index].from > at_edge + ring_period / 2.0)
+        flag_events.delete(index);
+      else if (flag_events[index].from > at_edge - ring_period / 2.0)
+        flag_events[index].optional = 1'b1;
+    end
+    handshake_start = -NEVER;
+    held_send       = -NEVER;
+    clear_guard     = at_edge + 4.0 * ring_period;
+  endfunction
+
+  function automatic realtime event_time(flag_event_t change, int choice);
+    return change.at[choice];
+  endfunction
+
+  function automatic realtime latest_time(flag_event_t change);
+    return change.at[change.choices - 1];
+  endfunction
+
+  // Options of an event: each of its edges, and none if it may not happen
+  function automatic int options(flag_event_t change);
+    return change.choices + (change.optional ? 1 : 0);
+  endfunction
+
+  // Values the flag can take between two times over every placement of the
+  // events with a choice; before is the settled set of values at the start
+  function automatic bit [1:0] flag_range(flag_event_t changes [$], bit [1:0] start_values, realtime low, realtime high);
+    int       open [$];
+    int       pick [$];
+    int       combinations;
+    bit [1:0] result;
+    foreach (changes[index])
+      if (options(changes[index]) > 1)
+        open.push_back(index);
+    if (open.size() > 14) begin
+      fail($sformatf("bench error: %0d tail fault flag events with a choice at once", open.size()));
+      return 2'b11;
+    end
+    combinations = 1;
+    foreach (open[index])
+      combinations *= options(changes[open[index]]);
+    result = 2'b00;
+    for (int combination = 0; combination < combinations; combination++) begin
+      int      rest;
+      int      choice [$];
+      realtime last_time;
+      int      last_kind;
+      bit      found;
+      bit [1:0] seen;
+      rest = combination;
+      choice.delete();
+      foreach (changes[index])
+        choice.push_back(0);
+      foreach (open[index]) begin
+        choice[open[index]] = rest % options(changes[open[index]]);
+        rest = rest / options(changes[open[index]]);
+      end
+      found = 1'b0;
+      last_time = -NEVER;
+      last_kind = 0;
+      seen = 2'b00;
+      foreach (changes[index]) begin
+        realtime time_of;
+        if (choice[index] >= changes[index].choices)
+          continue;
+        time_of = event_time(changes[index], choice[index]);
+        if (time_of <= low) begin
+          if (!found || time_of > last_time || (time_of == last_time && int'(changes[index].kind) > last_kind)) begin
+            found     = 1'b1;
+            last_time = time_of;
+            last_kind = int'(changes[index].kind);
+          end
+        end else if (time_of <= high) begin
+          seen[(changes[index].kind == FLAG_SET) ? 1 : 0] = 1'b1;
+        end
+      end
+      if (found)
+        seen[(flag_kind_t'(last_kind) == FLAG_SET) ? 1 : 0] = 1'b1;
+      else
+        seen |= start_values;
+      result |= seen;
+    end
+    return result;
+  endfunction
+
+  // Fold the events that lie wholly before every later one into the settled set
+  function automatic void flag_settle(realtime horizon);
+    realtime        limit;
+    flag_event_t    old [$];
+    flag_event_t    kept [$];
+    limit = horizon;
+    foreach (flag_events[index])
+      if (latest_time(flag_events[index]) >= limit && flag_events[index].from < limit)
+        limit = flag_events[index].from;
+    foreach (flag_events[index])
+      if (latest_time(flag_events[index]) < limit)
+        old.push_back(flag_events[index]);
+      else
+        kept.push_back(flag_events[index]);
+    if (old.size() == 0)
+      return;
+    flag_settled = flag_range(old, flag_settled, limit, limit);
+    flag_events  = kept;
+  endfunction
+
+  // Values a STATUS read may return in bit 4, from the ring_clk edge that
+  // sampled the flag, two before the edge that took the data byte
+  function automatic bit [1:0] fault_bit_values(realtime sample);
+    flag_settle(sample - 100.0);
+    return flag_range(flag_events, flag_settled, sample - SAMPLE_MARGIN, sample + SAMPLE_MARGIN);
+  endfunction
+
+  function automatic bit [1:0] check_fault_bit(bit value, realtime data_edge);
+    bit [1:0] allowed;
+    allowed = fault_bit_values(data_edge - 2.0 * ring_period);
+    if (allowed == 2'b11)
+      fault_reads[2]++;
+    else
+      fault_reads[value]++;
+    if (!allowed[value])
+      fail($sformatf("STATUS bit 4 reads %0d at the ring_clk edge at %0.3f ns, where the tail fault flag is %0d",
+                     value, data_edge, !value));
+    return allowed;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Scoreboard
   // ---------------------------------------------------------------------------
 
@@ -707,6 +938,8 @@ package tru_tb_model;
              status_count[0], status_count[1], status_count[2], status_count[3], status_count[4]);
     $display("lanes that met a changing translation: %0d (newer %0d, older %0d); quads accepted during a commit: %0d",
              race_lanes, race_newer, race_older, config_either);
+    $display("tail fault flag: %0d fault results, %0d CLEAR_FAULT writes, STATUS bit 4 held to 0 in %0d reads, to 1 in %0d, open in %0d",
+             fault_results, clears_written, fault_reads[0], fault_reads[1], fault_reads[2]);
   endfunction
 
 endpackage

@@ -59,14 +59,16 @@ package tru_tb_pkg;
   localparam bit [6:0] REG_STATUS        = 7'h12;
   localparam bit [6:0] REG_COUNT         = 7'h20;
 
-  localparam bit [7:0] CONTROL_COMMIT   = 8'h01;
-  localparam bit [7:0] CONTROL_SNAPSHOT = 8'h02;
-  localparam bit [7:0] CONTROL_CLEAR    = 8'h04;
+  localparam bit [7:0] CONTROL_COMMIT      = 8'h01;
+  localparam bit [7:0] CONTROL_SNAPSHOT    = 8'h02;
+  localparam bit [7:0] CONTROL_CLEAR       = 8'h04;
+  localparam bit [7:0] CONTROL_CLEAR_FAULT = 8'h08;
 
   localparam int STATUS_BIT_COMMIT   = 0;
   localparam int STATUS_BIT_SNAPSHOT = 1;
   localparam int STATUS_BIT_READBACK = 2;
   localparam int STATUS_BIT_LOST     = 3;
+  localparam int STATUS_BIT_FAULT    = 4;
 
   localparam int COUNT_QUADS     = 0;
   localparam int COUNT_PASSES    = 1;
@@ -177,6 +179,13 @@ package tru_tb_pkg;
 
   function automatic lane_result_t result_lane(bit [191:0] bits, int lane);
     return bits[48*lane +: 42];
+  endfunction
+
+  function automatic bit has_fault_lane(bit [191:0] bits);
+    for (int lane = 0; lane < LANES; lane++)
+      if (bits[48*lane+36 +: 3] == STATUS_FAULT)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit [5:0] result_zero(bit [191:0] bits, int lane);

@@ -35,6 +35,11 @@ module tru_tb_ring
   int     reset_edges   = 0;
   bit     sending       = 1'b0;
 
+  // The edge that took the data byte of the last frame sent, and what the flag
+  // model allowed in STATUS bit 4 at the last STATUS read
+  realtime  data_edge     = 0.0;
+  bit [1:0] fault_allowed = 2'b11;
+
   // Bytes seen on ring_out while a stream runs through a reset release
   bit       watching_out = 1'b0;
   bit [7:0] out_bytes [$];
@@ -54,6 +59,8 @@ module tru_tb_ring
 
   always @(posedge ring_clk) begin
     reset_edges = ring_rst_n ? 0 : reset_edges + 1;
+    if (reset_edges == 1)
+      tru_tb_model::flag_ring_reset($realtime);
     if (watching_out && ring_out_valid)
       out_bytes.push_back(ring_out_data);
     if (judging && !watching_out) begin
@@ -96,6 +103,9 @@ module tru_tb_ring
     #1;
     ring_in_data  = data;
     @(posedge ring_clk);
+    data_edge = $realtime;
+    if (header == 8'h00 && command == {1'b1, REG_CONTROL} && data[3])
+      tru_tb_model::clear_fault_written(data_edge);
     #1;
     ring_in_valid = 1'b0;
     ring_in_data  = 8'($urandom);
@@ -142,9 +152,17 @@ module tru_tb_ring
     transact(8'h00, {1'b0, address}, 8'($urandom), header, command, value);
     if (header != 8'h80 || command != {1'b0, address})
       tru_tb_model::fail($sformatf("read of %02h left as %02h %02h", address, header, command));
-    if (address == REG_STATUS && (value[7:4] != 4'h0 || (value[STATUS_BIT_COMMIT] && value[STATUS_BIT_READBACK])))
-      tru_tb_model::fail($sformatf("STATUS reads %02h", value));
+    if (address == REG_STATUS)
+      check_status(value, data_edge);
   endtask
+
+  // Bits 7:5 read 0, bits 0 and 2 are never set together, and bit 4 follows
+  // the tail fault flag
+  function automatic void check_status(bit [7:0] value, realtime at_edge);
+    if (value[7:5] != 3'h0 || (value[STATUS_BIT_COMMIT] && value[STATUS_BIT_READBACK]))
+      tru_tb_model::fail($sformatf("STATUS reads %02h", value));
+    fault_allowed = tru_tb_model::check_fault_bit(value[STATUS_BIT_FAULT], at_edge);
+  endfunction
 
   task automatic write_register(input bit [6:0] address, input bit [7:0] value);
     bit [7:0] header;
@@ -220,6 +238,9 @@ module tru_tb_ring
         RING_READ: begin
           read_register(request.command[6:0], value);
           last_value = value;
+          // STATUS bit 4 is held to the flag model in read_register
+          if (request.command[6:0] == REG_STATUS)
+            value[STATUS_BIT_FAULT] = request.data[STATUS_BIT_FAULT];
           if (request.check && value !== request.data)
             tru_tb_model::fail($sformatf("%s: register %02h reads %02h, expected %02h", request.what,
                                          request.command[6:0], value, request.data));
@@ -317,6 +338,72 @@ module tru_tb_ring
     #1;
     watching_out = 1'b0;
     left = out_bytes;
+    received.delete();
+    frame_byte = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frames back to back
+  // ---------------------------------------------------------------------------
+
+  // Frames for this node sent with gaps[i] edges of ring_in_valid low before
+  // frame i, 0 for none. The edge that takes each data byte is known at once
+  // from burst_edges and burst_taken, and each frame is checked as it leaves,
+  // one stage later. Reads return their data in burst_data.
+  realtime  burst_edges [$];
+  bit [7:0] burst_data [$];
+  bit [1:0] burst_allowed [$];
+  int       burst_taken = 0;
+
+  task automatic send_burst(input bit [7:0] commands [$], input bit [7:0] values [$], input int gaps [$]);
+    frame_t frame;
+    burst_edges.delete();
+    burst_data.delete();
+    burst_allowed.delete();
+    burst_taken = 0;
+    @(posedge ring_clk);
+    for (int index = 0; index < commands.size(); index++) begin
+      if (gaps[index] > 0) begin
+        #1;
+        ring_in_valid = 1'b0;
+        ring_in_data  = 8'($urandom);
+        repeat (gaps[index]) @(posedge ring_clk);
+      end
+      #1;
+      ring_in_valid = 1'b1;
+      ring_in_data  = 8'h00;
+      @(posedge ring_clk);
+      #1;
+      ring_in_data  = commands[index];
+      @(posedge ring_clk);
+      #1;
+      ring_in_data  = values[index];
+      @(posedge ring_clk);
+      data_edge = $realtime;
+      burst_edges.push_back(data_edge);
+      if (commands[index] == {1'b1, REG_CONTROL} && values[index][3])
+        tru_tb_model::clear_fault_written(data_edge);
+      burst_taken++;
+    end
+    #1;
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'($urandom);
+    repeat (3) @(negedge ring_clk);
+    if (!allow_partial && received.size() != commands.size())
+      tru_tb_model::fail($sformatf("%0d of %0d frames sent back to back left the node", received.size(),
+                                   commands.size()));
+    for (int index = 0; index < commands.size() && received.size() > 0; index++) begin
+      frame = received.pop_front();
+      if (frame.data[0] != 8'h80 || frame.data[1] != commands[index] ||
+          (commands[index][7] && frame.data[2] != values[index]))
+        tru_tb_model::fail($sformatf("frame %0d of a burst, %02h %02h, left as %02h %02h %02h", index,
+                                     commands[index], values[index], frame.data[0], frame.data[1], frame.data[2]));
+      burst_data.push_back(frame.data[2]);
+      fault_allowed = 2'b11;
+      if (commands[index] == {1'b0, REG_STATUS})
+        check_status(frame.data[2], burst_edges[index]);
+      burst_allowed.push_back(fault_allowed);
+    end
     received.delete();
     frame_byte = 0;
   endtask
