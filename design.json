@@ -20,6 +20,7 @@
     "rtl/tru_coarser.sv",
     "rtl/tru_config.sv",
     "rtl/tru_counters.sv",
+    "rtl/tru_fault_status.sv",
     "rtl/tru_drain.sv",
     "rtl/tru_fill_buffer.sv",
     "rtl/tru_miss_queue.sv",
@@ -76,7 +77,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +tail_fault",
       "+test=random +seed=1",
       "+test=reissue +seed=2",
       "+test=invalidate +seed=3",

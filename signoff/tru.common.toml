@@ -48,6 +48,13 @@ from   = ["u_registers.copy_request", "u_registers.reload_request", "u_registers
           "u_registers.u_config.reload_acknowledge", "u_registers.u_counters.snapshot_flag"]
 reason = "request and acknowledge levels between clk and ring_clk, each through a two-flop synchronizer"
 
+# The tail fault flag crosses to the ring as a level, and its clear is a level
+# handshake, one bit each way.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fault_status.fault_seen", "u_registers.clear_fault_request", "u_fault_status.clear_acknowledge"]
+reason = "tail fault flag and its clear request and acknowledge, levels between clk and ring_clk, each through a two-flop synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
