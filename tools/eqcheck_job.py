@@ -13,6 +13,15 @@ from pathlib import Path
 # Cells without logic that the layout adds; eqcheck has no Liberty for them.
 PHYSICAL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$", re.M)
 
+# Spare cells, whose gates drive nothing and whose flops only the scan chains
+# read. eqcheck's 'unread: spare' serves only a design whose every register
+# has a reset (it refused this one: candidate-lacks-reset), so the copy leaves
+# them out, and the scan output of a spare flop is tied low in their place.
+# The chain flop behind it reads that tie only with scan_en high, which the
+# job holds low.
+SPARE = re.compile(r"^\s*\w+\s+\\?spare_\S*\s*\((.*?)\);[ \t]*\n", re.M | re.S)
+SCAN_OUTPUT = re.compile(r"\.QN\s*\(\s*(\\\S+\s|[^\s()]+)\s*\)")
+
 
 def fail(message):
     sys.stderr.write(f"eqcheck_job: {message}\n")
@@ -37,8 +46,20 @@ def netlist_copy(source, target, removed_port, top):
         fail(f"no output declaration of {removed_port} in {source}")
 
     text, dropped = PHYSICAL.subn("", text)
+    tied = []
+
+    def drop_spare(match):
+        output = SCAN_OUTPUT.search(match.group(1))
+        if output:
+            tied.append(output.group(1).strip())
+        return ""
+
+    text, spares = SPARE.subn(drop_spare, text)
+    if tied:
+        end = text.rindex("endmodule")
+        text = text[:end] + "".join(f" assign {net} = 1'b0;\n" for net in tied) + text[end:]
     Path(target).write_text(text)
-    return dropped
+    return dropped, spares
 
 
 def main():
@@ -69,7 +90,7 @@ def main():
 
     shutil.copy(args.reference, inputs / "ref.v")
     shutil.copy(args.reference + ".boxes", inputs / "ref.v.boxes")
-    dropped = netlist_copy(args.netlist, inputs / "net.v", args.remove_port, args.top)
+    dropped, spares = netlist_copy(args.netlist, inputs / "net.v", args.remove_port, args.top)
     shutil.copytree(args.stages, inputs / "stages")
 
     libraries = [os.path.realpath(line.strip()) for line in Path(args.libs).read_text().splitlines()
@@ -99,7 +120,7 @@ def main():
         "",
     ]
     (work / "job.yaml").write_text("\n".join(job))
-    print(f"eqcheck_job: {work}/job.yaml, {dropped} physical cells left out of the netlist copy")
+    print(f"eqcheck_job: {work}/job.yaml, {dropped} physical cells and {spares} spare cells left out of the netlist copy")
 
 
 if __name__ == "__main__":
