@@ -90,3 +90,14 @@ foreach scene {ss ff shift_ss shift_ff} {
 tee -quiet -file $reports_dir/5_final_limits.rpt \
   {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 report_macro_clock $reports_dir/5_final_macro_clock.rpt
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# Timed on the extracted parasitics without the case analysis, as sign-off's
+# slew check sees it. A miss of the target starts the repair round.
+source [file join [file dirname [info script]] scan.tcl]
+lift_scan_enable_case $scan_enable_port
+report_scan_enable $reports_dir/5_final_scan_enable.rpt $scan_enable_port $scan_enable_target
+read_modes

@@ -248,7 +248,8 @@ while {[llength $dead_nets] > 0} {
     }
     set inst [$driver getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+    if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"
+        || [is_spare_or_marked $inst]} {
       continue
     }
     set outputs_loaded 0

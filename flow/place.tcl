@@ -68,10 +68,16 @@ if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
 global_placement -timing_driven -routability_driven -density $place_density {*}$placement_options
 
 # ------------------------------------------------------------------------------
-# Scan chains
+# Spare cells
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
 
 # Each domain's flops are cut into vertical strips, one a chain, and each
 # strip is threaded in serpentine bands. The clock tree stage orders the

@@ -52,6 +52,10 @@ proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
+proc is_spare_or_marked {inst} {
+  return [expr {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]}]
+}
+
 proc sink_iterms {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -125,7 +129,8 @@ proc stitch_chain {chain flops} {
   }
   if {$tie ne "NULL" && [$tie getITermCount] == 1 && [$tie getBTermCount] == 0} {
     set driver [$tie getFirstOutput]
-    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]
+        && ![is_spare_or_marked [$driver getInst]]} {
       odb::dbInst_destroy [$driver getInst]
       odb::dbNet_destroy $tie
     }
@@ -133,7 +138,8 @@ proc stitch_chain {chain flops} {
 }
 
 # Buffers left driving nothing once the scan inputs have moved, repeated
-# back along the chains that fed them
+# back along the chains that fed them. Spares, which drive nothing by design,
+# and every marked instance stay.
 proc remove_unloaded_buffers {} {
   set block   [ord::get_db_block]
   set removed 0
@@ -141,7 +147,7 @@ proc remove_unloaded_buffers {} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {![is_buffer $inst]} {
+      if {![is_buffer $inst] || [is_spare_or_marked $inst]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -286,4 +292,76 @@ proc keep_tree_drive {port leaf_cell} {
     set front $next
   }
   return $changed
+}
+
+# Nets of the scan enable tree, from the port through its buffers
+proc scan_enable_nets {port} {
+  set nets  [list [port_net $port]]
+  set front $nets
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [sink_iterms $net] {
+        set inst [$iterm getInst]
+        if {![is_buffer $inst]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+          lappend nets $output
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+# The modes hold the scan enable constant, so its slews propagate only with
+# the case analysis lifted. The caller reads the modes again afterwards.
+proc lift_scan_enable_case {port} {
+  foreach mode {shift func} {
+    set_mode $mode
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+# Worst slew at the tree's sinks, its buffers by cell and its ten worst sinks,
+# written to path. Returns the worst slew in ps.
+proc report_scan_enable {path port target} {
+  set slews   {}
+  set buffers [dict create]
+  foreach net [scan_enable_nets $port] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict incr buffers [[[$driver getInst] getMaster] getName]
+    }
+    foreach iterm [sink_iterms $net] {
+      if {[is_buffer [$iterm getInst]]} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew eq "" || ![string is double $slew]} {
+        error "report_scan_enable: no slew at $name"
+      }
+      lappend slews [list $slew [string map {\\ ""} $name] [$net getName]]
+    }
+  }
+  if {[llength $slews] == 0} {
+    error "report_scan_enable: the scan enable tree has no sink"
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set worst [lindex $slews 0 0]
+  set lines [list \
+    [format "Scan enable worst slew: %.1f ps over %d sinks, target %.1f ps: %s" $worst [llength $slews] \
+      $target [expr {$worst <= $target ? "met" : "missed"}]] \
+    "Tree buffers: [join [lmap {cell count} $buffers {format {%s %d} $cell $count}] {, }]" \
+    "" [format "%-70s %9s %s" sink "slew ps" net]]
+  foreach row [lrange $slews 0 9] {
+    lappend lines [format "%-70s %9.1f %s" [lindex $row 1] [lindex $row 0] [lindex $row 2]]
+  }
+  write_chain_report $path $lines
+  return $worst
 }

@@ -125,6 +125,18 @@ set late_cap_margin      10
 set route_hold_margin    12
 
 # ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# The scan enable's worst slew at SS on the extracted layout, which the repair
+# round holds, and that round's margins to the 250 ps limit. Sign-off must
+# read at most 225 ps (10% inside the limit); the target keeps 5 ps in hand
+# for the difference between the two extractions' timers.
+set scan_enable_target      220
+set scan_enable_slew_margin 12
+set scan_enable_cap_margin  12
+
+# ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
 

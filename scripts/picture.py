@@ -28,6 +28,7 @@ LABEL_PX = 18
 LEGEND_PX = 20
 TICK_PX = 18
 PIN_MIN_PX = 1.5
+CLUSTER_MIN_PX = 7
 MARGIN_PX = 24
 
 
@@ -172,7 +173,8 @@ def unescape(name):
 
 def read_groups(path):
     groups = tomllib.load(open(path, "rb"))
-    needed = {"macros": ("group", "match", "label", "fill", "frame"), "pins": ("group", "ports", "colour")}
+    needed = {"macros": ("group", "match", "label", "fill", "frame"), "pins": ("group", "ports", "colour"),
+              "cells": ("group", "match", "fill", "frame")}
     for table, keys in needed.items():
         for number, group in enumerate(groups.get(table, []), 1):
             missing = [key for key in keys if key not in group]
@@ -305,6 +307,7 @@ def main():
     groups = read_groups(args.groups)
     macro_groups = groups.get("macros", [])
     pin_groups = groups.get("pins", [])
+    cell_groups = groups.get("cells", [])
     keepout = groups.get("keepout", {})
     sites, masters = read_lefs(lef_files(args.tech))
     design = read_def(args.def_file)
@@ -327,6 +330,8 @@ def main():
     pin_layers = {group["group"]: picture.layer(colour(group["colour"]), colour(group["colour"]))
                   for group in pin_groups}
     pin_layers["other pins"] = picture.layer(0x909090, 0x909090)
+    cell_group_layers = {group["group"]: picture.layer(colour(group["fill"]), colour(group["frame"]), width=2)
+                         for group in cell_groups}
     text_layer = picture.layer(0x202020, 0x202020, width=0)
     label_height = picture.um(LABEL_PX)
 
@@ -344,6 +349,7 @@ def main():
 
     cells = db.Region()
     macros = []
+    clusters = collections.defaultdict(db.Box)
     for words in design["components"]:
         name, master = unescape(words[1]), words[2]
         if master not in masters:
@@ -360,7 +366,24 @@ def main():
             macros.append((name, master, box))
         elif not cls.startswith(PHYSICAL_CLASSES):
             cells.insert(box)
+            for group in cell_groups:
+                match = re.search(group["match"], name)
+                if match:
+                    clusters[(group["group"], match.groups())] += box
+                    break
     picture.add(cell_layer, cells.merged())
+
+    # Cell groups, each cluster drawn as its bounding box, at least a few
+    # pixels across
+    cluster_counts = collections.Counter()
+    least_cluster = picture.dbu(CLUSTER_MIN_PX)
+    for (key, _), bounds in clusters.items():
+        centre = bounds.center()
+        half_x = max(bounds.width(), least_cluster) // 2
+        half_y = max(bounds.height(), least_cluster) // 2
+        picture.add(cell_group_layers[key], db.Box(centre.x - half_x, centre.y - half_y,
+                                                   centre.x + half_x, centre.y + half_y))
+        cluster_counts[key] += 1
 
     # Macros
     macro_counts = collections.Counter()
@@ -420,6 +443,7 @@ def main():
     macro_entries = [(macro_layers[key], f"{key} ({count})") for key, count in
                      sorted(macro_counts.items(), key=lambda item: list(macro_layers).index(item[0]))]
     area_entries = [(row_layer, "cell rows"), (cell_layer, "standard cells")]
+    area_entries += [(cell_group_layers[key], f"{key} ({count})") for key, count in cluster_counts.items()]
     if not blocked.is_empty():
         area_entries.append((keepout_layer, "keep-out"))
     area_entries.append((None, "signal routing and supply grid not drawn"))
@@ -467,7 +491,7 @@ def main():
     print(f"picture: {args.out}, {args.width} x {height_px} px, from {args.def_file}")
     print(f"picture: die {die_width:.2f} x {die_height:.2f} um, {len(design['rows'])} rows, "
           f"{len(cells)} logic cells, {len(macros)} macros, {blocked.merged().count()} keep-out areas")
-    for key, count in list(macro_counts.items()) + list(pin_counts.items()):
+    for key, count in list(macro_counts.items()) + list(cluster_counts.items()) + list(pin_counts.items()):
         print(f"picture: {count:5d}  {key}")
     return 0
 

@@ -116,3 +116,53 @@ set scan_enable_trunk    BUFx8_ASAP7_75t_L
 set macro_tap_lead       80
 set macro_group_reach    30.0
 set macro_clock_buffer   BUFx8_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Mix of one island by role: 13 gates and 3 flops, and the island's ties
+# (Texture Residency Unit Specification, section on spare cells).
+set spare_mix {
+  inv1   INVx1_ASAP7_75t_L     1
+  inv4   INVx4_ASAP7_75t_L     1
+  buf2   BUFx2_ASAP7_75t_L     1
+  buf4   BUFx4_ASAP7_75t_L     1
+  nand2  NAND2x1_ASAP7_75t_L   2
+  nor2   NOR2x1_ASAP7_75t_L    2
+  aoi21  AOI21x1_ASAP7_75t_L   1
+  aoi22  AOI22x1_ASAP7_75t_L   1
+  oai21  OAI21x1_ASAP7_75t_L   1
+  xor2   XOR2x1_ASAP7_75t_L    1
+  hold   HB1xp67_ASAP7_75t_L   1
+  scan   SDFHx1_ASAP7_75t_L    2
+  sync   DFFHQNx1_ASAP7_75t_L  1
+  tie    TIELOx1_ASAP7_75t_L   2
+}
+set spare_island_rows    3
+# Grid over the core, and a denser one over the registers of each named
+# region, where register and status fixes land
+set spare_pitch          30.0
+set spare_dense_pitch    15.0
+set spare_regions        {south {u_registers.* u_ring_reset_sync.*} east {u_resolve.u_drain.g_result*}}
+set spare_dense_regions  {south east}
+set spare_dense_registers 8
+set spare_min_spacing    12.0
+# Search radius of the free box for a grid point and a dense point. A grid
+# point deep inside a macro is dropped, unless a register needs it for the
+# reach.
+set spare_grid_radius    10.0
+set spare_dense_radius   5.0
+# Islands clocked from ring_clk, beside the ring node: ECO 1 put six of its ten
+# flops on ring_clk, three times over in islands of three flops
+set spare_domain_islands {ring_clk 6}
+# Every register within this distance of an island's centre, and the search
+# radius of an island added for it
+set spare_reach          25.0
+set spare_reach_radius   20.0
+set spare_max_added      40
+# Least pool over both grades: three times ECO 1 at 1 GHz (98 gates and 7 port
+# buffers, 10 flops of which 6 synchronizer stages)
+set spare_min_gates      315
+set spare_min_flops      30
+set spare_min_plain      18
