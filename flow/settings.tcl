@@ -129,12 +129,13 @@ set route_hold_margin    12
 # ------------------------------------------------------------------------------
 
 # The scan enable's worst slew at SS on the extracted layout, which the repair
-# round holds, and that round's margins to the 250 ps limit. Sign-off must
-# read at most 225 ps (10% inside the limit); the target keeps 5 ps in hand
-# for the difference between the two extractions' timers.
+# round holds. Sign-off must read at most 225 ps, 10% inside the constraints'
+# 250 ps limit, and the target keeps 5 ps in hand for the difference between
+# the two timers. The round repairs slew and capacitance to the same share of
+# their limits.
 set scan_enable_target      220
-set scan_enable_slew_margin 12
-set scan_enable_cap_margin  12
+set scan_enable_slew_margin [expr {100.0 * (1.0 - $scan_enable_target / 250.0)}]
+set scan_enable_cap_margin  $scan_enable_slew_margin
 
 # ------------------------------------------------------------------------------
 # ECO
