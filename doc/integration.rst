@@ -14,11 +14,15 @@ the core.
 
 The block is signed off: Run 24 ended with SIGNOFF PASS at commit 7a79e06, and in release 1.2
 both grades did, the 800 MHz grade in Run 33 and the 1 GHz grade in Run 32 (section 12). One
-deliverable of the flow remains open, the RC correlation, as section 14 lists. Release 1.2's
+deliverable of the flow remains open, the RC correlation, as section 15 lists. Release 1.2's
 800 MHz layout is that of Run 33, which its release run (Run 35) rebuilt byte for byte. Unless
 another run is named, every figure of sections 1 to 11 comes from the routed database of Run 33.
 The views, their read-back and the model comparison of section 2 were made by ``make views`` on
 another build whose final DEF and netlist are identical to those of Run 33 byte for byte.
+
+Revision B, released as release 2.0, is a new base layout of both grades with ECO 1's tail
+fault status in the RTL and spare cells for metal-only ECOs. It keeps release 1.2's pins,
+outline and blockages, and section 14 gives what changes for the chip.
 
 2 Views
 =======
@@ -259,7 +263,7 @@ port ends at ``credits[2]`` and passes from ``A`` to ``CON`` in two full adders 
 ``SN`` in a third. The worst paths to ``credits[0]`` and ``credits[1]`` pass through a ``CON``
 to ``SN`` arc and have 51.8 ps and 26.9 ps more slack. The writer still leaves the arc out, so a
 layout in which a path through it is the worst at a port gets an optimistic model arc again,
-and the comparison fails it only beyond 5 ps (section 14).
+and the comparison fails it only beyond 5 ps (section 15).
 
 The ``fill_data`` hold arcs of Run 33 are up to 2.4 ps optimistic, within the tolerance,
 against 3.9 ps of hold slack at FF on that bus (section 7), so the chip must keep its own hold
@@ -745,11 +749,15 @@ slacks the flow's, which reads setup at SS against sign-off's register.
 
 ECO 1 adds STATUS bit 4 (tail fault seen) and CONTROL bit 3 (its clear) to the register ring,
 as Texture Residency Unit Interface, section 9 gives. For the chip it changes the ring's
-register map alone: no port, pin, pin order, outline, layer, supply or budget changes, and the
-driver must use CONTROL bit 3, not bit 2, to clear the new bit. Each grade has its ECO layout,
-``tru-eco1`` (800 MHz) and ``tru-1000-eco1`` (1 GHz), made by ``make finish ECO=eco1`` (with
-``GRADE=1000`` for the faster grade) on the released layout, and its views by ``make views`` with
-the same variables, in ``build/tru-eco1/views`` and ``build/tru-1000-eco1/views``.
+register map alone. No port, pin, pin order, outline, layer, supply or budget changes, and the
+driver must use CONTROL bit 3, not bit 2, to clear the new bit. In release 1.3 each grade has
+its ECO layout, ``tru-eco1`` (800 MHz) and ``tru-1000-eco1`` (1 GHz), made by ``make finish
+ECO=eco1`` (with ``GRADE=1000`` for the faster grade) on the released layout, and its views by
+``make views`` with the same variables, in ``build/tru-eco1/views`` and
+``build/tru-1000-eco1/views``. Release 1.3 builds them from its own commit. From revision B
+(release 2.0) the two bits are in the base RTL of both grades, and the ECO configurations are
+not part of it (section 14). The rest of this section describes the ECO layouts of
+release 1.3.
 
 The views of both ECO layouts were written and read back as section 2 describes, and every check
 passed. Each ECO's LEF equals its start's byte for byte, so a floorplan built on release 1.2
@@ -779,7 +787,119 @@ by less.
 The synchronizer MTBF of each grade is restated from its ECO layout in Texture Residency Unit
 Specification, section 13.5.
 
-14 Open Items
+14 Revision B
+=============
+
+Revision B is a new base layout of both grades, released as release 2.0. Its RTL, testbench and
+model are release 1.2's with ECO 1's patches applied exactly, its layouts carry spare cells for
+metal-only ECOs, and its flow repairs the scan enable tree on extracted parasitics (Texture
+Residency Unit Specification, sections 7.4, 13 and 14). The configurations keep the names
+``tru`` (800 MHz) and ``tru-1000`` (1 GHz), with the same locked limits, and the views are
+written to ``build/tru/views`` and ``build/tru-1000/views`` as in sections 2 and 12. The figures
+of sections 1 to 13 are those of releases 1.2 and 1.3. The figures of revision B's layouts come
+from its own runs and are given in their run records.
+
+14.1 At the chip
+----------------
+
+What revision B changes or keeps at the chip is listed below against release 1.2.
+
+=============================================== ======================================================
+Item                                            Revision B
+=============================================== ======================================================
+ports, pin order, outline, layers and           those of release 1.2 (sections 3 to 5)
+blockages of the LEF, supply straps
+port budgets and clock periods                  those of release 1.2 (sections 7 and 12.2)
+ring register map                               STATUS bit 4 and CONTROL bit 3 at both grades
+                                                (section 14.2)
+scan chains                                     eight, with the spare scan flops on them
+                                                (section 14.4)
+timing models, netlist, SPEF, GDS               the new layouts' own
+=============================================== ======================================================
+
+The block therefore drops into a chip floorplan built on release 1.2 unchanged. This is checked
+by comparing each grade's LEF with release 1.2's, and the result is given in the run record
+that made revision B's views. The read-back of section 2.2 and the model comparison of
+section 2.4 apply to revision B's views unchanged.
+
+14.2 Register map
+-----------------
+
+Every layout of revision B, at both grades, has STATUS bit 4 (tail fault seen) and CONTROL bit 3
+(CLEAR_FAULT) in its base register map, as Texture Residency Unit Interface, sections 6.2 and 9,
+gives. The driver clears bit 4 with CONTROL bit 3, not bit 2. A driver written for release 1.3's
+ECO layouts runs unchanged, because the register behaviour is the one that ECO 1 signed off.
+On release 1.2's layouts STATUS bit 4 reads 0 and CONTROL bit 3 is ignored.
+
+ECO 1's configurations, ``tru-eco1`` and ``tru-1000-eco1``, are not part of revision B. Release
+1.3 (commit 15f735d) still builds them from its own commit, but its lock check fails against
+the lock of revision B, so release 1.3 cannot be signed off again from the main line.
+
+14.3 Spare cells
+----------------
+
+The spares stand in islands over the standard-cell area, on a grid of about 30 um and of about
+15 um over the register block and ring node at the south edge and the result register at the
+east edge, so that every register lies within about 25 um of an island (Texture Residency Unit
+Specification, section 14.3). Each island holds the 16 logic cells and 2 ties listed below, all
+LVT. The reason for each role is given in Texture Residency Unit Specification, section 14.1.
+
+============= ========================= =====
+Role          Cell                      Count
+============= ========================= =====
+``inv1``      ``INVx1_ASAP7_75t_L``     1
+``inv4``      ``INVx4_ASAP7_75t_L``     1
+``buf2``      ``BUFx2_ASAP7_75t_L``     1
+``buf4``      ``BUFx4_ASAP7_75t_L``     1
+``nand2``     ``NAND2x1_ASAP7_75t_L``   2
+``nor2``      ``NOR2x1_ASAP7_75t_L``    2
+``aoi21``     ``AOI21x1_ASAP7_75t_L``   1
+``aoi22``     ``AOI22x1_ASAP7_75t_L``   1
+``oai21``     ``OAI21x1_ASAP7_75t_L``   1
+``xor2``      ``XOR2x1_ASAP7_75t_L``    1
+``hold``      ``HB1xp67_ASAP7_75t_L``   1
+``scan``      ``SDFHx1_ASAP7_75t_L``    2
+``sync``      ``DFFHQNx1_ASAP7_75t_L``  1
+``tie``       ``TIELOx1_ASAP7_75t_L``   2
+============= ========================= =====
+
+Every spare is named ``spare_<island>_<role>_<index>``, so a metal-only ECO finds the spares by
+name and island. The finish stage of every run counts the spares by cell and by island and fails
+on a shortfall against the mix. The number of islands on each grade and the distances from the
+registers to their nearest islands are given in the run record of revision B's spare
+insertion.
+
+A metal-only ECO on revision B uses the spares as follows.
+
+* Gates. Every spare gate input is tied low through its island's ties, and every output is
+  open. An ECO that uses a gate disconnects the tie from each input that it uses and connects
+  the gate in metal. Unused spares stay tied.
+* Flops. A spare flop's clock pin is on a leaf net of its domain's clock tree, ``ring_clk`` in
+  the islands whose nearest register is on ``ring_clk`` and ``clk`` elsewhere, so a flop that
+  the ECO uses adds no clock sink and leaves the tree as it is. Its data input is tied low until
+  the ECO connects it.
+* Scan flops. The two ``scan`` flops of an island are stitched into a chain of their domain, so
+  an ECO that uses one leaves the chains, their lengths and their order as they are.
+* Plain flop. The ``sync`` flop is off the chains, as the synchronizer flops are, and serves a
+  synchronizer stage. A new two-flop synchronizer takes the plain flops of two islands.
+* Marks. The spare gates and ties are marked, so that no repair, resizing or sweep of the flow
+  changes them. The spare flops are not marked. The next ECO therefore needs a stage of its own,
+  which lifts the marks of the spares that it rewires and keeps the base layers, because the
+  functional ECO stage of release 1.3 inserts cells and removes fill.
+
+The frozen check of such an ECO can name the spares that it rewires by their ``spare_`` names.
+
+14.4 Scan
+---------
+
+The chains keep their ports and domains (section 10) and hold the spare scan flops as well, so
+their lengths are those of revision B's runs. The flops off the chains are the four of the two
+reset synchronizers, the 20 of the ten two-flop synchronizers between the domains (ECO 1's three
+among them) and the spare plain flop of every island. The worst sign-off slew of the scan enable
+tree must be at most 225 ps at both grades, 10% inside the limit of 250 ps, and the flow repairs
+the tree on the finish stage's extracted parasitics to meet it.
+
+15 Open Items
 =============
 
 The following are not delivered at this revision, or are open.

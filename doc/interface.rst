@@ -264,8 +264,8 @@ Address        Name              Access Reset    Meaning
 ============== ================= ====== ======== ========================================================
 0x00 to 0x0F   SHAPE[f]          rw     0x77     ``{height_log2[7:4], width_log2[3:0]}`` of format f
 0x10           REISSUE_LIMIT     rw     0x03     bits 2:0, 0 to 7; bits 7:3 read 0
-0x11           CONTROL           w      \-       bit 0 COMMIT, bit 1 SNAPSHOT, bit 2 CLEAR, write 1 to act; reads 0
-0x12           STATUS            r      0x00     bits 3:0 as listed below, bits 7:4 read 0
+0x11           CONTROL           w      \-       bits 3:0 as listed below, bits 7:4 ignored, reads 0
+0x12           STATUS            r      0x00     bits 4:0 as listed below, bits 7:5 read 0
 0x20 to 0x3F   COUNT[k] byte b   r      0x00     byte b of the snapshot of counter k, at 0x20 + 4k + b
 other          none              r      0x00     reads 0, writes ignored
 ============== ================= ====== ======== ========================================================
@@ -275,6 +275,19 @@ configuration, a second register set in the ring node that software cannot read,
 loads only the committed configuration. The reset values of both sets apply when both domains
 are reset. A ring reset alone loads both from the configuration in force in the core
 (section 6.5).
+
+The CONTROL bits are listed below. Each bit acts when a write of 1 to it is taken, and a write
+of 0 to it does nothing.
+
+=== =============== ===========================================================================
+Bit Name            Action of a write of 1
+=== =============== ===========================================================================
+0   COMMIT          copies SHAPE and REISSUE_LIMIT into the committed configuration and loads
+                    the core from it (section 6.4)
+1   SNAPSHOT        copies the eight counters into the COUNT registers (section 6.4)
+2   CLEAR           clears STATUS bit 3
+3   CLEAR_FAULT     clears STATUS bit 4 (section 9.2)
+=== =============== ===========================================================================
 
 The STATUS bits are listed below. Writes to STATUS are ignored.
 
@@ -288,11 +301,19 @@ Bit Name                Set                                                     
 3   configuration lost  a ring reset cancels a pending commit, or a write to      a write of 1 to CONTROL bit 2, or a read-back
                         SHAPE or REISSUE_LIMIT or a COMMIT is ignored because     from a core that has not loaded a configuration
                         bit 2 is set                                              since its reset
+4   tail fault seen     a result with a lane of status 4 (fault) is transferred   a write of 1 to CONTROL bit 3, or ``rst_n``
+                        (section 9.1)                                             (sections 9.2 and 9.3)
 === =================== ========================================================= ===============================================
 
 Bit 3 stays set through later commits and through a ring reset alone, so software that finds
 it set must write its configuration again, commit it and clear the bit. Bits 0 and 2 are never
-read as 1 together.
+read as 1 together. Bit 4 is held in the ``clk`` domain and read through a synchronizer, and its
+set, clear and reset rules are given in section 9.
+
+STATUS bit 4 and CONTROL bit 3 came with ECO 1, which added them to release 1.2's layouts of
+both grades in release 1.3. From revision B (release 2.0) they are part of the base RTL, so
+every layout of revision B has them. On release 1.2's layouts STATUS bit 4 reads 0 and CONTROL
+bit 3 is ignored.
 
 6.3 Counters
 ------------
@@ -412,7 +433,8 @@ leaves reset at edge 2, and edge 3 is the first at which the unit takes a transf
      - As above.
 
 A core reset alone drops every quad in flight without a result, clears the miss queue, the fill
-buffer and the counters, and restores four credits on each credit port. The MMU's side of both
+buffer, the counters and the tail fault flag (section 9.3), and restores four credits on each
+credit port. The MMU's side of both
 credit ports must be reset with ``rst_n``. The cache and the minimum-LOD map are cleared, so
 every lookup misses until its fill arrives, and every region clamps nothing until it is written.
 The core reloads its configuration from the committed configuration, so SHAPE and REISSUE_LIMIT
@@ -491,29 +513,32 @@ its write-back slot, or of the first slot of the sweep for INVALIDATE_ALL.
    * - A quad and a fill-port message at the accept stage
      - The message takes its bubbles first, with ``req_ready`` low. It never delays a quad
        already accepted.
+   * - A fault result and a CLEAR_FAULT on the tail fault flag, or two CLEAR_FAULT writes
+     - Section 9.2 gives the outcome, by the clear edge and the pending clear.
 
 9 ECO 1: Tail Fault Status
 ==========================
 
 A tail fault is a result lane with status 4 (fault): the packed mip tail answered nonresident,
-although the driver keeps the tail resident. ECO 1 reports it on the register ring. Its layouts
-of both speed grades behave as sections 1 to 8 describe, except as this section gives. No port,
-pin, budget or timing of the other registers changes, and sections 1 to 8 remain those of the
-base design.
+although the driver keeps the tail resident. The unit reports it on the register ring by a
+sticky flag, STATUS bit 4, with its own clear, CONTROL bit 3. This section gives the flag's
+rules, which hold at both speed grades. Both bits are part of the register map of section 6.2,
+which notes the revision that brought them. They change no port, pin or budget, and no rule of
+sections 1 to 8 for the other registers.
 
 9.1 Registers
 -------------
 
-ECO 1 adds the two register bits listed below. STATUS bits 7:5 still read 0, and CONTROL bits
-7:4 are still ignored.
+The two register bits are listed below. STATUS bits 7:5 read 0, and CONTROL bits 7:4 are
+ignored.
 
-======== === ============= ====== ===========================================================
-Register Bit Name          Reset  Meaning
-======== === ============= ====== ===========================================================
-CONTROL  3   CLEAR_FAULT   \-     write 1 to clear STATUS bit 4; reads 0
-STATUS   4   tail fault    0      set once a result with a fault lane has been transferred
-                                  since the last clear or ``rst_n``
-======== === ============= ====== ===========================================================
+======== === =============== ====== =========================================================
+Register Bit Name            Reset  Meaning
+======== === =============== ====== =========================================================
+CONTROL  3   CLEAR_FAULT     \-     write 1 to clear STATUS bit 4; reads 0
+STATUS   4   tail fault seen 0      set once a result with a fault lane has been transferred
+                                    since the last clear or ``rst_n``
+======== === =============== ====== =========================================================
 
 The flag behind STATUS bit 4 is set at every ``clk`` edge that transfers a result (``res_valid``
 and ``res_ready`` high) in which at least one lane's status field is 4. It is cleared by a write

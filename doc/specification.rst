@@ -22,6 +22,11 @@ The unit is hardened flat as one level, ``tru``, on ASAP7 at 800 MHz. It was pla
 section 8 was built on a provisional outline. RTL freeze is declared, and the frozen outline
 of section 8.1 takes over for the next full pass.
 
+Revision B, released as release 2.0, is a new base layout of both speed grades (section 12).
+Its RTL holds the tail fault status that ECO 1 added to release 1.2's layouts (section 13), its
+layouts carry spare cells for later changes in metal only (section 14), and its flow repairs
+the scan enable tree on extracted parasitics (section 7.4).
+
 Everything seen at the ports and the ring registers is specified in Texture Residency Unit
 Interface. This document gives the internal design, the floorplan and the budgets.
 
@@ -416,7 +421,8 @@ oldest.
 The ring node sits in the ``ring_clk`` domain. It holds the tile shape table (width and height
 in log2 for each of 16 formats), the reissue limit, the control and status bits, and snapshots
 of eight counters. The frame format, the node's behaviour and the register map are specified in
-Texture Residency Unit Interface, section 6.
+Texture Residency Unit Interface, section 6. The map is the base one of revision B, with STATUS
+bit 4 (tail fault seen) and its clear, CONTROL bit 3, whose logic section 13.1 describes.
 
 The core works from its own copy of the shape table and the reissue limit. Software writes the
 ring registers, which are a working set, and a commit written over the ring copies them into a
@@ -439,8 +445,8 @@ way to find a header. The register rules are in Texture Residency Unit Interface
 The counters count in the ``clk`` domain. A snapshot request crosses to ``clk``, where all
 eight counters are copied at one edge into held registers and a flag toggles. The ring node
 synchronizes the toggle and copies the held data into its count registers. Every crossing
-between the two domains is a two-flop synchronizer on a toggle or request bit, with the data
-held stable while it is read.
+between the two domains is a two-flop synchronizer on a toggle, request or acknowledge bit or
+on the tail fault flag, with the data held stable while it is read.
 
 7 Clocks, Resets and Modes
 ==========================
@@ -526,25 +532,35 @@ period, so there is no separate capture mode.
 7.4 Scan and clock gating
 -------------------------
 
-Every flop is a scan flop on one of eight chains except 18 synchronizer flops. The four flops
-of the two reset synchronizers and the 14 flops of the seven two-flop synchronizers on the
-toggle and request bits between the domains are left plain by the floorplan stage, which
-replaces every other flop by its scan twin under the same name. A scan multiplexer ahead of a
-synchronizer's first stage would add a gate on the asynchronous input. Chains never mix the two domains. They are stitched by
-location after global placement, so the RTL ties ``scan_out`` low and leaves ``scan_in``
-unread. Placement first cuts the flops of each clock into vertical strips, one a chain, each
-threaded in horizontal bands of 5 um. Once the clock trees stand, the chains are stitched
-again by clock leaf. Each clock's leaf groups (the flops on one leaf net of the tree) are taken
-west to east and cut evenly into its chains, and a chain visits its groups in serpentine bands
-of 20 um and the flops of each group in bands of 5 um. Consecutive flops of a chain then share
-their whole clock path except at a change of leaf, so the shift paths need hold buffers only
-there. The kit's scan flops have only a QN output, so the data inverts at every stage of a
-chain.
+Every flop is a scan flop on one of eight chains except the synchronizer flops. These are the
+four flops of the two reset synchronizers and the 20 flops of the ten two-flop synchronizers
+between the domains, seven of the base design and three of ECO 1 (section 13.2), 24 in all. In
+release 1.2 there were 18. The floorplan stage leaves them plain and replaces every other flop
+by its scan twin under the same name. A scan multiplexer ahead of a synchronizer's first stage
+would add a gate on the asynchronous input. The spare plain flops of section 14 are also kept
+off the chains. Chains never mix the two domains. They are stitched by location after global
+placement, so the RTL ties ``scan_out`` low and leaves ``scan_in`` unread. Placement first cuts
+the flops of each clock into vertical strips, one a chain, each threaded in horizontal bands of
+5 um. Once the clock trees stand, the chains are stitched again by clock leaf. Each clock's leaf
+groups (the flops on one leaf net of the tree) are taken west to east and cut evenly into its
+chains, and a chain visits its groups in serpentine bands of 20 um and the flops of each group
+in bands of 5 um. Consecutive flops of a chain then share their whole clock path except at a
+change of leaf, so the shift paths need hold buffers only there. The kit's scan flops have only
+a QN output, so the data inverts at every stage of a chain.
 
-``scan_en`` reaches every scan flop and clock gate, 13,738 pins. Placement gives it a tree of
-its own once the flops are placed: the pins are cut into compact groups of at most 24, each
-group is driven by a BUFx4 at its centre, and the group buffers are grouped again under BUFx8
-buffers. The port then drives 24 of those. Global placement leaves the net unbuffered for it.
+``scan_en`` reaches every scan flop and clock gate, 13,738 pins in release 1.2. Placement gives
+it a tree of its own once the flops are placed: the pins are cut into compact groups of at most
+24, each group is driven by a BUFx4 at its centre, and the group buffers are grouped again under
+BUFx8 buffers. The port then drives 24 of those. Global placement leaves the net unbuffered for
+it.
+
+Both modes hold ``scan_en`` constant, so the layout tool does not time the tree under either
+mode's constraints, and a repair on the placement estimate lands short of sign-off's
+extraction. Release 1.2 had its worst sign-off slew 0.6 ps inside the limit of 250 ps at
+800 MHz (Run 33: Sixth Whole Sign-Off). In revision B the worst sign-off slew of the tree must be
+at most 225 ps at both grades, 10% inside the limit. The finish stage's repair round repairs the
+tree for slew and capacitance on the finish stage's extracted parasitics, without the case
+analysis on ``scan_en``, and times it again the same way afterwards.
 
 The chains as stitched in Run 24: Fifth Whole Sign-Off are listed below.
 
@@ -1269,11 +1285,17 @@ both grades, in Run 32 (bench passed, hit latency 13 cycles, 0.8766 quads a cycl
 
 ECO 1 reports tail faults on the register ring. A result lane with status 4 means that the
 packed mip tail answered nonresident, although the driver keeps the tail resident, and before
-the ECO it was seen only by the texel cache. The ECO is made on the released layouts of both
-speed grades (release 1.2), whose RTL, testbench, constraints and flow stay as released, so
-that make rebuilds both start databases byte for byte. The register behaviour is given in
-Texture Residency Unit Interface, section 9. Sections 1 to 12 describe the base design, and
-this section gives what the ECO adds.
+the ECO it was seen only by the texel cache. The register behaviour is given in Texture
+Residency Unit Interface, section 9.
+
+ECO 1 was made on the released layouts of both speed grades (release 1.2), whose RTL,
+testbench, constraints and flow stayed as released, so that make rebuilt both start databases
+byte for byte, and it was released as release 1.3. Revision B folds ECO 1 into the RTL. The
+RTL, testbench and model of revision B are those of release 1.2 with ECO 1's patches applied
+exactly, so the base function is the one that ECO 1 signed off, and every layout of revision B
+has STATUS bit 4 and CONTROL bit 3. The logic of sections 13.1 and 13.2 is that of the base
+RTL. Sections 13.3 to 13.5 describe the ECO on release 1.3's layouts. In revision B the new
+flops are placed, stitched into the chains and clocked by the flow like every other flop.
 
 13.1 Logic
 ----------
@@ -1321,8 +1343,9 @@ second write W2 = W + 3.
 
 The flag, the request and the acknowledge are three new crossings, each a level through a
 two-flop synchronizer. They are bounded by the constraints' existing limit of one core period
-between the clocks, and the sign-off configuration of each ECO lists them with the base design's
-crossings. Their synchronizer flops are ``DFFHQNx1_ASAP7_75t_L``, as are those of the base
+between the clocks. The sign-off configuration of each ECO listed them with the base design's
+crossings, and in revision B they stand with those crossings in the sign-off entries that both
+grades share. Their synchronizer flops are ``DFFHQNx1_ASAP7_75t_L``, as are those of the base
 design (section 12.6), and none of them is on a scan chain. The MTBF with the new synchronizers is
 restated from each grade's ECO layout in section 13.5.
 
@@ -1341,8 +1364,8 @@ that lead to the tree's worst sinks (section 13.4).
 13.4 Implementation as an ECO
 -----------------------------
 
-The RTL, model and testbench changes are patches under ``eco/eco1``, which make applies to a
-copy of ``rtl/``, ``tb/`` and ``model/`` in the build folder. The patched RTL is synthesized at
+In release 1.3 the RTL, model and testbench changes are patches under ``eco/eco1``, which make
+applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in the build folder. The patched RTL is synthesized at
 the grade's period. The sinks whose function changed are found by simulating the start and the
 patched netlists on the same random values of every register, port and macro output: only the
 ring node's read data register ``u_registers.u_node.ring_out_data[4]`` changed, and the ten
@@ -1373,9 +1396,10 @@ was not there at the start is routed again with the track closed, for up to thre
 the obstructions are then removed. Run 42: ECO 1 Scan Enable Slew, Third Attempt, gives the
 cause and the trial figures.
 
-The change is an all-layer ECO. The block has no spare cells, so the new cells take free sites
-on the base layers, with fill removed and placed again, and the rerouted nets use M1 to M7. A
-metal-only change would have needed spare cells placed before the release.
+The change is an all-layer ECO. Release 1.2's layouts have no spare cells, so the new cells take
+free sites on the base layers, with fill removed and placed again, and the rerouted nets use M1
+to M7. A metal-only change would have needed spare cells placed before the release, which
+revision B adds (section 14).
 
 The ECO's own targets follow from the change and stand in each ECO's sign-off configuration as
 goals. No start cell moves. The removed cells are those of the old read multiplexer of
@@ -1431,3 +1455,136 @@ the 35 ps of uncertainty, 2.7 time constants at SS, divides each of them by abou
 because each grade's own layout gives its own delays and skew. They rest on nominal devices of
 one cell and one layout of each grade, and the reset pins' rate is an assumption. FF was not
 simulated.
+
+14 Spare Cells
+==============
+
+The GPU carries 96 copies of the unit, so a fix found after tape-out should be possible in
+metal only, without new base masks. Revision B therefore places spare cells in islands over the
+standard-cell area of both grades. A spare is placed, tied and clocked in the base layers, and
+a later change in metal only connects it.
+
+14.1 Island
+-----------
+
+Each island holds 16 logic cells and 2 tie cells, all LVT cells of the approved list. The mix
+of one island is listed below with the reason for each role.
+
+========= ========================= ===== ==================================================================
+Role      Cell                      Count Reason
+========= ========================= ===== ==================================================================
+``inv1``  ``INVx1_ASAP7_75t_L``     1     inverted enable or select
+``inv4``  ``INVx4_ASAP7_75t_L``     1     inverter that drives a longer wire
+``buf2``  ``BUFx2_ASAP7_75t_L``     1     local buffer, delayed flag
+``buf4``  ``BUFx4_ASAP7_75t_L``     1     port or long-wire buffer (ECO 1 at 1 GHz needed 7 port buffers,
+                                          which are BUFx4)
+``nand2`` ``NAND2x1_ASAP7_75t_L``   2     decode terms
+``nor2``  ``NOR2x1_ASAP7_75t_L``    2     decode terms
+``aoi21`` ``AOI21x1_ASAP7_75t_L``   1     gated set or clear term, half of a multiplexer
+``aoi22`` ``AOI22x1_ASAP7_75t_L``   1     two-input select, as in a read multiplexer (ECO 1 replaced one)
+``oai21`` ``OAI21x1_ASAP7_75t_L``   1     gated hold term
+``xor2``  ``XOR2x1_ASAP7_75t_L``    1     toggle or compare
+``hold``  ``HB1xp67_ASAP7_75t_L``   1     hold delay for a new short path (hold at FF was +3.6 ps at 800 MHz
+                                          in release 1.3)
+``scan``  ``SDFHx1_ASAP7_75t_L``    2     register on a chain of its domain, so that a metal-only ECO that
+                                          uses it leaves the chains as they are
+``sync``  ``DFFHQNx1_ASAP7_75t_L``  1     synchronizer stage, kept off the chains as the synchronizer flops
+                                          are
+``tie``   ``TIELOx1_ASAP7_75t_L``   2     the island's own ties for every gate input and flop data input
+========= ========================= ===== ==================================================================
+
+An island therefore holds 13 gates and 3 flops. There are no spare clock gates, because a
+clock gate added in metal would change the clock tree.
+
+14.2 Pool size
+--------------
+
+The pool is sized from ECO 1 at 1 GHz, the larger of the two grades' changes, which needed 98
+gates, 7 port buffers and 10 flops, six of them synchronizer stages. The pool holds at least
+three times each of those, which gives the least number of islands listed below.
+
+=============================== =============== ============ ============== ==============
+Cells                           ECO 1 at 1 GHz  Least pool   In one island  Least islands
+=============================== =============== ============ ============== ==============
+gates, port buffers included    105             315          13             25
+flops                           10              30           3              10
+plain flops                     6               18           1              18
+=============================== =============== ============ ============== ==============
+
+The gates set the least number at 25 islands, whose ``buf4`` cells also cover three times the
+7 port buffers. The grid of section 14.3 gives about 1% of the logic cells, more than that
+least number. The number placed on each grade comes from the floorplan query and is reported by the
+placement stage. The counts of both grades and the distances from the registers to their
+nearest islands are given in the run record of revision B's spare insertion. The spares add
+about 0.2% of the core to the utilization. With them and ECO 1's logic, the routed utilization
+must stay at most 54% at both grades (section 12.4).
+
+14.3 Placement
+--------------
+
+Islands stand on a regular grid of 30 um over the core. The grid is 15 um over the register
+block and the ring node at the south edge (the registers of ``u_registers``) and over the result
+register at the east edge (``u_resolve.u_drain.g_result``), because register and status fixes
+land there. A point of the dense grid is kept only where at least eight registers of its region
+lie within 15 um of it. Each island takes the free box of three rows nearest its point, outside
+the macros, their halos and the monitor keep-out. A grid point with no free box within 10 um,
+deep inside a macro, is dropped, and so is a point whose island would stand within 12 um of
+one already placed. Every register of the unit must lie within 25 um of an island's centre,
+and an island is added beside any register that is left farther away. The grid, the free
+sites, the regions and the registers are found by query from the floorplan, never from a list
+of coordinates.
+
+The spares are created after global placement, before repair, scan stitching and the clock
+tree, so that detailed placement, the chains, the clock tree and routing all see them.
+
+14.4 Connections
+----------------
+
+The connections of each kind of spare are listed below.
+
+=================== ================================ ============ ============================ =================
+Spare               Inputs                           Output       Clock pin                    Scan chain
+=================== ================================ ============ ============================ =================
+gates               tied low through the island's    open         none                         none
+                    ties
+scan flops          data input tied low              on the chain the domain's clock net       a chain of its
+                                                                  before the tree is built     domain
+plain flop          data input tied low              open         the domain's clock net       none
+                                                                  before the tree is built
+ties                none                             the island's none                         none
+                                                     gate and
+                                                     flop inputs
+=================== ================================ ============ ============================ =================
+
+Each island is clocked from the domain of most registers within 15 um of it, which is ``clk``
+everywhere on both grades, and the six islands with the most ``ring_clk`` registers near them,
+beside the ring node, are clocked from ``ring_clk``. ECO 1 put six of its ten flops on
+``ring_clk``, and six islands hold three times as many. A spare flop's clock pin is on its
+domain's clock net before the tree is built. The clock tree stage then puts it on its nearest leaf
+net, so the tree balances it and a metal-only ECO that uses it adds no clock sink. The spare
+scan flops are stitched into the chains of their domain, and the spare plain flop stays off
+them, as the synchronizer flops do.
+
+The spare gates and ties are marked so that no repair, resizing or sweep changes or removes
+them, and every sweep of the flow also skips marked instances and instances whose names start
+with ``spare_``. The spare flops are not marked, because a marked flop on a clock net stops the
+clock tree builder. The equivalence run of the flow leaves the spares out of its copy of the
+placed netlist and ties each spare scan flop's scan output low in its place, which the chain
+flop behind it reads only with ``scan_en`` high. The equivalence checker's own treatment of
+unread registers as spares needs every register of the design to have a reset, which this
+design does not.
+
+Every spare is named ``spare_<island>_<role>_<index>``, with the role of section 14.1, so that
+the frozen check of a metal-only ECO can name the spares. The plain flop's role ``sync`` puts
+its name with those of the synchronizer flops, which the scan stitching skips by name.
+
+14.5 Count and use
+------------------
+
+The finish stage counts the spares of the final layout by cell and by island, and fails on a
+shortfall of any island against the mix of section 14.1.
+
+A metal-only ECO on revision B connects spares and adds wires, and leaves the base layers as
+they are. It needs a stage of its own, because the functional ECO stage of section 13.4 inserts
+cells and removes fill, and because the marks on the spare gates must be lifted before they can
+be rewired.
