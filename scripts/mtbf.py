@@ -103,13 +103,15 @@ CROSSINGS = {
     "u_core_reset_sync": ("rst_n", RESET_PIN_RATE, "reset pin, assumed", None),
     "u_ring_reset_sync": ("ring_rst_n", RESET_PIN_RATE, "reset pin, assumed", None),
     "u_fault_status.u_clear_request_sync":
-        ("clear_fault_request", HANDSHAKE_RATE, "request of the tail fault clear", "eco1"),
+        ("clear_fault_request", HANDSHAKE_RATE, "request of the tail fault clear", None),
     "u_registers.u_clear_fault_acknowledge_sync":
-        ("clear_acknowledge", HANDSHAKE_RATE, "follows the synchronized clear request", "eco1"),
+        ("clear_acknowledge", HANDSHAKE_RATE, "follows the synchronized clear request", None),
     "u_registers.u_fault_seen_sync":
-        ("fault_seen", HANDSHAKE_RATE, "the tail fault flag, cleared once a clear handshake", "eco1"),
+        ("fault_seen", HANDSHAKE_RATE, "the tail fault flag, cleared once a clear handshake", None),
 }
-ECOS = {"eco1": "ECO 1"}
+# ECO tag and its name in the record. ECO 1's synchronizers are part of the
+# base design from revision B on, so no ECO adds any at present.
+ECOS = {}
 
 
 def expected_crossings(eco):
@@ -128,7 +130,10 @@ RELTOL = 1e-4
 # The first pulse stores the old data, and the measured edge follows it.
 PRIME_FALL = 60e-12
 EDGE = 200e-12
-NOMINAL_OFFSET = 100e-12
+# At SS the x2 cell's QN settles from its starting state only about 130 ps
+# into the deck, after data 100 ps ahead has started to change, so the nominal
+# delay is taken with data 60 ps ahead. The delay differs by less than 0.02 ps.
+NOMINAL_OFFSET = 60e-12
 BRACKET = (-40e-12, 60e-12)
 BRACKET_WIDTH = 1e-21
 # Offsets from the setup point, on both sides, that the sweep adds
@@ -145,15 +150,17 @@ MAXIMUM_RESIDUAL = 2e-12
 
 DIRECTIONS = ["rise", "fall"]
 
-# The master latch of the cell in the kit's extracted netlist: the forward
-# inverter (devices M6 and M18) takes the input node on its gates and drives
-# the output node, which the feedback devices M5 and M17 take on theirs.
-# Metastability is measured there, because QN still drifts toward the
-# latch's balance point while the master hangs, which flattens its own delay
-# curve.
+# The master latch of each cell in the kit's extracted netlist: the forward
+# inverter takes the input node on its gates and drives the output node,
+# which the feedback devices take on theirs. Metastability is measured there,
+# because QN still drifts toward the latch's balance point while the master
+# hangs, which flattens its own delay curve. The x2 cell has one more PMOS
+# device ahead of the latch, so its PMOS numbers are one higher.
 MASTER_LATCH = {
     "DFFHQNx1_ASAP7_75t_L": {"input": ("M6", "M18"), "output": ("M5", "M17")},
+    "DFFHQNx2_ASAP7_75t_L": {"input": ("M6", "M19"), "output": ("M5", "M18")},
 }
+NUMBER_WORDS = {1: "one", 2: "two", 3: "three", 4: "four"}
 
 # ------------------------------------------------------------------------------
 # Kit netlist of the cell
@@ -367,7 +374,7 @@ def simulate(corner, direction, offset, cell, ports, probes, cell_file, folder):
 
 def characterize(work, corner, direction, cell, ports, probes, cell_file):
     """Bisect to the setup point, then sweep the offsets around it."""
-    folder = work / "spice" / f"{corner.name}_{direction}"
+    folder = work / "spice" / cell / f"{corner.name}_{direction}"
     folder.mkdir(parents=True, exist_ok=True)
     spiceinit(folder)
     points = []
@@ -531,6 +538,8 @@ def read_paths(path, eco=None, period=None):
                 values = [float(value) for value in fields[7:]]
             except ValueError:
                 raise MtbfError(f"{path}:{number}: unparsed line: {line[:100]}")
+            if fields[5] not in MASTER_LATCH:
+                raise MtbfError(f"{path}:{number}: no master latch known for the first stage cell {fields[5]}")
             item = entry(fields[1])
             item.update(second=fields[2], clock=fields[4], first_cell=fields[5], second_cell=fields[6])
             item["paths"][fields[3]] = dict(zip(
@@ -609,8 +618,8 @@ def results(layouts, fits, uncertainty):
             for base, item in layout["synchronizers"].items():
                 path = item["paths"][corner.name]
                 settle = settle_time(path, uncertainty)
-                value = min(log10_mtbf_years(settle * 1e-12, fits[(corner.name, direction)], 1e12 / path["period"],
-                                             CROSSINGS[base][1])
+                value = min(log10_mtbf_years(settle * 1e-12, fits[(item["first_cell"], corner.name, direction)],
+                                             1e12 / path["period"], CROSSINGS[base][1])
                             for direction in DIRECTIONS)
                 table[(layout["grade"], base, corner.name)] = (settle, value)
                 values.append(-value)
@@ -639,9 +648,39 @@ def title(text, mark):
     return f"{text}\n{mark * len(text)}\n"
 
 
+def flop_cells(layouts):
+    """Sentences naming the flop cell of the synchronizers, and the flops that differ."""
+    counts = {}
+    for layout in layouts:
+        for item in layout["synchronizers"].values():
+            for cell in (item["first_cell"], item["second_cell"]):
+                counts[cell] = counts.get(cell, 0) + 1
+    common = max(counts, key=counts.get)
+    others = {}
+    for layout in layouts:
+        for base, item in layout["synchronizers"].items():
+            stages = tuple(stage for stage, cell in (("first", item["first_cell"]), ("second", item["second_cell"]))
+                           if cell != common)
+            for cell in {item["first_cell"], item["second_cell"]} - {common}:
+                key = (base, tuple(stage for stage in stages if item[f"{stage}_cell"] == cell), cell)
+                others.setdefault(key, []).append(layout["grade"])
+    if not others:
+        return f"Every flop of them is a ``{common}``."
+    sentences = [f"Their flops are ``{common}`` cells, except as follows."]
+    for (base, stages, cell), found in sorted(others.items()):
+        where = ("both layouts" if len(found) == 2 == len(layouts) else
+                 "every layout" if len(found) == len(layouts) else
+                 "the " + " and ".join(found) + " layout")
+        if len(stages) == 2:
+            sentences.append(f"Both stages of ``{base}`` are ``{cell}`` cells in {where}.")
+        else:
+            sentences.append(f"The {stages[0]} stage of ``{base}`` is a ``{cell}`` in {where}.")
+    return " ".join(sentences)
+
+
 def write_record(record, work, title_text, eco, layouts, uncertainty, runs, fits, refusal):
     table, block = results(layouts, fits, uncertainty)
-    cell = runs[("ss", "rise")]["cell"]
+    cells = sorted({cell for cell, _, _ in runs})
     union = {}
     for layout in layouts:
         union.update(layout["synchronizers"])
@@ -709,10 +748,10 @@ def write_record(record, work, title_text, eco, layouts, uncertainty, runs, fits
     added = [base for base in order if CROSSINGS[base][3] is not None]
     say(f"Every crossing between ``clk`` and ``ring_clk`` is a two-flop synchronizer, and each\n"
         f"reset pin has one in its own domain. The timer found the first stages by the name of the\n"
-        f"synchronizer's first flop, as for the base design. Each layout holds the\n"
+        f"synchronizer's first flop" + (", as for the base design" if eco_name else "") + ". Each layout holds the\n"
         f"{len(union)} synchronizers below"
         + (f", of which {len(added)} are added by {eco_name}" if eco_name and added else "")
-        + f". Every flop of them is a ``{cell}``. The source is the flop or pin that the timer\n"
+        + f". {flop_cells(layouts)} The source is the flop or pin that the timer\n"
         f"finds behind the first stage in the other domain, and the rate is the bound on its\n"
         f"changes that the MTBF takes. Each first stage drives one gate in the layout\n"
         f"({', '.join(sorted({load.split('_ASAP7')[0] for item in union.values() for load in item['loads']}))}).\n")
@@ -746,16 +785,33 @@ def write_record(record, work, title_text, eco, layouts, uncertainty, runs, fits
             "core resets, within the bound taken.\n")
 
     add(title("3 Metastability of the First Stage", "="))
-    say(f"The first stage ``{cell}`` was simulated in {runs[('ss', 'rise')]['simulator']} with the kit's BSIM-CMG\n"
-        f"models (OSDI) and the kit's extracted netlist of the cell, read from ``$PDK_ROOT``\n"
-        f"at run time. Three resistors of 10 micro-ohm in that netlist stall the time step and\n"
+    simulator = runs[(cells[0], "ss", "rise")]["simulator"]
+    raised = {runs[(cell, "ss", "rise")]["raised"] for cell in cells}
+    named = " and ".join(f"``{cell}``" for cell in cells)
+    if len(cells) == 1:
+        opening = (f"The first stage {named} was simulated in {simulator} with the kit's BSIM-CMG\n"
+                   f"models (OSDI) and the kit's extracted netlist of the cell, read from ``$PDK_ROOT``\n"
+                   f"at run time.")
+        resistors = "that netlist"
+        reuse = "The cell's figures do not depend on the layout, so one simulation serves every grade."
+    else:
+        opening = (f"The first stages {named} were simulated in {simulator} with the kit's\n"
+                   f"BSIM-CMG models (OSDI) and the kit's extracted netlist of each cell, read from\n"
+                   f"``$PDK_ROOT`` at run time, with the same deck.")
+        resistors = "each cell's netlist"
+        reuse = "A cell's figures do not depend on the layout, so one simulation of each serves every grade."
+    count = (NUMBER_WORDS.get(raised.pop(), "Several").capitalize() if len(raised) == 1 else "Several")
+    say(f"{opening} {count} resistors of 10 micro-ohm in {resistors} stall the time step and\n"
         f"were raised to 10 milli-ohm. Clock and data have ramps of {RAMP * 0.8e12:.0f} ps (10 to 90%),\n"
         f"and QN drives {LOAD * 1e15:.1f} fF. A first clock pulse stores the old data, and the data\n"
         f"then changes at an offset dt ahead of the next rising edge, measured between the 50%\n"
-        f"points. The time step is {STEP * 1e12:.1f} ps and the relative tolerance {RELTOL:g}. The cell's\n"
-        f"figures do not depend on the layout, so one simulation serves every grade.\n")
+        f"points. The time step is {STEP * 1e12:.1f} ps and the relative tolerance {RELTOL:g}. {reuse}\n")
+    devices = {(MASTER_LATCH[cell]["input"][0], MASTER_LATCH[cell]["output"][0]) for cell in cells}
+    gates = (f"the gates of devices {' and '.join(devices.pop())}" if len(devices) == 1 else
+             "the gates of " + " and ".join(f"{MASTER_LATCH[cell]['input'][0]} and {MASTER_LATCH[cell]['output'][0]}"
+                                            f" in ``{cell}``" for cell in cells))
     say("Resolution is read at the master latch, on the two nodes of its forward inverter in the\n"
-        "extracted netlist (the gates of devices M6 and M5), as the last time their difference\n"
+        f"extracted netlist ({gates}), as the last time their difference\n"
         "passes half the supply after the clock's 50% point. QN is not fitted, because it drifts\n"
         "toward the latch's balance level while the master hangs, so its own mid-rail crossing\n"
         "grows more slowly than the latch resolves (the QN slope in the table below, from the\n"
@@ -773,21 +829,24 @@ def write_record(record, work, title_text, eco, layouts, uncertainty, runs, fits
         f"wrong side of dt0, a slope below {MINIMUM_TAU * 1e12:g} ps and a residual beyond\n"
         f"{MAXIMUM_RESIDUAL * 1e12:.0f} ps.\n")
     rows = []
-    for corner in CORNERS:
-        for direction in DIRECTIONS:
-            run = runs[(corner.name, direction)]
-            fit = fits[(corner.name, direction)]
-            rows.append([corner.name.upper(), direction, f"{fit['tau'] * 1e12:.2f}", f"{fit['t0'] * 1e12:.3f}",
-                         f"{run['nominal'] * 1e12:.1f}", f"{fit['lag'] * 1e12:.1f}",
-                         f"{run['setup_point'] * 1e12:+.3f}", f"{len(run['points'])}",
-                         f"{fit['counts'][0]} + {fit['counts'][1]}", f"{fit['rms'] * 1e12:.2f}",
-                         f"{fit['output_tau'] * 1e12:.2f}"])
+    for cell, corner, direction in ((cell, corner, direction) for cell in cells for corner in CORNERS
+                                    for direction in DIRECTIONS):
+        run = runs[(cell, corner.name, direction)]
+        fit = fits[(cell, corner.name, direction)]
+        rows.append(([cell.split("_ASAP7")[0]] if len(cells) > 1 else [])
+                    + [corner.name.upper(), direction, f"{fit['tau'] * 1e12:.2f}", f"{fit['t0'] * 1e12:.3f}",
+                       f"{run['nominal'] * 1e12:.1f}", f"{fit['lag'] * 1e12:.1f}",
+                       f"{run['setup_point'] * 1e12:+.3f}", f"{len(run['points'])}",
+                       f"{fit['counts'][0]} + {fit['counts'][1]}", f"{fit['rms'] * 1e12:.2f}",
+                       f"{fit['output_tau'] * 1e12:.2f}"])
     say(f"The fitted figures are listed below, SS at {CORNERS[0].label[4:]} and TT at {CORNERS[1].label[4:]}.\n"
         "Points counts the simulations of the corner and direction, and fitted those in the\n"
         "window on the captured and the missed side.\n")
-    add(rst_table(["Corner", "Data", "tau (ps)", "T0 (ps)", "t_nom (ps)", "Lag (ps)", "dt0 (ps)", "Points",
-                   "Fitted", "RMS (ps)", "QN slope (ps)"], rows) + "\n")
-    say("The MTBF of each corner takes the data direction that gives the lower figure.\n")
+    add(rst_table((["Cell"] if len(cells) > 1 else [])
+                  + ["Corner", "Data", "tau (ps)", "T0 (ps)", "t_nom (ps)", "Lag (ps)", "dt0 (ps)", "Points",
+                     "Fitted", "RMS (ps)", "QN slope (ps)"], rows) + "\n")
+    say("The MTBF of each corner takes the data direction that gives the lower figure"
+        + (", with the fit of the synchronizer's own first stage cell.\n" if len(cells) > 1 else ".\n"))
 
     add(title("4 Settling Time", "="))
     say(f"The settling time is the time left to the first stage's output before the second\n"
@@ -837,12 +896,31 @@ def write_record(record, work, title_text, eco, layouts, uncertainty, runs, fits
         rows.append([f"``{base}``"] + [years(table[(grade, base, corner.name)][1]) for corner, grade in columns])
     rows.append(["block"] + [years(block[(grade, corner.name)]) for corner, grade in columns])
     add(rst_table(["Synchronizer"] + [f"{corner.name.upper()} {grade}" for corner, grade in columns], rows) + "\n")
-    ss_tau = max(fits[("ss", direction)]["tau"] for direction in DIRECTIONS) * 1e12
-    worst = {grade: min(order, key=lambda base: table[(grade, base, "ss")][1]) for grade in grades}
+    ss_tau = max(fits[(cell, "ss", direction)]["tau"] for cell in cells for direction in DIRECTIONS) * 1e12
+    ranked = {grade: sorted(order, key=lambda base: table[(grade, base, "ss")][1]) for grade in grades}
+    worst = {grade: ranked[grade][0] for grade in grades}
+    second = {grade: ranked[grade][1] for grade in grades}
+    # Within a decade of the least, the next synchronizers count as close behind.
+    close = all(table[(grade, second[grade], "ss")][1] - table[(grade, worst[grade], "ss")][1] <= 1
+                for grade in grades)
+    both = "both grades" if len(grades) == 2 else "every grade"
+    if len(set(worst.values())) == 1:
+        setter = f", set by ``{worst[grades[0]]}`` at {both}"
+    else:
+        setter = ", set by " + " and ".join(f"``{worst[grade]}``" for grade in grades) + " respectively"
+    if close:
+        following = ", with the other ``clk`` synchronizers close behind."
+    elif len(set(second.values())) == 1:
+        following = (f". The next lowest is ``{second[grades[0]]}``, at "
+                     + " and ".join(f"{years(table[(grade, second[grade], 'ss')][1])} years" for grade in grades)
+                     + ".")
+    else:
+        following = (". The next lowest are "
+                     + " and ".join(f"``{second[grade]}`` at {years(table[(grade, second[grade], 'ss')][1])} years"
+                                    for grade in grades) + ".")
     say("The block's failure rate is the sum of the synchronizers' rates. Its MTBF at SS is "
         + " and ".join(f"{years(block[(grade, 'ss')])} years at {grade}" for grade in grades)
-        + ", set by " + " and ".join(f"``{worst[grade]}``" for grade in grades)
-        + f" respectively, with the other ``clk`` synchronizers close behind. The {uncertainty:g} ps of\n"
+        + setter + following + f" The {uncertainty:g} ps of\n"
         f"uncertainty is {uncertainty / ss_tau:.1f} times tau at SS, a factor of\n"
         f"10^{uncertainty / ss_tau / math.log(10):.1f} on every figure.\n")
 
@@ -853,7 +931,7 @@ def write_record(record, work, title_text, eco, layouts, uncertainty, runs, fits
     add(".. code-block:: text\n\n" + "\n".join("   " + line for line in refusal.splitlines()) + "\n")
 
     add(title("7 Not Covered", "="))
-    say("The simulation covers one cell at two corners, with nominal devices and no\n"
+    say(f"The simulation covers {NUMBER_WORDS.get(len(cells), len(cells))} cell{'s' if len(cells) > 1 else ''} at two corners, with nominal devices and no\n"
         "variation. The deck's ramps and load stand in for each synchronizer's own and were\n"
         "not varied. FF was not simulated. The settling times come from one layout of each\n"
         "grade and the finish stage's extraction, not sign-off's. The reset pins' rate is an\n"
@@ -869,37 +947,49 @@ def write_record(record, work, title_text, eco, layouts, uncertainty, runs, fits
 # ------------------------------------------------------------------------------
 
 def step_simulate(work, layouts, jobs):
-    cells = {item["first_cell"] for layout in layouts for item in layout["synchronizers"].values()}
-    if len(cells) != 1:
-        raise MtbfError(f"first stages use several cells: {sorted(cells)}")
-    cell = cells.pop()
     if shutil.which("ngspice") is None:
         raise MtbfError("ngspice is not on PATH")
     (work / "spice").mkdir(parents=True, exist_ok=True)
-    cell_file = work / "spice" / f"{cell}.sp"
-    ports, raised, probes = write_cell(cell, cell_file)
-    print(f"mtbf: {cell} from {kit_netlist(cell)}, {raised} resistors raised to 10 milli-ohm, "
-          f"master latch at {probes[0]} and {probes[1]}")
-    tasks = [(corner, direction) for corner in CORNERS for direction in DIRECTIONS]
+    tasks = []
+    for cell in first_cells(layouts):
+        cell_file = work / "spice" / f"{cell}.sp"
+        ports, raised, probes = write_cell(cell, cell_file)
+        print(f"mtbf: {cell} from {kit_netlist(cell)}, {raised} resistors raised to 10 milli-ohm, "
+              f"master latch at {probes[0]} and {probes[1]}")
+        tasks += [(cell, corner, direction, ports, probes, cell_file, raised)
+                  for corner in CORNERS for direction in DIRECTIONS]
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         futures = {pool.submit(characterize, work, corner, direction, cell, ports, probes, cell_file):
-                   (corner, direction) for corner, direction in tasks}
+                   (cell, corner, direction, raised)
+                   for cell, corner, direction, ports, probes, cell_file, raised in tasks}
+        failures = []
         for future in concurrent.futures.as_completed(futures):
-            corner, direction = futures[future]
-            run = future.result()
-            (work / f"points_{corner.name}_{direction}.json").write_text(json.dumps(run, indent=1))
-            print(f"mtbf: {corner.name} {direction}: {len(run['points'])} simulations, "
+            cell, corner, direction, raised = futures[future]
+            try:
+                run = dict(future.result(), raised=raised)
+            except MtbfError as error:
+                failures.append(f"{cell} {error}")
+                continue
+            (work / f"points_{cell}_{corner.name}_{direction}.json").write_text(json.dumps(run, indent=1))
+            print(f"mtbf: {cell} {corner.name} {direction}: {len(run['points'])} simulations, "
                   f"setup point {run['setup_point'] * 1e12:.4f} ps")
+    if failures:
+        raise MtbfError("; ".join(failures))
 
 
-def load_runs(work):
+def first_cells(layouts):
+    return sorted({item["first_cell"] for layout in layouts for item in layout["synchronizers"].values()})
+
+
+def load_runs(work, layouts):
     runs = {}
-    for corner in CORNERS:
-        for direction in DIRECTIONS:
-            path = work / f"points_{corner.name}_{direction}.json"
-            if not path.is_file():
-                raise MtbfError(f"missing {path}: run the simulate step first")
-            runs[(corner.name, direction)] = json.loads(path.read_text())
+    for cell in first_cells(layouts):
+        for corner in CORNERS:
+            for direction in DIRECTIONS:
+                path = work / f"points_{cell}_{corner.name}_{direction}.json"
+                if not path.is_file():
+                    raise MtbfError(f"missing {path}: run the simulate step first")
+                runs[(cell, corner.name, direction)] = json.loads(path.read_text())
     return runs
 
 
@@ -923,7 +1013,8 @@ def main():
                         help="core clock period in ps of the grade of the --design before it")
     parser.add_argument("--uncertainty", type=float, default=CLOCK_UNCERTAINTY,
                         help=f"clock uncertainty in ps taken off every settling time (default {CLOCK_UNCERTAINTY:g})")
-    parser.add_argument("--eco", choices=sorted(ECOS), help="the layouts hold this ECO's synchronizers too")
+    parser.add_argument("--eco", help="the layouts hold this ECO's synchronizers too ("
+                        + (", ".join(sorted(ECOS)) if ECOS else "none defined") + ")")
     parser.add_argument("--record", type=Path, required=True, help="record to write")
     parser.add_argument("--title", default="Synchronizer MTBF", help="title of the record")
     parser.add_argument("--work", type=Path, default=Path("build/mtbf"), help="work folder")
@@ -936,6 +1027,10 @@ def main():
         parser.error("periods must be positive and differ between layouts")
     if args.uncertainty < 0:
         parser.error("--uncertainty must not be negative")
+    if args.eco is not None and args.eco not in ECOS:
+        known = ", ".join(sorted(ECOS)) if ECOS else "none, every synchronizer is in the base design"
+        print(f"mtbf: FAIL: no ECO {args.eco} adds synchronizers (ECOs: {known})", file=sys.stderr)
+        return 1
     work = args.work
     work.mkdir(parents=True, exist_ok=True)
     layouts = [{"design": design, "period": period, "grade": grade_name(period),
@@ -969,13 +1064,13 @@ def main():
         if args.step in ("all", "simulate"):
             step_simulate(work, layouts, args.jobs)
         if args.step in ("all", "report"):
-            runs = load_runs(work)
+            runs = load_runs(work, layouts)
             fits = {key: fit_resolution(run["points"], run["setup_point"], run["nominal"])
                     for key, run in runs.items()}
             table, block = write_record(args.record, work, args.title, args.eco, layouts, args.uncertainty, runs,
                                         fits, refusal_case())
-            for (corner, direction), fit in sorted(fits.items()):
-                print(f"mtbf: {corner} {direction}: tau {fit['tau'] * 1e12:.2f} ps, T0 {fit['t0'] * 1e12:.3f} ps")
+            for (cell, corner, direction), fit in sorted(fits.items()):
+                print(f"mtbf: {cell} {corner} {direction}: tau {fit['tau'] * 1e12:.2f} ps, T0 {fit['t0'] * 1e12:.3f} ps")
             for layout in layouts:
                 print(f"mtbf: {layout['grade']}: block MTBF "
                       + ", ".join(f"{corner.name} {years(block[(layout['grade'], corner.name)])} years"

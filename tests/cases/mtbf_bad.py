@@ -79,48 +79,86 @@ def table_lines(eco, period=1250.0):
     return lines
 
 
+def read_tables(good, bad):
+    failed = 0
+    table = SCRATCH / "paths.txt"
+    for name, given, eco, period in good:
+        table.write_text("\n".join(given) + "\n")
+        try:
+            _, found = mtbf.read_paths(table, eco, period)
+        except mtbf.MtbfError as error:
+            print(f"FAIL      {name} refused: {error}")
+            failed = 1
+        else:
+            print(f"accepted  {name}: {len(found)} synchronizers")
+    for name, given, eco, period in bad:
+        table.write_text("\n".join(given) + "\n")
+        try:
+            mtbf.read_paths(table, eco, period)
+        except mtbf.MtbfError as error:
+            print(f"refused   {name}: {error}")
+        else:
+            print(f"FAIL      {name}: accepted")
+            failed = 1
+    return failed
+
+
 lines = table_lines(None)
-eco_lines = table_lines("eco1", 1000.0)
+fast_lines = table_lines(None, 1000.0)
 good_tables = [
     ("complete table of the base design", lines, None, 1250.0),
-    ("complete table of ECO 1 at 1 GHz", eco_lines, "eco1", 1000.0),
+    ("complete table of the base design at 1 GHz", fast_lines, None, 1000.0),
 ]
 bad_tables = [
     ("a synchronizer missing", [line for line in lines if "u_ring_reset_sync" not in line], None, 1250.0),
+    ("a tail fault synchronizer missing", [line for line in fast_lines if "u_fault_seen_sync" not in line], None,
+     1000.0),
+    ("a synchronizer without a change rate", [line.replace("u_registers.u_load_request_sync",
+                                                           "u_registers.u_unlisted_sync") for line in lines],
+     None, 1250.0),
     ("a path line cut short", lines[:3] + [" ".join(lines[3].split()[:-1])] + lines[4:], None, 1250.0),
     ("a synchronizer fed by another signal", [line.replace("port copy_request", "port ring_in_valid")
                                               for line in lines], None, 1250.0),
+    ("a first stage of a cell without a known master latch",
+     [line.replace("path u_ring_reset_sync.reset_n_meta$_DFF_P_ u_ring_reset_sync.q ss clk DFFHQNx1_ASAP7_75t_L",
+                   "path u_ring_reset_sync.reset_n_meta$_DFF_P_ u_ring_reset_sync.q ss clk DFFHQNx3_ASAP7_75t_L")
+      for line in lines], None, 1250.0),
     ("a synchronizer without its SS path", [line for line in lines
                                             if not line.startswith("path u_registers.u_load_request_sync.meta$_DFF_P_"
                                                                    " u_registers.u_load_request_sync.q ss")],
      None, 1250.0),
-    ("an ECO 1 synchronizer missing", [line for line in eco_lines if "u_fault_seen_sync" not in line], "eco1",
-     1000.0),
-    ("an ECO 1 synchronizer in a base layout", eco_lines, None, 1000.0),
     ("a 1 GHz layout timed at 1250 ps", lines, None, 1000.0),
     ("a settling time below zero", [line.rsplit(" ", 1)[0] + " -4.0" if line.startswith("path") else line
                                     for line in lines], None, 1250.0),
 ]
 SCRATCH.mkdir(parents=True, exist_ok=True)
-table = SCRATCH / "paths.txt"
-for name, table_lines_given, eco, period in good_tables:
-    table.write_text("\n".join(table_lines_given) + "\n")
-    try:
-        _, found = mtbf.read_paths(table, eco, period)
-    except mtbf.MtbfError as error:
-        print(f"FAIL      {name} refused: {error}")
-        status = 1
-    else:
-        print(f"accepted  {name}: {len(found)} synchronizers")
-for name, table_lines_given, eco, period in bad_tables:
-    table.write_text("\n".join(table_lines_given) + "\n")
-    try:
-        mtbf.read_paths(table, eco, period)
-    except mtbf.MtbfError as error:
-        print(f"refused   {name}: {error}")
-    else:
-        print(f"FAIL      {name}: accepted")
-        status = 1
+status |= read_tables(good_tables, bad_tables)
+
+# ------------------------------------------------------------------------------
+# Synchronizers of a later ECO
+# ------------------------------------------------------------------------------
+
+# No ECO adds synchronizers at present, so the tables here tag the tail fault
+# clear request as added by a stand-in ECO to keep the ECO checks exercised.
+base_crossings = mtbf.CROSSINGS
+base_ecos = mtbf.ECOS
+added = "u_fault_status.u_clear_request_sync"
+mtbf.CROSSINGS = dict(base_crossings, **{added: base_crossings[added][:3] + ("later",)})
+mtbf.ECOS = {"later": "a later ECO"}
+without_added = [line for line in fast_lines if added not in line]
+good_eco_tables = [
+    ("complete table of a later ECO at 1 GHz", fast_lines, "later", 1000.0),
+]
+bad_eco_tables = [
+    ("an ECO synchronizer missing", without_added, "later", 1000.0),
+    ("an ECO synchronizer in a base layout", fast_lines, None, 1000.0),
+]
+status |= read_tables(good_eco_tables, bad_eco_tables)
+if read_tables([("base table without the ECO synchronizer", without_added, None, 1000.0)], []):
+    status = 1
+mtbf.CROSSINGS = base_crossings
+mtbf.ECOS = base_ecos
+bad_tables += bad_eco_tables
 
 # ------------------------------------------------------------------------------
 # Missing layout, layout tool and simulator
@@ -137,6 +175,7 @@ bad_runs = [
     ("a missing layout tool", ["--step", "paths", "--design", str(design)], {"LAYOUT": str(SCRATCH / "missing_tool")}),
     ("a layout tool that writes no paths", ["--step", "paths", "--design", str(design)], {"LAYOUT": "true"}),
     ("a missing simulator", ["--step", "simulate", "--design", "final.odb"], no_simulator),
+    ("an ECO that adds no synchronizers", ["--step", "report", "--design", "final.odb", "--eco", "eco1"], {}),
 ]
 for name, arguments, environment in bad_runs:
     (work / "period_1250" / "paths.txt").write_text("\n".join(lines) + "\n")
