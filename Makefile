@@ -381,6 +381,16 @@ COMPARE_MODELS   = mkdir -p $(COMPARE_DIR); rm -f $(COMPARE_DIR)/*.txt; status=0
 	    | tee $(COMPARE_DIR)/compare_models.rpt || status=1; \
 	test $$status -eq 0
 
+# The grade's abstract against another, such as that of the release whose
+# floorplan the chip was built on (LEF_REFERENCE=path): pins, outline and
+# blockages must be the same.
+.PHONY: compare-lef
+
+compare-lef:
+	@test -n "$(LEF_REFERENCE)" || { echo "compare-lef: LEF_REFERENCE is not given" >&2; exit 1; }
+	@test -s $(VIEWS_DIR)/$(BLOCK).lef || { echo "compare-lef: missing $(VIEWS_DIR)/$(BLOCK).lef" >&2; exit 1; }
+	python3 scripts/compare_lef.py $(LEF_REFERENCE) $(VIEWS_DIR)/$(BLOCK).lef | tee $(VIEWS_DIR)/compare_lef.rpt
+
 .PHONY: compare-models
 
 compare-models: $(VIEW_LIBS)
@@ -639,6 +649,7 @@ cases:
 	python3 tests/cases/workload_seeds_bad.py || status=1; \
 	python3 tests/cases/mtbf_bad.py || status=1; \
 	VARIANT=$(VARIANT) python3 tests/cases/spare_count_bad.py || status=1; \
+	VARIANT=$(VARIANT) python3 tests/cases/compare_lef_bad.py || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
