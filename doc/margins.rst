@@ -491,3 +491,10 @@ Seed 3 of the 800 MHz grade misses at the routing stage at one output port, 19.0
 the margin, where the extraction moved the register that output ports are timed against and
 the path's skew by 22 ps; that port has 193.9 ps of setup slack, and the miss is listed
 (Run 31: Stage Margins 5).
+
+Revision B was judged again the same way, on three placement seeds of each grade with the
+spare cells and ECO 1's logic in (Run 53: Stage Margins 6, Revision B over Three Seeds). Every
+stage holds on all six layouts. The worst error less the 15 ps allowed is 338.5 ps at
+synthesis, 131.5 at placement, 66.0 at the clock tree and 8.4 at routing, each under the
+margin above, so the margins stay. Routing keeps 1.6 ps in hand (800 MHz, seed 2), and seed
+3 of the 800 MHz grade now passes with 10.8 ps to spare.

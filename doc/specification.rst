@@ -1515,8 +1515,9 @@ The gates set the least number at 25 islands, whose ``buf4`` cells also cover th
 7 port buffers. The grid of section 14.3 gives about 1% of the logic cells, more than that
 least number. The number placed on each grade comes from the floorplan query and is reported by the
 placement stage. The counts of both grades and the distances from the registers to their
-nearest islands are given in the run record of revision B's spare insertion. The spares add
-about 0.2% of the core to the utilization. With them and ECO 1's logic, the routed utilization
+nearest islands are given in Run 51: Spare Cell Islands, Revision B. Both grades place 60
+islands, 780 gates and 180 flops, whose 1,080 cells take 142.6 um2, 0.31% of the core, and 0.3
+to 0.4 points of the routed utilization (Run 51). With them and ECO 1's logic, the routed utilization
 must stay at most 54% at both grades (section 12.4).
 
 14.3 Placement

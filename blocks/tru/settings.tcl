@@ -122,7 +122,7 @@ set macro_clock_buffer   BUFx8_ASAP7_75t_L
 # ------------------------------------------------------------------------------
 
 # Mix of one island by role: 13 gates and 3 flops, and the island's ties
-# (Texture Residency Unit Specification, section on spare cells).
+# (Texture Residency Unit Specification, section 14.1).
 set spare_mix {
   inv1   INVx1_ASAP7_75t_L     1
   inv4   INVx4_ASAP7_75t_L     1
