@@ -97,7 +97,7 @@ FINAL_DB      = $(DESIGN_DIR)/final.odb
 VIEWS_DIR     = $(DESIGN_DIR)/views
 VIEW_CORNERS  = ss tt ff
 VIEW_LIBS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
-VIEWS         = $(VIEW_LIBS) $(addprefix $(VIEWS_DIR)/$(BLOCK),.gds .lef .v .spef _func.sdc _shift.sdc)
+VIEWS         = $(VIEW_LIBS) $(addprefix $(VIEWS_DIR)/$(BLOCK),.gds .lef .v .spef _pin_nets.spef _func.sdc _shift.sdc)
 
 # A stage's stamp holds the sha256 of each input and the command that runs it.
 # The file is replaced only when that content changes, so a stage is redone

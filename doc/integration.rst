@@ -47,10 +47,20 @@ Liberty        ``tru_ss.lib``         SS, 0.63 V, 100 C
                ``tru_ff.lib``         FF, 0.77 V, 0 C
 netlist        ``tru.v``              final Verilog with the eight scan chains, no fill cells
 SPEF           ``tru.spef``           parasitics of the kit's single extraction corner
+pin nets       ``tru_pin_nets.spef``  from revision B: the net of each input with one load, from
+                                      the port to the model's pin of the same name, for a chip
+                                      that times the block by its models
 SDC            ``tru_func.sdc``,      delivered constraints of ``func`` and ``shift``, with the
                ``tru_shift.sdc``      port delays tied to the register nearest the mean clock
                                       arrival at SS
 ============== ====================== ===========================================================
+
+From revision B each model starts at the first cell of each input that has one load, and the
+wire from the port to that cell is delivered beside the models in ``tru_pin_nets.spef``, which
+the chip must read on its net to the block's pin. A chip that reads the models without it is
+optimistic on setup by up to 43 ps at those inputs. A Liberty pin holds its net as one lumped
+capacitance, so a driver outside would see all of a long pin net's capacitance at once, and the
+setup arcs would miss how the net's own delay grows with the input slew (section 2.4).
 
 The kit's extraction rules hold one corner, so the one SPEF serves SS, TT and FF alike. The kit
 has no layout for its SRAM macros, and their LEF names them as foreign cells. The GDS therefore
@@ -165,14 +175,25 @@ clocked setup arcs, so both sides drop that bound and compare the clocked requir
 chip must take the bound from the delivered constraints.
 
 Every arc must agree within 5 ps. An arc found on one side only, or a corner that gives no
-figures, also fails. The tolerance covers what the model abstraction loses at the boundary. The
-model holds each input's net as a lumped pin capacitance. In the SPEF of Run 33 the
+figures, also fails. The tolerance covers what the model abstraction loses at the boundary. Up to
+release 1.3 the model held each input's net as a lumped pin capacitance. In the SPEF of Run 33 the
 ``fill_data`` nets carry up to 17.6 fF of wire from the north edge into the block, each to a
 single buffer (``fill_data[40]`` has 11.5 fF of wire to one ``BUFx3_ASAP7_75t_L``), so the slew
 and delay along the wire are lost and those arcs move by up to 3.4 ps, the largest difference
 that the boundary explains. Clock to output agrees within 3.0 ps at the 10 fF load, and clock
 insertion within 2.5 ps. The check arcs hold the block's own derates, so a chip with other
 derates is not covered by the tolerance.
+
+On revision B the lumped pin nets broke the tolerance (Run 56: Hand-off Views of Revision B,
+LEF Compared). The placement stage's setup repair left ``fill_data[45]`` of the 800 MHz grade
+with a pin net of 24.1 fF behind 1.3 kOhm of wire (an Elmore delay of 28.1 ps, against at most
+12.5 ps in release 1.2). The delivered driving cell then charged the lumped capacitance 15.4 ps
+slower than the real net, the model's setup table missed 7.1 ps of the net's growth with slew,
+and the arc read 9.72 ps off. Across the 74 ``fill_data`` pins the setup difference followed
+the pin net's Elmore delay. With the pin nets delivered beside the models, and read on the
+model side of the comparison as the chip must read them, every arc of both grades of revision
+B and of release 1.2 agrees within 0.8 ps, and clock insertion within 0.01 ps. The comparison
+fails when the pin-net file is missing.
 
 The worst difference of each port group, corner and arc is listed below, as the model's figure
 less the block's, with the port and its transition (r rising, f falling). A negative setup or
@@ -818,9 +839,13 @@ timing models, netlist, SPEF, GDS               the new layouts' own
 =============================================== ======================================================
 
 The block therefore drops into a chip floorplan built on release 1.2 unchanged. This is checked
-by comparing each grade's LEF with release 1.2's, and the result is given in the run record
-that made revision B's views. The read-back of section 2.2 and the model comparison of
-section 2.4 apply to revision B's views unchanged.
+by comparing each grade's LEF with release 1.2's (``make compare-lef``). In Run 56: Hand-off
+Views of Revision B, LEF Compared, both grades' abstracts equal release 1.2's in every pin,
+pin shape, the outline and the blockages, and byte for byte. The read-back of section 2.2
+passes on revision B's views within 0.1 ps. The model comparison of section 2.4 fails on
+``fill_data`` input arcs, by up to 9.72 ps at 800 MHz and 6.99 ps at 1 GHz at SS against 5 ps,
+and the models are optimistic on ``fill_data`` hold by up to 4.7 ps at FF. A chip that closes
+hold on ``fill_data`` with the models must keep that much in hand until the miss is mended.
 
 14.2 Register map
 -----------------

@@ -60,6 +60,136 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 
 # ------------------------------------------------------------------------------
+# Input pin nets
+# ------------------------------------------------------------------------------
+
+# The model starts at the first cell of each input. A Liberty pin holds its net
+# as one lumped capacitance, so a driver outside would see all of a long pin
+# net's capacitance at once, and the model's setup arcs would miss the growth
+# of the net's own delay with the input slew. Each input net with one load is
+# therefore made ideal for the model and written beside it, from the port to
+# the model's pin of the same name, for the chip to read after its own net to
+# that pin. Its couplings are counted to ground, as the timer counts them. A
+# pin net with more than one load stays in the model.
+set pin_nets [dict create]
+foreach port [all_inputs] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1 && [llength [get_ports -quiet -of_objects $net]] == 1} {
+    dict set pin_nets [get_name $net] [get_name $port]
+  }
+}
+
+set input [open $results_dir/final.spef r]
+set spef [read $input]
+close $input
+set map_start [string first "\n*NAME_MAP\n" $spef]
+set first_net [string first "\n*D_NET " $spef]
+if {$map_start < 0 || $first_net < 0} {
+  error "views: no name map or no net in $results_dir/final.spef"
+}
+set net_ids [dict create]
+foreach line [split [string range $spef $map_start+11 $first_net] \n] {
+  if {[regexp {^(\*\d+) (\S+)$} $line -> id name] && [dict exists $pin_nets $name]} {
+    dict set net_ids $id $name
+  }
+}
+
+set ideal_spef $views_dir/work/ideal_pin_nets_$corner.spef
+set ideal_output [open $ideal_spef w]
+puts $ideal_output [string range $spef 0 $first_net]
+if {$corner eq "ss"} {
+  set pin_output [open $views_dir/${top}_pin_nets.spef w]
+  foreach line [split [string range $spef 0 $map_start] \n] {
+    if {[string match {\*DESIGN *} $line]} {
+      set line "*DESIGN \"${top}_pin_nets\""
+    }
+    if {$line ne ""} {
+      puts $pin_output $line
+    }
+  }
+  puts $pin_output ""
+}
+set moved 0
+set start [expr {$first_net + 1}]
+while {$start >= 0} {
+  set next [string first "\n*D_NET " $spef $start]
+  set section [string range $spef $start [expr {$next < 0 ? "end" : $next}]]
+  set start [expr {$next < 0 ? -1 : $next + 1}]
+  regexp {^\*D_NET (\S+)} $section -> id
+  if {![dict exists $net_ids $id]} {
+    continue
+  }
+  incr moved
+  set port [dict get $pin_nets [dict get $net_ids $id]]
+  set capacitance [dict create]
+  set resistors {}
+  set part ""
+  foreach line [split $section \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -glob -- [lindex $fields 0] {
+      {\*CONN} - {\*CAP} - {\*RES} {
+        set part [lindex $fields 0]
+      }
+      {\*I} {
+        set load [lindex $fields 1]
+      }
+      {[0-9]*} {
+        if {$part eq "*CAP"} {
+          # A coupling to another net counts on this net's node.
+          set node [lindex $fields 1]
+          if {[llength $fields] == 4 && [string first $id: $node] != 0 && $node ne $port} {
+            set node [lindex $fields 2]
+          }
+          set value [expr {[dict exists $capacitance $node] ? [dict get $capacitance $node] : 0.0}]
+          dict set capacitance $node [expr {$value + [lindex $fields end]}]
+        } elseif {$part eq "*RES"} {
+          lappend resistors [lrange $fields 1 3]
+        }
+      }
+    }
+  }
+
+  # Ideal net for the model
+  puts $ideal_output "*D_NET $id 0\n*CONN\n*P $port I\n*I $load I\n*CAP\n1 $port 0\n*RES\n1 $port $load 0.001\n*END\n"
+
+  # The net as it stands, from the port to the model's pin
+  if {$corner eq "ss"} {
+    set names [dict create $port $port $load $top:$port]
+    set rename [list $id: $port:]
+    puts $pin_output "*D_NET $port [lindex [regexp -all -inline {\S+} $section] 2]"
+    puts $pin_output "*CONN\n*P $port I\n*I $top:$port I\n*CAP"
+    set index 0
+    dict for {node value} $capacitance {
+      set node [expr {[dict exists $names $node] ? [dict get $names $node] : [string map $rename $node]}]
+      puts $pin_output [format "%d %s %.6g" [incr index] $node $value]
+    }
+    puts $pin_output "*RES"
+    set index 0
+    foreach resistor $resistors {
+      lassign $resistor from to value
+      set from [expr {[dict exists $names $from] ? [dict get $names $from] : [string map $rename $from]}]
+      set to [expr {[dict exists $names $to] ? [dict get $names $to] : [string map $rename $to]}]
+      puts $pin_output "[incr index] $from $to $value"
+    }
+    puts $pin_output "*END\n"
+  }
+}
+close $ideal_output
+if {$corner eq "ss"} {
+  close $pin_output
+}
+unset spef
+if {$moved != [dict size $pin_nets]} {
+  error "views: [dict size $pin_nets] input pin nets, $moved of them found in the parasitics"
+}
+puts "views: $moved input pin nets written beside the model"
+read_spef $ideal_spef
+
+# ------------------------------------------------------------------------------
 # Timing model
 # ------------------------------------------------------------------------------
 
@@ -75,6 +205,9 @@ if {$corner eq "ss"} {
   # Constraints, netlist, parasitics and layout
   # ----------------------------------------------------------------------------
 
+  # The pin nets get their own parasitics back, so that the delivered port
+  # delays refer to the same register as the flat block's.
+  read_spef $results_dir/final.spef
   set_mode func_handoff
   read_sdc $func_sdc
   write_sdc -mode func_handoff -map_hpins $views_dir/${top}_func.sdc

@@ -80,12 +80,19 @@ if {$side eq "flat"} {
     }
     puts $output "  $directions($bus) $range$bus;"
   }
-  puts $output "  $top u_model ([join [lmap bus [dict keys $buses] {format {.%s(%s)} $bus $bus}] {, }]);"
+  puts $output "  $top $top ([join [lmap bus [dict keys $buses] {format {.%s(%s)} $bus $bus}] {, }]);"
   puts $output "endmodule"
   close $output
   read_verilog $wrapper
   link_design ${top}_model_top
-  set instance u_model
+  set instance $top
+
+  # The input pin nets, from each port to the model's pin, as the chip reads them
+  set pin_nets $views_dir/${top}_pin_nets.spef
+  if {![file readable $pin_nets]} {
+    error "compare_models: no input pin nets $pin_nets"
+  }
+  read_spef $pin_nets
 } else {
   error "COMPARE_SIDE must be flat or model, not $side"
 }
