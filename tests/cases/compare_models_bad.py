@@ -21,14 +21,14 @@ SHIFT = float(TOLERANCE) + 1.0
 EXPECTED = [f"BEYOND  SS setup req_valid rise", "FAIL  TT: 2 arcs missing in the model, first hold res_ready",
             f"FAIL  FF: missing or empty {SCRATCH}/model_ff.txt"]
 
-for path in [VIEWS / f"{BLOCK}.v", VIEWS / f"{BLOCK}.spef", VIEWS / f"{BLOCK}_func.sdc",
+for path in [VIEWS / f"{BLOCK}.v", VIEWS / f"{BLOCK}.spef", VIEWS / f"{BLOCK}_pin_nets.spef", VIEWS / f"{BLOCK}_func.sdc",
              VIEWS / f"{BLOCK}_ss.lib", VIEWS / f"{BLOCK}_tt.lib", FLAT / "flat_ss.txt", FLAT / "flat_tt.txt", FLAT / "flat_ff.txt"]:
     if not path.is_file():
         sys.exit(f"compare_models_bad: missing {path} (make compare-models writes the flat figures)")
 if SCRATCH.exists():
     shutil.rmtree(SCRATCH)
 SCRATCH.mkdir(parents=True)
-for name in (f"{BLOCK}.v", f"{BLOCK}.spef", f"{BLOCK}_func.sdc"):
+for name in (f"{BLOCK}.v", f"{BLOCK}.spef", f"{BLOCK}_pin_nets.spef", f"{BLOCK}_func.sdc"):
     (SCRATCH / name).symlink_to((VIEWS / name).resolve())
 for corner in ("ss", "tt", "ff"):
     shutil.copy(FLAT / f"flat_{corner}.txt", SCRATCH / f"flat_{corner}.txt")
