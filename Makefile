@@ -464,7 +464,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 # An ECO's layout is made by its script, not by the flow's stages, so the stage
 # margins are not judged on it.
-SIGNOFF_CHECKS = reset-x check-routed rc-correlation $(if $(ECO),,stage-margins) clock-report
+SIGNOFF_CHECKS = reset-x check-routed rc-correlation $(if $(ECO),,stage-margins) clock-report scan-enable
 
 signoff: $(FINAL_DB)
 	status=0; \
@@ -530,6 +530,21 @@ rc-correlation:
 	test $$status -le 1 || { cat $(CHECK_DIR)/rc_correlation/layout_extraction.rpt; exit 1; }
 	python3 scripts/rc_correlation.py --def $(FINAL_DEF) --estimated $(CHECK_DIR)/rc_correlation/estimated.spef \
 	    --extracted $(RC_REFERENCE) --newer-than $(FINAL_DEF) | tee $(CHECK_DIR)/rc_correlation/rc_correlation.rpt
+
+# The scan enable tree's worst slew at SS on sign-off's own extraction, with
+# the case analysis that holds the enable constant lifted, against the
+# target of 225 ps (Texture Residency Unit Specification, section 7.4)
+SCAN_ENABLE_LIMIT ?= 225
+
+.PHONY: scan-enable
+
+scan-enable:
+	@test -s $(FINAL_DB) || { echo "scan-enable: missing $(FINAL_DB)" >&2; exit 1; }
+	@test -s $(RC_REFERENCE) || { echo "scan-enable: missing sign-off parasitics $(RC_REFERENCE)" >&2; exit 1; }
+	@mkdir -p $(CHECK_DIR)/scan_enable
+	SCAN_INPUT=$(FINAL_DB) SCAN_SPEF=$(RC_REFERENCE) SCAN_LIMIT=$(SCAN_ENABLE_LIMIT) \
+	    SCAN_OUT=$(CHECK_DIR)/scan_enable/scan_enable.rpt $(LAYOUT) scripts/scan_enable_slew.tcl \
+	    2>&1 | tee $(CHECK_DIR)/scan_enable/scan_enable.log
 
 # Hold buffers of the final netlist by the pins they end on: all of them, those
 # that the clock tree stage added (its hold repair on the routed clock nets,
@@ -650,6 +665,9 @@ cases:
 	python3 tests/cases/mtbf_bad.py || status=1; \
 	VARIANT=$(VARIANT) python3 tests/cases/spare_count_bad.py || status=1; \
 	VARIANT=$(VARIANT) python3 tests/cases/compare_lef_bad.py || status=1; \
+	if $(MAKE) --no-print-directory scan-enable SCAN_ENABLE_LIMIT=100 CHECK_DIR=$(BUILD)/cases/scan_enable; then \
+	    echo "FAIL  scan_enable_bad: the check passed a 100 ps limit"; status=1; \
+	else echo "PASS  scan_enable_bad: the check fails a 100 ps limit"; fi; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -21,7 +21,9 @@ grade. Findings R35, R41 and R42 come from a reading of release 1.2 without a fl
 to R40 from a reading of the plan of ECO 1 (specification section 13) against the interface,
 the specification and the ring, configuration and counter RTL, which found no fault in the reset
 cases, a fault at the clear's own edge, the crossing bounds at 1.0 ns, the load on ``res_ready``
-or the area.
+or the area. Findings R43 and R44 come from a reading of release 1.3 without a flow run, and R45 to
+R51 from a reading of the plan of revision B (specification sections 12 to 14) against the
+flow's scan, clock tree and check scripts, the equivalence job and the design descriptions.
 
 .. list-table::
    :header-rows: 1
@@ -534,9 +536,11 @@ or the area.
        inside the limit. A partition with a larger scan enable tree would inherit an unrepaired
        slew.
      - minor
-     - Open for the next revision of the base flow, which is frozen for ECO 1: repair transition
-       on the scan enable in a session without the case analysis.
-     - Sign-off's electrical check on the next base revision. Not run yet.
+     - Revision B: the finish stage times the tree on its extracted parasitics with the case
+       analysis lifted and repairs it in its repair round where it misses 220 ps (R47).
+     - Closed. Run 52: 136.6 ps at 800 MHz and 203.6 ps at 1 GHz by the finish stage, and the
+       round shown at a lowered target. Sign-off's electrical checks of Runs 54 and 55 found no
+       pin over its limit and a worst slew of any pin of 0.2120 ns at 800 MHz and 0.2327 ns at 1 GHz; the project's check on sign-off's own SS extraction read the scan enable at 136.6 and 203.6 ps.
    * - R42
      - The 1 GHz synchronizer MTBF reused the 800 MHz layout's synchronizer delays and left out
        the 35 ps of clock uncertainty, which would divide it by about 16.
@@ -544,3 +548,89 @@ or the area.
      - The MTBF is restated for each grade from its own ECO layout, with the uncertainty and
        with ECO 1's synchronizers (specification section 13.5).
      - The MTBF script on each ECO layout.
+   * - R43
+     - The ECO stage's keep-clear obstructions lie off the routing grid on some layers, so three
+       of the eight listed scan enable nets are flagged in every pass and their neighbours are
+       rerouted with nothing on their track. The reroute counts sit near the goals (375 of 450,
+       584 of 600).
+     - minor
+     - Open for the stage of the next ECO: place the obstructions on each layer's track grid,
+       found by query.
+     - The next ECO's report of flagged nets. Not run: revision B has no ECO.
+   * - R44
+     - The ECO configurations' frozen exceptions name the removed start cells by generated
+       instance names typed into the configuration, which hold only for a byte-identical
+       rebuild.
+     - minor
+     - Open for the next ECO: its exception list is written by a script from the ECO's summary
+       report and committed with its generator.
+     - The next ECO's frozen check. Not run: ECO 1's configurations left the main line.
+   * - R45
+     - Spare flops with tied clock pins stop the scan stitching, fail the placed design's
+       unclocked-register check and both scan items of the floorplan check, and are refused by
+       the flow's equivalence run as unread registers.
+     - serious
+     - A spare flop's clock pin is on its domain's clock net before the tree, which puts it on a
+       leaf net. Spare scan flops join the chains of their domain with the data input tied, and
+       the spare plain flop stays off them by its name. The equivalence checker's own handling
+       of unread registers refused this design (it needs every register to have a reset), so the
+       equivalence job leaves the spares out of its netlist copy and ties the spare scan flops'
+       scan outputs low.
+     - Run 51: the floorplan check, the placed design's checks in both modes and the equivalence
+       run pass with the spares in. Runs 54 and 55: the scan shift through all eight chains of
+       the final netlist passes at both grades, and the early sign-off run on the placed layout
+       passes.
+   * - R46
+     - The clock tree stage's sweep of unloaded buffers destroys every buffer whose output
+       reaches nothing, so every island would lose its buffers.
+     - serious
+     - Every sweep of the flow (the unloaded-buffer sweep, the chain's tie sweep and the
+       functional ECO's dead-cell sweep) skips marked instances and ``spare_*`` names. The
+       finish stage counts the spares by cell and island and fails on a shortfall.
+     - Run 51: 60 islands complete at both grades. ``tests/cases/spare_count_bad.py``: the
+       count fails on a layout with one spare removed.
+   * - R47
+     - Both modes hold the scan enable constant, so timing it in either mode shows nothing, and
+       a repair on estimated parasitics lands short. The 225 ps target cannot be shown by the
+       plan's method.
+     - serious
+     - The finish stage times the tree on its extracted parasitics with the case analysis
+       lifted, and a miss of 220 ps starts its repair round, which repairs the tree alone for
+       slew and capacitance and finishes again.
+     - Run 52: 136.6 ps at 800 MHz and 203.6 ps at 1 GHz, so the round did not start; with the
+       target lowered to 120 ps it repaired the tree to 119.7 ps. Runs 54 and 55: sign-off's
+       worst slew of any pin is 0.2120 ns at 800 MHz and 0.2327 ns at 1 GHz; the project's check on sign-off's own SS extraction read the scan enable at 136.6 and 203.6 ps, so the scan enable is within 225 ps at both grades.
+   * - R48
+     - ECO 1's six directed runs are chosen only by ECO 1's own design descriptions, so once the
+       ECO configurations leave, the base bench, gate-level simulation, coverage and mutants
+       never exercise them.
+     - serious
+     - Both grades' design descriptions run ``+test=latency +tail_fault``, and the bench uses
+       the patched model.
+     - Runs 54 and 55: sign-off's bench check lists ``test=latency,tail_fault`` at both
+       grades, and its log holds the six fault runs; mutants caught 29 of 30 and coverage
+       reached every line and branch at 800 MHz.
+   * - R49
+     - The islands held no plain flop for a synchronizer stage and no hold cell, the pool was
+       sized from the 800 MHz ECO, and a spare clock gate would change the clock tree.
+     - minor
+     - One plain flop and one hold delay cell in each island, the pool sized from the 1 GHz
+       ECO, and no spare clock gates (specification section 14).
+     - Run 51: the spare count against the mix, 780 gates, 180 flops and 60 plain flops against
+       the least pool of 315, 30 and 18.
+   * - R50
+     - Locking the patched RTL without the ECO limits leaves release 1.3 buildable but not
+       signable against the new lock, and the RC pending rows of release 1.2 would carry old
+       figures into release 2.0.
+     - minor
+     - The README says both. The RC rows are restated from revision B's layouts, and the ECO
+       rows left with their configurations.
+     - Sign-off's lock check of both grades (3 of 3 items at commit 7b2729b and in Runs 54 and
+       55); the pending list holds only the RC rows of both grades, restated from Runs 54 and 55.
+   * - R51
+     - The functional ECO stage inserts cells and removes fill, which a frozen check of the base
+       layers fails, and marked spare gates cannot be rewired.
+     - minor
+     - Open for the next ECO: a metal-only ECO stage of its own, which lifts the spares' marks
+       before it rewires them.
+     - That ECO's frozen check of the base layers. Not run: there is no metal-only ECO yet.

@@ -57,17 +57,17 @@ as spares on this design (``candidate-lacks-reset`` on 12,250 of 13,947 storage 
 ``resets: all``), so the equivalence job leaves the spares out of its netlist copy and ties the
 spare scan flops' scan outputs low in their place (``tools/README.rst``).
 
-=================================  =============================================================
-Check on the 800 MHz placed layout Result
-=================================  =============================================================
-floorplan check                    PASS, 13 of 13, scan flops 13,634 with none left plain,
-                                   chains of 1,868 (seven) and 558 flops
-placed design, func and shift      PASS in both modes
-cells                              PASS, 65,296 logic cells, SLVT 0.5%
-equivalence of the placed netlist  EQUIVALENT (exit 0), 1,080 spare cells left out of the copy
-spare count at finish              PASS at both grades, 60 islands complete
-spare count, one spare removed     FAIL as expected (``tests/cases/spare_count_bad.py``)
-=================================  =============================================================
+====================================  =============================================================
+Check on the 800 MHz placed layout    Result
+====================================  =============================================================
+floorplan check                       PASS, 13 of 13, scan flops 13,634 with none left plain,
+                                      chains of 1,868 (seven) and 558 flops
+placed design, func and shift         PASS in both modes
+cells                                 PASS, 65,296 logic cells, SLVT 0.5%
+equivalence of the placed netlist     EQUIVALENT (exit 0), 1,080 spare cells left out of the copy
+spare count at finish                 PASS at both grades, 60 islands complete
+spare count, one spare removed        FAIL as expected (``tests/cases/spare_count_bad.py``)
+====================================  =============================================================
 
 4 Cost
 ======

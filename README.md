@@ -6,164 +6,197 @@ detail to the minimum resident level of its region, turns the tap into a 64 KB t
 key, and translates the four keys through an eight-bank page-table cache. Taps whose
 tile is not resident are reissued one level coarser until the packed mip tail;
 misses wait in a 16-entry queue for the MMU; a 64-slot replay buffer returns the
-results in order. The block is hardened flat as `tru` on ASAP7 in two speed grades
-from one RTL and one outline: the default grade at 800 MHz and a 1 GHz grade
-(`tru-1000`), each with about 69,500 placed cells and 23 SRAM macros. ECO 1 adds a
-tail fault flag to the register ring (STATUS bit 4, cleared by CONTROL bit 3) as an
-ECO on the released layouts of both grades (`tru-eco1`, `tru-1000-eco1`).
+results in order. A tail fault flag on the register ring (STATUS bit 4, cleared by
+CONTROL bit 3) reports results that found the packed tail nonresident. The block is
+hardened flat as `tru` on ASAP7 in two speed grades from one RTL and one outline: the
+default grade at 800 MHz and a 1 GHz grade (`tru-1000`), each with about 69,600
+placed cells, 23 SRAM macros and 60 islands of spare cells for metal-only changes.
+This is revision B, released as release 2.0.
 
 ![Floorplan of the routed 800 MHz block](doc/layout.png)
 
-The picture is the floorplan of the routed 800 MHz block of Run 33 (commit 05e7612) on
-the frozen 264.06 x 176.04 um outline: bank units along the north and south edges,
-the region block at the west, the replay macros at the east, the miss and fill logic
-in the north gap, and the monitor keep-out north of the hub, crossed only on M5 and
-above. `doc/layout_1000.png` is the 1 GHz grade's, from Run 32, on the same
-floorplan. `make picture` (with `GRADE=1000` for the faster grade) draws it from the
-final DEF with the macro and pin groups of `blocks/tru/picture.toml`, and leaves out
-the signal routing and the supply grid.
+The picture is the floorplan of the routed 800 MHz block of revision B (Run 54,
+commit 33df336, the same layout as Run 51) on the frozen 264.06 x 176.04 um outline:
+bank units along the north and south edges, the region block at the west, the replay
+macros at the east, the miss and fill logic in the north gap, the monitor keep-out
+north of the hub, crossed only on M5 and above, and the spare islands in yellow.
+`doc/layout_1000.png` is the 1 GHz grade's, from Run 55 on the same floorplan. `make
+picture` (with `GRADE=1000` for the faster grade) draws it from the final DEF with
+the macro, island and pin groups of `blocks/tru/picture.toml`, and leaves out the
+signal routing and the supply grid.
 
 ## Status
 
-Both grades and ECO 1 on each are **signed off** as release 1.3, commit 15f735d
-(tag `release-1.3`): from clean checkouts of that commit, `make signoff` with
-`SIGNOFF_FLAGS=--release` printed SIGNOFF PASS for all four configurations, `tru-1000`
-(Run 46), `tru` (Run 47), `tru-1000-eco1` (Run 48) and `tru-eco1` (Run 49), each
-rebuilding its record run's layout byte for byte (`runs/release_1_3.rst`). Both ECO
-runs judged the frozen check against their grade's released layout and passed it,
-and proved the ECO's final netlist equal to the patched RTL. Make rebuilds both
-start layouts byte for byte from release 1.2's RTL and scripts, which ECO 1 leaves
-unchanged, so the grades' figures are those of release 1.2 (commit dcb520d, tag
-`release-1.2`, Runs 34 and 35).
+Revision B of both grades is built and has passed its record runs: from a clean
+checkout of commit 33df336, `make signoff SIGNOFF_FLAGS=--record` printed `SIGNOFF
+PASS tru: 28 passed` (Run 54) and `SIGNOFF PASS tru-1000: 28 passed` (Run 55), with
+`runs/signoff.csv` renewed from them. Release 2.0 is their release; its runs with
+`--release` are recorded in the section Release 2.0 below once made. Release 1.3
+(commit 15f735d) stays signed off from its own commit.
 
-The record runs behind the release are Runs 40 and 41 for the grades (commit
-9846b6c) and Runs 44 and 45 for the ECOs (commit 63a2cac), whose layouts keep the
-ECO's wires off the scan enable nets that set the worst slew (Run 42); that met the
-ECO's scan enable target that Runs 36 and 37 had missed.
+Closed with revision B:
+
+- ECO 1 is in the RTL, testbench and model (its patches applied exactly); the lock
+  holds them, and sign-off's lock check passes for both grades. Both grades run the
+  six fault runs after the latency run, which sign-off's bench, gate-level
+  simulation, coverage and mutants checks exercise at both grades (design review
+  R48).
+- Spare cells: 60 islands of 13 gates, 3 flops and 2 ties on each grade (780 gates,
+  180 flops, 60 plain flops against a least pool of 315, 30 and 18), every register
+  within 21.3 um (800 MHz) and 23.3 um (1 GHz) of an island; the finish stage counts
+  them and fails on a shortfall (Run 51, R45, R46, R49).
+- Scan enable: the finish stage times the tree on its extracted parasitics with the
+  case analysis lifted and repairs it where it misses 220 ps (Run 52). On sign-off's
+  own SS extraction the tree's worst slew is 136.6 ps at 800 MHz and 203.6 ps at
+  1 GHz (`make scan-enable`, which `make signoff` runs), within the 225 ps target,
+  and sign-off's electrical check finds no pin over its limit (R41, R47).
+- Stage margins hold on three seeds of each grade, seed 3 of the 800 MHz grade
+  included, and on each grade's record run (Run 53).
+- Both grades' abstracts equal release 1.2's: pins, outline and blockages, so the
+  block drops into a floorplan built on release 1.2 (`make compare-lef`).
+- Views: the timing models had read `fill_data` input arcs up to 9.72 ps (800 MHz)
+  and 6.99 ps (1 GHz) off the flat block, against 5 ps, because a long pin net is
+  lumped into the model's pin. Two layout changes did not mend it; the views now
+  deliver each single-load input's pin net beside the models (`tru_pin_nets.spef`,
+  which the chip must read), and every arc agrees within 0.8 ps (Run 56).
 
 Open, each in `signoff/pending` with its figures where it is a check of `make
 signoff`:
 
-- RC correlation (both grades): 55.3, 65.5, 63.4, 48.5, 56.2 and 54.3% (800 MHz, Run 33) and 54.4, 68.3, 63.3,
-  49.3, 53.6 and 53.5% (1 GHz, Run 32) of nets over 20 um on M2 to M7 come within
-  10% of sign-off's extraction, against 90%. The spread of single nets'
-  capacitance per length sets the limit; per-layer values fitted to the block
-  would reach at most 43%.
-- Stage margins on seeds: they hold on the final run of each grade and on five of
-  six seed layouts (Run 31). Seed 3 of the 800 MHz grade misses at the routing stage
-  at one output port, 19.0 ps optimistic net of its margin against a 15 ps limit,
-  where the extraction moved the register that output ports are timed against.
-- RC correlation of both ECO layouts, with the start's estimate: 48.6 to 65.6%
-  (Run 44) and 49.4 to 68.0% (Run 45).
-- The flow's design repair does not time the constant scan enable, so its tree is
-  sized by the leaf-drive rule alone (design review R41, for the next base flow).
-- Mutants 5 and 100 survive (29 of 30 caught, 19 of 20 in control logic). Mutant
-  100 is proved equal at the key stage's ports by a unit proof (`make
-  mutant-proofs`); mutant 5 is not proved harmless, and that target exits with it.
+- RC correlation (both grades): 50.6, 66.5, 60.2, 44.9, 58.4 and 51.9% (800 MHz,
+  Run 54) and 51.8, 64.1, 57.7, 46.2, 51.0 and 52.4% (1 GHz, Run 55) of nets over 20 um on M2 to M7 come within 10%
+  of sign-off's extraction, against 90%. The spread of single nets' capacitance per
+  length sets the limit; per-layer values fitted to the block would reach at most
+  43%.
+- Mutants 5 and 100 survive (29 of 30 caught, 19 of 20 in control logic). Mutant 100
+  is proved equal at the key stage's ports. Mutant 5 now has a decided proof at a
+  unit that holds classify, the slot table and the replay buffer's macros, which
+  differs in a lane field that the unit's output carries without its valid lane; it
+  is not proved harmless, and `make mutant-proofs` exits with both proofs of it.
+- Release 1.3 builds its ECO configurations from its own commit, but its lock check
+  fails against the lock of revision B, which holds the patched RTL and no ECO
+  limits, so it cannot be signed off again from the main line (R50).
+- For the next ECO: keep-clear obstructions on the track grid (R43), an exception
+  list written by script (R44), and a metal-only ECO stage that lifts the spares'
+  marks (R51).
 
 Also noted:
 
-- The 800 MHz grade's setup slack at SS is +163.5 ps against +178.2 ps in release
-  1.1, and its hold at FF +3.6 ps against +9.7 ps: the flow now repairs hold once,
-  on routed clock wires, with 2,724 hold buffers where release 1.1 had 3,496, and
-  repairs setup on those clock wires too. Its utilization (53.3%) and cell area
-  are below release 1.1's.
-- The scan enable is constant in both modes, so the flow does not time its tree;
-  the routing stage gives its buffers at least the leaf cell's drive. The worst
-  sign-off slew of the 800 MHz grade, 0.2494 ns at a clock gate's scan enable, is
-  0.6 ps inside the limit.
-- The synchronizer MTBF is restated from each grade's own ECO 1 layout, with the
-  35 ps of clock uncertainty and the ECO's three new synchronizers: 2.4e23 years at
-  800 MHz and 1.0e15 years at 1 GHz at SS (Run 43, on the layouts that keep the
-  scan enable clear; Run 38 gave 9.0e14 at 1 GHz before). Release 1.2 stated 1.7e25 and
-  7.5e16 years (Run 30), from the 800 MHz layout's delays and without the
-  uncertainty.
-- The plan expected the path from `res_ready` to the replay read address to limit
-  the 1 GHz grade. It closes in the flow (+34.3 ps at SS in Run 32), so the RTL is
-  the same for both grades; the request and fill inputs and the clock gates they
-  enable are the tightest classes (Run 27).
+- The least synchronizer MTBF is 9.4e20 years at 800 MHz and 9.5e12 years at 1 GHz
+  at SS, with the 35 ps uncertainty (Run 50), about three decades below release
+  1.3's (Run 43): placement sized the core reset synchronizer's first stage up to
+  DFFHQNx2 and, at 800 MHz, set it 90 um from its second stage.
+- Run 31's stage-margin miss at seed 3 of the 800 MHz grade was traced: the output
+  ports are timed against the register nearest the mean clock arrival, the signal
+  wires' coupling on the clock nets moved that reference to another branch of the
+  tree, and the path lost 21.5 ps of reconvergence pessimism credit. The flow of
+  revision B has the same mechanism and nothing guards it; its six seeds pass
+  (Run 53, section 5).
+- The equivalence checker's own handling of unread spare flops needs every register
+  to have a reset, which this design does not, so the flow's equivalence job leaves
+  the spares out of its netlist copy (`tools/README.rst`).
 - The SRAM macros' timing and power come from typical views only, the DRC deck
-  judges 98 of the die's 486 windows in each run, and the layout tool's model
-  writer can drop a full adder's CON-to-SN arc (seen on Run 20's views).
+  judges 98 of the die's 486 windows in each run, and the layout tool's model writer
+  can drop a full adder's CON-to-SN arc (seen on Run 20's views).
 
 ## Targets and results
 
-Figures of the 800 MHz grade come from Run 33 and those of the 1 GHz grade from Run
-32, both at commit 05e7612; those of ECO 1 from its record runs with the scan enable
-keep-clear, Runs 44 and 45 (commit 63a2cac); unless the row names another run.
-The release runs of release 1.3, Runs 46 to 49 (commit 15f735d), gave the same
-setup and hold slack, IR drop, power, utilization and cell counts at each of the
-four configurations (`runs/release_1_3.rst`). `runs/README.rst` lists the runs and
-their records.
+The figures of the 800 MHz grade come from Run 54 and those of the 1 GHz grade from
+Run 55, both at commit 33df336, unless the row names another run; sign-off's figures
+are those of its record runs, the flow's those of the same layouts. `runs/README.rst`
+lists the runs and their records.
 
-| Target | Specification | 800 MHz (Run 33) | 1 GHz (Run 32) | ECO 1, 800 MHz (Run 44) | ECO 1, 1 GHz (Run 45) |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +163.5 ps at SS, +308.1 at TT, +379.7 at FF | setup +6.3 ps at SS, +103.0 at TT, +142.6 at FF | +156.9 ps at SS, +306.9 at TT, +378.7 at FF | +5.4 ps at SS, +102.6 at TT, +143.1 at FF |
-| Hold | met at every corner | +3.6 ps at FF, +14.6 at TT, +22.3 at SS | +5.4 ps at FF, +13.9 at TT, +23.4 at SS | +3.5 ps at FF, +15.0 at TT, +18.5 at SS | +6.4 ps at FF, +15.2 at TT, +22.8 at SS |
-| Hit latency | at most 13 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles |
-| Sustained throughput, resident-heavy workload | at least 0.8 quads a cycle | 0.8766 | 0.8766 (bench at 1.0 ns) | 0.8766 | 0.8766 (at 1.0 ns) |
-| Cells | about 50,000 (limit 100,000) | 59,330 logic (sign-off count), 68,752 placed, 60,089 synthesized | 59,482 logic (sign-off count), 69,559 placed, 60,313 synthesized | 59,502 logic, 68,795 placed | 59,485 logic, 69,645 placed |
-| SLVT share | at most 28% | 0.5% (340 cells) | 7.6% (5,278 cells) | 0.5% (344 cells) | 7.6% (5,282 cells) |
-| SRAM macros | 23 | 23 | 23 | 23 | 23 |
-| Outline, pins | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2 | the same | the start's (frozen check) | the start's (frozen check) |
-| Routed utilization | at most 54% | 53.3% | 53.4% | 53.3% | 53.4% |
-| Static IR drop | within 2% per rail | 0.87% VDD, 0.70% VSS | 1.24% VDD, 0.80% VSS | 0.87% VDD, 0.70% VSS | 1.24% VDD, 0.80% VSS |
-| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2494 ns, a clock gate's scan enable | no pin over; worst slew 0.2218 ns | no pin over; worst slew 0.2479 ns, the same pin | no pin over; worst slew 0.2218 ns, the same pin |
-| Scan enable slew (ECO, R39) | no higher than the start's | | | -1.48 ps (0.247884 ns): met | -0.03 ps (0.221755 ns): met |
-| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (72,140 stock markers); 0; LVS passes | none beyond stock (69,972 stock markers); 0; LVS passes | none beyond stock (72,226); 0; passes | none beyond stock (70,130); 0; passes |
-| Power at TT on the workload | recorded | 138.1 mW, 128.0 mW of it in the macros | 154.4 mW, 142.0 mW of it in the macros | 138.2 mW, 128.0 mW in the macros | 154.4 mW, 142.0 mW in the macros |
-| Macro clock offset | at least -20 ps at FF | -13.9 ps at the least | -9.5 ps at the least | -14.0 ps at the least | -9.5 ps at the least |
-| Hold buffers, routing stage's share | at most a tenth | 2,724, 63 from routing (2.3%) | 2,744, 72 from routing (2.6%) | the start's | the start's, and 1 of the ECO |
-| Stage setup margins | within 15 ps of sign-off | every stage holds; worst +5.2 ps (routing) net of margin | every stage holds; worst -0.5 ps (routing) net of margin | not judged (no flow stage) | not judged (no flow stage) |
-| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 48.5 to 65.5%: open | 49.3 to 68.3%: open | 48.6 to 65.6%: open | 49.4 to 68.0%: open |
-| Views read-back and models | read-back within 1 ps; models within 5 ps | within 0.2 ps; arcs within 3.40 ps | within 0.2 ps; arcs within 4.61 ps | within 0.1 ps; arcs within 3.39 ps; LEF equal to the start's | within 0.1 ps; arcs within 4.61 ps; LEF equal to the start's |
-| Synchronizer MTBF at SS | stated | 1.7e25 years (Run 30) | 7.5e16 years (Run 30) | 2.4e23 years with uncertainty (Run 43) | 1.0e15 years with uncertainty (Run 43) |
-| ECO goals: cells added, removed, moved; nets rerouted | derived from the change | | | 72, 29, 0; 375 (goal 450) | 115, 29, 0; 584 (goal 600) |
+| Target | Specification | 800 MHz (Run 54) | 1 GHz (Run 55) |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +183.0 ps at SS, +330.7 at TT, +389.7 at FF | setup +5.7 ps at SS, +95.0 at TT, +145.8 at FF |
+| Hold | met at every corner | +7.3 ps at FF, +13.2 at TT, +15.8 at SS | +5.8 ps at FF, +10.8 at TT, +3.8 at SS |
+| Hit latency | at most 13 cycles | 13 cycles | 13 cycles |
+| Sustained throughput, resident-heavy workload | at least 0.8 quads a cycle | 0.8766 | 0.8766 (bench at 1.0 ns) |
+| Cells | about 50,000 (limit 100,000) | 59,502 logic (sign-off count), 69,566 placed with 1,080 spares, 60,213 synthesized | 59,485 logic (sign-off count), 70,286 placed with 1,080 spares, 60,167 synthesized |
+| SLVT share | at most 28% | 0.4% (297 cells) | 6.7% (4,694 cells) |
+| SRAM macros | 23 | 23 | 23 |
+| Outline, pins | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2; LEF equal to release 1.2's | the same |
+| Routed utilization | at most 54% | 53.4% | 53.6% |
+| Static IR drop | within 2% per rail | 1.15% VDD, 0.70% VSS | 1.05% VDD, 0.80% VSS |
+| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2120 ns, a scan input | no pin over; worst slew 0.2327 ns, a logic pin |
+| Scan enable slew | at most 225 ps at sign-off | 136.6 ps on sign-off's SS extraction (`make scan-enable`) | 203.6 ps on sign-off's SS extraction (`make scan-enable`) |
+| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (72,970 stock markers); 0; LVS passes | none beyond stock (73,159 stock markers); 0; LVS passes |
+| Power at TT on the workload | recorded | 138.1 mW | 154.6 mW |
+| Macro clock offset | at least -20 ps at FF | +0.4 ps at the least | -5.2 ps at the least |
+| Hold buffers, routing stage's share | at most a tenth | 2,823, 27 from routing (1.0%) | 2,555, 63 from routing and 5 from the finish stage's repair round (2.7%) |
+| Spare cells | the planned mix in every island | 60 islands complete, 1,080 cells | 60 islands complete, 1,080 cells |
+| Stage setup margins | within 15 ps of sign-off | every stage holds; worst +6.5 ps (routing) net of margin; seeds 2 and 3 hold (Run 53) | every stage holds; worst -1.7 ps (routing) net of margin; seeds 2 and 3 hold (Run 53) |
+| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 44.9 to 66.5%: open | 46.2 to 64.1%: open |
+| Views read-back and models | read-back within 1 ps; models within 5 ps | read-back within 0.1 ps; arcs within 0.79 ps with the pin nets (9.72 ps without, Run 56) | read-back within 0.1 ps; arcs within 0.62 ps with the pin nets (6.99 ps without) |
+| Synchronizer MTBF at SS | stated | 9.4e20 years with uncertainty (Run 50) | 9.5e12 years with uncertainty (Run 50) |
+
+Revision B against releases 1.2 and 1.3, by class (the 800 MHz grade's Run 54 against
+Run 33, release 1.2's record run, whose layout release 1.3 kept under its ECO; the
+1 GHz grade's Run 55 against Run 32):
+
+| Class | 800 MHz, release 1.2 (Run 33) / 1.3 ECO (Run 44) | 800 MHz, revision B | 1 GHz, release 1.2 (Run 32) / 1.3 ECO (Run 45) | 1 GHz, revision B |
+|---|---|---|---|---|
+| Setup at SS | +163.5 ps / +156.9 (ECO) | +183.0 ps | +6.3 ps / +5.4 (ECO) | +5.7 ps |
+| Hold at FF | +3.6 ps / +3.5 | +7.3 ps | +5.4 ps / +6.4 | +5.8 ps |
+| Routed utilization | 53.3% / 53.3% | 53.4% | 53.4% / 53.4% | 53.6% |
+| Sign-off cells | 59,330 / 59,502 | 59,502 | 59,482 / 59,485 | 59,485 |
+| Worst slew | 0.2494 ns (scan enable) / 0.2479 | 0.2120 ns (scan input) | 0.2218 ns / 0.2218 | 0.2327 ns (logic) |
+| IR drop, VDD | 0.87% / 0.87% | 1.15% | 1.24% / 1.24% | 1.05% |
+| Power at TT | 138.1 mW / 138.2 | 138.1 mW | 154.4 mW / 154.4 | 154.6 mW |
+| Synchronizer MTBF at SS | 1.7e25 years (Run 30, no uncertainty) / 2.4e23 | 9.4e20 years | 7.5e16 (Run 30) / 1.0e15 | 9.5e12 years |
+| RC correlation, worst layer | 48.5% / 48.6% | 44.9% | 49.3% / 49.4% | 46.2% |
+| Models, worst arc | 3.40 ps / 3.39 | 0.79 ps (9.72 without the pin nets) | 4.61 ps / 4.61 | 0.62 ps (6.99 without) |
+
+## Revision B
+
+Revision B is a new base layout of both grades on the frozen outline, pins, macro
+placement, keep-out, layers and grid (Texture Residency Unit Specification, sections
+12 to 14; integration notes, section 14). What changed from release 1.3:
+
+- RTL, testbench and model: release 1.2's with ECO 1's patches applied exactly, so
+  STATUS bit 4 and CONTROL bit 3 are in the base register map of both grades. ECO
+  1's configurations, limits, design descriptions, settings and patches left the main
+  line, and its three synchronizer crossings moved to the grades' common sign-off
+  entries. Both grades' latency run carries `+tail_fault`. The functional ECO stage
+  and its scripts stay for later changes (`make ... ECO=NAME` with patches in
+  `eco/NAME`).
+- Spare cells (`flow/spares.tcl`): islands placed by query after global placement,
+  before the chains, repair and the clock tree; gates and ties marked and tied low,
+  flops on their domain's clock net and the scan flops on the chains; every sweep of
+  the flow skips them; the finish stage's count (`scripts/spare_count.py`) fails on a
+  shortfall; the picture draws the islands.
+- Scan enable: the finish stage times its tree with the case analysis lifted and
+  starts its repair round where the tree misses 220 ps; the round repairs the tree
+  alone for slew and capacitance (Run 52).
+- Checks: `make compare-lef` (the abstract against a reference, such as release 1.2's),
+  the equivalence job with the spares left out, the MTBF script with ECO 1's
+  synchronizers in the base table and each first-stage cell fitted on its own, the
+  mutant proof of a unit that holds the resolve stage and the replay buffer, and bad
+  cases for the spare count and the LEF comparison.
+- Records: Run 50 (MTBF), Run 51 (spare islands), Run 52 (scan enable), Run 53
+  (stage margins on seeds), Runs 54 and 55 (record runs), and review rows R43 to R51.
 
 ## ECO 1
 
-ECO 1 is made the way a released block is changed: the release's RTL, testbench,
-constraints and flow stay as they are, so make rebuilds both start layouts byte
-for byte, and the change is a scripted stage on each grade's routed database.
-`make signoff ECO=eco1` (add `GRADE=1000` for the faster grade) builds the grade's
-released layout, applies the patches of `eco/eco1` (RTL, testbench, model) to a
-copy of `rtl/`, `tb/` and `model/` in `build/eco1`, synthesizes the copy, makes the
-ECO and signs it off with `signoff/tru[-1000]-eco1.toml`:
-
-- `scripts/netlist_patch.py` finds the sinks whose function changed by simulating
-  the start and patched netlists on the same random values (one register, the
-  STATUS read's `ring_out_data[4]`, and ten new flops), and lists the cells to copy
-  from the patched netlist, reusing start nets whose cones match in structure and
-  in their layout values.
-- `flow/functional_eco.tcl` makes the change on the final database: new cells
-  placed near their connections with every start cell locked, clock pins on the
-  nearest leaf net of their clock, the new scan flops in their own domain's chains
-  with a scan enable buffer of their own under an inner node of the tree, a buffer
-  behind each input port that the new logic reads, repair limited to new cells and
-  touched nets, and incremental routing; the finish stage then fills, extracts and
-  writes the views. It is an all-layer ECO, since the block has no spare cells.
-- `flow/scan_enable_worst.tcl` times the start layout on its own extraction and
-  lists the scan enable nets that lead to the sinks within 5 ps of the worst slew;
-  the ECO stage keeps its new and rerouted wires off their tracks with temporary
-  obstructions (`flow/eco_keep_clear.tcl`), and reroutes any neighbour that the
-  router moved onto one, so that the worst scan enable slew does not rise (Run 42).
-- The frozen check holds ports, pins, pin order, outline, placement and the clock
-  tree to the released layout, naming the ten new flops and the 29 removed cells
-  of the old read multiplexer; the ECO's goals bound the cells added and removed
-  and the nets rerouted, with no start cell moved or resized.
-
-The bench of the patched copy (six directed runs, run after the latency run in
-sign-off's twelve) and the reference model follow Texture Residency Unit
-Interface, section 9; the design is in the specification's section 13, and the
-records are `runs/eco1_800.rst`, `runs/eco1_1000.rst`, `runs/mtbf_eco1.rst`, the
-scan enable attempts `runs/eco1_slew_2.rst` and `runs/eco1_slew_3.rst`, the MTBF
-of the final ECO layouts `runs/mtbf_eco1_3.rst` and their record runs
-`runs/eco1_records_1_3.rst`.
+ECO 1 was made on release 1.2's layouts the way a released block is changed, as an
+all-layer ECO by a scripted stage on each grade's routed database, and released as
+release 1.3. Its design is in the specification's section 13 and its records are
+`runs/eco1_800.rst`, `runs/eco1_1000.rst`, `runs/mtbf_eco1.rst`,
+`runs/eco1_slew_2.rst`, `runs/eco1_slew_3.rst`, `runs/mtbf_eco1_3.rst` and
+`runs/eco1_records_1_3.rst`. `scripts/netlist_patch.py` found the changed sinks and
+listed the cells to copy from the patched netlist, `flow/functional_eco.tcl` made
+the change with every start cell locked, and `flow/scan_enable_worst.tcl` with
+`flow/eco_keep_clear.tcl` kept the ECO's wires off the scan enable nets that set the
+worst slew. These scripts stay in the flow for the next functional ECO; a
+metal-only ECO on revision B's spares needs a stage of its own (R51).
 
 ## Release 1.3
 
 Release 1.3 is commit 15f735d (tag `release-1.3`): release 1.2's RTL, testbench,
-constraints and flow for both grades, and ECO 1 on each grade's released layout.
+constraints and flow for both grades, and ECO 1 on each grade's released layout. It
+still builds its four configurations from its own commit, ECO 1's included, but its
+lock check fails against revision B's lock, so it is not signed off again from the
+main line (design review R50).
 `runs/release_1_3.rst` records its four runs, each `make signoff ... SIGNOFF_FLAGS=--release`
 from a clean checkout of that commit, each of which rebuilt its record run's layout
 byte for byte:
@@ -249,10 +282,10 @@ command at twelve jobs.
 | `doc/` | specification, interface, protocol models, design review, stage margins, integration notes, the floorplan pictures |
 | `constraints/` | `func.sdc` and `shift.sdc`, whose core period follows the grade |
 | `flow/` | technology set-up generator and the layout stages, common to every partition and grade |
-| `blocks/tru/` | the unit's own make variables, layout settings, macro and pin placement, floorplan targets, the 1 GHz grade's settings and ECO 1's |
-| `designs/` | the design descriptions of the 1 GHz grade and of each grade's ECO 1 |
-| `eco/` | each ECO's patches to the released RTL, testbench and model |
+| `blocks/tru/` | the unit's own make variables, layout settings (the spare mix and grid among them), macro and pin placement, floorplan targets, picture groups and the 1 GHz grade's settings |
+| `designs/` | the design description of the 1 GHz grade |
 | `scripts/` | the project's own checks, reports and the layout picture |
+| `tests/` | the checks' bad cases, the unit proofs of surviving mutants, the scan and reset runs |
 | `signoff/` | sign-off configurations of both grades, the entries they share, locked limits and the list of open items |
 | `runs/` | the table of runs and the record of each run that decided something |
 | `tools/` | everything that names a particular tool: synthesis script, command lines, options, versions and notes |
@@ -273,21 +306,21 @@ The test command, which CI runs, is:
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` of
 the 800 MHz grade, `lock`, `design` and `bench` of the 1 GHz grade (its bench at
-1.0 ns), `lock`, `design` and `bench` of ECO 1 on its patched copy and `lock` and
-`design` of the 1 GHz grade's ECO 1, the flow from synthesis through placement with its checks (constraints,
+1.0 ns), the flow from synthesis through placement with its checks (constraints,
 cells, supply grid, floorplan and scan targets), the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design, the scan shift
-through every chain and the four-state reset run. A clean checkout of commit
-268c8c8 passed it in 21 min 18 s, beside a second CI run; with a whole sign-off
-run beside it, 8479513 took 28 min 22 s, and the release commit 15f735d 32 min 8 s;
-alone, ee60cb4 (the release 1.3 record) took 23 min 4 s.
+through every chain and the four-state reset run. A clean checkout of the release
+1.3 record commit ee60cb4 passed it in 23 min 4 s alone; revision B's bench runs the
+six fault runs inside the latency run, and its time is given in the section Release
+2.0 once run.
 
-Every target takes `GRADE=1000` for the 1 GHz grade, and `ECO=eco1` for that
-grade's ECO 1. Other targets: `make model`
+Every target takes `GRADE=1000` for the 1 GHz grade, and `ECO=NAME` builds an ECO
+whose patches stand in `eco/NAME` on the grade's released layout (none at revision
+B). Other targets: `make model`
 (Murphi models and the reference model's self-test), `make bench` (every testbench
 run), `make workload-seeds` (the workload on 20 draws), `make finish` (the layout to
 GDS; `PLACE_SEED=n` draws another placement), `make views` (the hand-off views, their
-read-back and `make compare-models`), `make picture`, `make hold-buffers`, `make
+read-back and `make compare-models`), `make compare-lef LEF_REFERENCE=path`, `make picture`, `make hold-buffers`, `make
 path-classes`, `make mutant-proofs` (unit proofs of the surviving mutants), `make
 cases` (each own check on a bad input), and `make signoff` (the flow to GDS, the
 whole sign-off run and the project's own checks; `SIGNOFF_JOBS` sets its jobs). None
