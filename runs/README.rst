@@ -73,6 +73,8 @@ Run    Record                   Commit      Stage     WNS (ps)  TNS     Hold    
 54     revb_records             33df336     signoff   +183.0    0       +7.3      0      0 [32]      24,237 [1]
 55     revb_records             33df336     signoff   +5.7      0       +5.8      0      0 [32]      24,299 [1]
 56     views_revb               9240faa     views                                                    [33]
+57     release_2_0              1cd9376     signoff   +183.0    0       +7.3      0      0 [34]      24,237 [1]
+58     release_2_0              1cd9376     signoff   +5.7      0       +5.8      0      0 [34]      24,299 [1]
 =====  =======================  ==========  ========  ========  ======  ========  =====  ==========  ===========
 
 [1] Standard cells and macros together; the macros are 13,342 um2. Run 5 rebuilt run 4's
@@ -192,3 +194,7 @@ final DEFs equal those of Run 51 byte for byte.
 
 [33] The views of both grades of Run 51 with their read-back and model comparison, and the
 abstracts compared with release 1.2's, rebuilt from commit dcb520d.
+
+[34] The release runs of release 2.0 from a clean checkout of its commit, Run 57 at 800 MHz and
+Run 58 at 1 GHz. Each rebuilt its record run's layout byte for byte; slack and hold are
+sign-off's, and the DRC column counts router markers as in [20].

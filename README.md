@@ -27,12 +27,13 @@ signal routing and the supply grid.
 
 ## Status
 
-Revision B of both grades is built and has passed its record runs: from a clean
-checkout of commit 33df336, `make signoff SIGNOFF_FLAGS=--record` printed `SIGNOFF
-PASS tru: 28 passed` (Run 54) and `SIGNOFF PASS tru-1000: 28 passed` (Run 55), with
-`runs/signoff.csv` renewed from them. Release 2.0 is their release; its runs with
-`--release` are recorded in the section Release 2.0 below once made. Release 1.3
-(commit 15f735d) stays signed off from its own commit.
+Both grades of revision B are **signed off** as release 2.0, commit 1cd9376 (tag
+`release-2.0`): from a clean checkout of that commit, `make signoff` with
+`SIGNOFF_FLAGS=--release` printed SIGNOFF PASS for `tru` (Run 57, 29 checks) and
+`tru-1000` (Run 58, 29 checks), each rebuilding its record run's layout byte for byte
+(`runs/release_2_0.rst`). The record runs behind the release are Runs 54 and 55
+(commit 33df336), which renewed `runs/signoff.csv`. Release 1.3 (commit 15f735d)
+stays signed off from its own commit.
 
 Closed with revision B:
 
@@ -147,6 +148,25 @@ Run 33, release 1.2's record run, whose layout release 1.3 kept under its ECO; t
 | RC correlation, worst layer | 48.5% / 48.6% | 44.9% | 49.3% / 49.4% | 46.2% |
 | Models, worst arc | 3.40 ps / 3.39 | 0.79 ps (9.72 without the pin nets) | 4.61 ps / 4.61 | 0.62 ps (6.99 without) |
 
+## Release 2.0
+
+Release 2.0 is commit 1cd9376 (tag `release-2.0`): revision B of both grades, with
+the figures of its record runs (Runs 54 and 55) in `runs/signoff.csv`.
+`runs/release_2_0.rst` records its two runs, each `make signoff ...
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, each of which rebuilt
+its record run's layout byte for byte (final DEFs f24df232… and f1611522…):
+
+    SIGNOFF PASS tru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tru-1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check passed with three items in each, the record check found every
+figure within its bar, and the project's checks passed but the RC correlation: the
+spare count of both final layouts, the scan enable check on sign-off's own
+extraction (136.6 and 203.6 ps), the scan shift, the reset runs, the routed
+floorplan check, the stage margins and the clock report. `make views` in the same
+checkout passed at both grades, every model arc within 0.8 ps, with both abstracts
+equal to release 1.2's byte for byte. Later commits change only documents.
+
 ## Revision B
 
 Revision B is a new base layout of both grades on the frozen outline, pins, macro
@@ -174,7 +194,8 @@ placement, keep-out, layers and grid (Texture Residency Unit Specification, sect
   mutant proof of a unit that holds the resolve stage and the replay buffer, and bad
   cases for the spare count and the LEF comparison.
 - Records: Run 50 (MTBF), Run 51 (spare islands), Run 52 (scan enable), Run 53
-  (stage margins on seeds), Runs 54 and 55 (record runs), and review rows R43 to R51.
+  (stage margins on seeds), Runs 54 and 55 (record runs), Run 56 (views), Runs 57 and
+  58 (release runs), and review rows R43 to R51.
 
 ## ECO 1
 
@@ -310,9 +331,8 @@ the 800 MHz grade, `lock`, `design` and `bench` of the 1 GHz grade (its bench at
 cells, supply grid, floorplan and scan targets), the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed design, the scan shift
 through every chain and the four-state reset run. A clean checkout of the release
-1.3 record commit ee60cb4 passed it in 23 min 4 s alone; revision B's bench runs the
-six fault runs inside the latency run, and its time is given in the section Release
-2.0 once run.
+commit 1cd9376 passed it in 19 min 55 s beside the release's 800 MHz sign-off run;
+alone, the release 1.3 record commit ee60cb4 took 23 min 4 s.
 
 Every target takes `GRADE=1000` for the 1 GHz grade, and `ECO=NAME` builds an ECO
 whose patches stand in `eco/NAME` on the grade's released layout (none at revision
