@@ -20,7 +20,7 @@ module tru_counters (
   input  logic              snapshot_request,
 
   output logic [7:0][31:0]  snapshot,
-  output logic              snapshot_flag
+  output logic              snapshot_acknowledge
 );
 
   localparam int COUNTERS = 8;
@@ -28,7 +28,6 @@ module tru_counters (
   logic [COUNTERS-1:0][2:0]  events;
   logic [COUNTERS-1:0][31:0] count;
   logic                      snapshot_request_sync;
-  logic                      request_seen;
   logic                      capture;
   logic                      snapshot_clock_enable;
   logic                      snapshot_clk;
@@ -75,35 +74,28 @@ module tru_counters (
   // Snapshot capture
   // ---------------------------------------------------------------------------
 
+  // Level handshake. The request synchronizer and the acknowledge run through
+  // rst_n, as the read-back's do, so a core reset neither drops nor repeats
+  // an answer: every request is answered once, also while the core is held in
+  // reset, and the acknowledge falls only after the request has fallen.
   tru_sync u_snapshot_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (snapshot_request),
     .q     (snapshot_request_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_seen <= 1'b0;
-    end else begin
-      request_seen <= snapshot_request_sync;
-    end
+    snapshot_acknowledge <= snapshot_request_sync;
   end
 
-  assign capture = snapshot_request_sync && !request_seen;
+  assign capture = snapshot_request_sync && !snapshot_acknowledge;
 
-  // The ring copies the held words once it sees the flag change
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snapshot_flag <= 1'b0;
-    end else if (capture) begin
-      snapshot_flag <= !snapshot_flag;
-    end
-  end
-
-  // Held words have no reset of their own. They take the cleared counters
-  // while the reset lasts, which it does for at least two edges.
-  assign snapshot_clock_enable = capture || !rst_n;
+  // Held words have no reset of their own. They take all eight counters at
+  // the capture edge, in or out of reset, and hold them while the acknowledge
+  // is high, so the ring always copies the counts of one edge. Outside a
+  // handshake they take the cleared counters while the reset lasts.
+  assign snapshot_clock_enable = capture || (!rst_n && !snapshot_acknowledge);
 
   tru_clock_gate u_snapshot_gate (
     .clk       (clk),

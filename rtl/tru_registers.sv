@@ -75,10 +75,12 @@ module tru_registers (
   logic              reload_acknowledge_sync;
   logic              core_loaded;
 
+  logic              snapshot_write;
+  logic              snapshot_idle;
+  logic              snapshot_pending;
   logic              snapshot_request;
-  logic              snapshot_flag;
-  logic              snapshot_flag_sync;
-  logic              snapshot_flag_seen;
+  logic              snapshot_acknowledge;
+  logic              snapshot_acknowledge_sync;
   logic              count_load;
   logic              count_clock_enable;
   logic              count_clk;
@@ -128,7 +130,7 @@ module tru_registers (
                           fault_seen_sync,
                           config_lost,
                           reload_request,
-                          snapshot_request,
+                          snapshot_request || snapshot_pending,
                           (commit_pending || copy_request) && !reload_request};
     end else if (access_address[6:5] == 2'b01) begin
       access_read_data = count_register[access_address[4:2]][8*access_address[1:0] +: 8];
@@ -291,30 +293,42 @@ module tru_registers (
   // Snapshot
   // ---------------------------------------------------------------------------
 
+  tru_sync u_snapshot_acknowledge_sync (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (snapshot_acknowledge),
+    .q     (snapshot_acknowledge_sync)
+  );
+
+  assign snapshot_write = write_control && access_write_data[1];
+  assign snapshot_idle  = !snapshot_request && !snapshot_acknowledge_sync;
+
+  // Level handshake, as for the tail fault clear. The request rises only
+  // while the previous acknowledge is low, so a SNAPSHOT taken while the last
+  // one's acknowledge is still falling waits as pending. One taken while
+  // STATUS bit 1 is set is ignored.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       snapshot_request <= 1'b0;
-    end else if (count_load) begin
-      snapshot_request <= 1'b0;
-    end else if (write_control && access_write_data[1]) begin
-      snapshot_request <= 1'b1;
+    end else if (snapshot_request) begin
+      snapshot_request <= !snapshot_acknowledge_sync;
+    end else begin
+      snapshot_request <= snapshot_idle && (snapshot_pending || snapshot_write);
     end
   end
 
-  tru_sync u_snapshot_flag_sync (
-    .clk   (ring_clk),
-    .rst_n (1'b1),
-    .d     (snapshot_flag),
-    .q     (snapshot_flag_sync)
-  );
-
-  // Flag changes with no snapshot pending come from a core reset and are
-  // ignored
   always_ff @(posedge ring_clk) begin
-    snapshot_flag_seen <= snapshot_flag_sync;
+    if (!ring_rst_n) begin
+      snapshot_pending <= 1'b0;
+    end else if (snapshot_idle) begin
+      snapshot_pending <= 1'b0;
+    end else if (snapshot_write && !snapshot_request) begin
+      snapshot_pending <= 1'b1;
+    end
   end
 
-  assign count_load = snapshot_request && (snapshot_flag_sync != snapshot_flag_seen);
+  // The held words stay still while the acknowledge is high
+  assign count_load = snapshot_request && snapshot_acknowledge_sync;
 
   assign count_clock_enable = count_load || !ring_rst_n;
 
@@ -397,20 +411,20 @@ module tru_registers (
   );
 
   tru_counters u_counters (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .scan_en             (scan_en),
-    .count_quad          (count_quad),
-    .count_pass          (count_pass),
-    .count_hits          (count_hits),
-    .count_misses        (count_misses),
-    .count_reissues      (count_reissues),
-    .count_replays       (count_replays),
-    .count_conflict_pass (count_conflict_pass),
-    .count_fill          (count_fill),
-    .snapshot_request    (snapshot_request),
-    .snapshot            (snapshot),
-    .snapshot_flag       (snapshot_flag)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .count_quad           (count_quad),
+    .count_pass           (count_pass),
+    .count_hits           (count_hits),
+    .count_misses         (count_misses),
+    .count_reissues       (count_reissues),
+    .count_replays        (count_replays),
+    .count_conflict_pass  (count_conflict_pass),
+    .count_fill           (count_fill),
+    .snapshot_request     (snapshot_request),
+    .snapshot             (snapshot),
+    .snapshot_acknowledge (snapshot_acknowledge)
   );
 
 endmodule

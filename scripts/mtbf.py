@@ -91,15 +91,15 @@ CROSSINGS = {
     "u_registers.u_config.u_reload_request_sync":
         ("reload_request", HANDSHAKE_RATE, "set by a ring reset, cleared by the read-back", None),
     "u_registers.u_counters.u_snapshot_request_sync":
-        ("snapshot_request", HANDSHAKE_RATE, "set by a control write, cleared at the count load", None),
+        ("snapshot_request", HANDSHAKE_RATE, "request of the snapshot handshake", None),
     "u_registers.u_load_request_sync":
         ("load_request", HANDSHAKE_RATE, "raised by a core reset, dropped at the copy", None),
     "u_registers.u_copy_acknowledge_sync":
         ("copy_acknowledge", HANDSHAKE_RATE, "acknowledge of the copy handshake", None),
     "u_registers.u_reload_acknowledge_sync":
         ("reload_acknowledge", HANDSHAKE_RATE, "follows the synchronized read-back request", None),
-    "u_registers.u_snapshot_flag_sync":
-        ("snapshot_flag", HANDSHAKE_RATE, "toggles once for each snapshot request or core reset", None),
+    "u_registers.u_snapshot_acknowledge_sync":
+        ("snapshot_acknowledge", HANDSHAKE_RATE, "follows the synchronized snapshot request", None),
     "u_core_reset_sync": ("rst_n", RESET_PIN_RATE, "reset pin, assumed", None),
     "u_ring_reset_sync": ("ring_rst_n", RESET_PIN_RATE, "reset pin, assumed", None),
     "u_fault_status.u_clear_request_sync":

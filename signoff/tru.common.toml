@@ -45,7 +45,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 scheme = "synchroniser"
 from   = ["u_registers.copy_request", "u_registers.reload_request", "u_registers.snapshot_request",
           "u_registers.u_config.copy_acknowledge", "u_registers.u_config.load_request",
-          "u_registers.u_config.reload_acknowledge", "u_registers.u_counters.snapshot_flag"]
+          "u_registers.u_config.reload_acknowledge", "u_registers.u_counters.snapshot_acknowledge"]
 reason = "request and acknowledge levels between clk and ring_clk, each through a two-flop synchronizer"
 
 # The tail fault flag crosses to the ring as a level, and its clear is a level
@@ -92,7 +92,7 @@ reason = "core's loaded flag, taken with the read-back; it changes only at a cop
 scheme = "qualified"
 from   = ["u_registers.u_counters.snapshot"]
 to     = ["u_registers.count_register"]
-reason = "counter snapshot held in clk until the ring has taken it on the synchronized toggle"
+reason = "counter snapshot taken at one clk edge and held while its acknowledge is high, also through a core reset; the ring copies it when the synchronized acknowledge meets its request"
 
 # ------------------------------------------------------------------------------
 # Reserved port bits
