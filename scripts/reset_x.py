@@ -105,7 +105,8 @@ def main():
         output = re.fullmatch(r"RESETX OUTPUT (\w+) control ([01]) unknown (\d+) last_unknown (-?\d+) "
                               r"high_in_reset (\d+)", line)
         phase = re.fullmatch(r"RESETX PHASES((?: \w+ \d+)+)", line)
-        ready = re.fullmatch(r"RESETX READY release (-?\d+) core_release (-?\d+)", line)
+        ready = re.fullmatch(r"RESETX READY release (-?\d+) core_release (-?\d+) core_first (-?\d+) "
+                             r"ring_last (-?\d+)", line)
         if output:
             rows[output.group(1)] = [int(value) for value in output.groups()[1:]]
         elif phase:
@@ -123,7 +124,8 @@ def main():
         faults.append(f"simulator exit {result.returncode}")
     if set(rows) != set(OUTPUTS):
         faults.append(f"bench reported outputs {sorted(rows)}, expected {sorted(OUTPUTS)}")
-    for name in ("reset", "release", "core_reset", "core_release", "ring_reset", "ring_release", "end"):
+    for name in ("reset", "release", "core_reset", "core_release", "ring_reset", "ring_release", "both_reset",
+                 "core_first", "ring_last", "end"):
         if name not in phases:
             faults.append(f"bench did not report the cycle of {name}")
 
@@ -131,13 +133,14 @@ def main():
     # outputs falling at once has nothing to see.
     if ready_after is None:
         faults.append("bench did not report the rise of req_ready")
-    elif min(ready_after) < 0:
+    elif min(ready_after[0], ready_after[1], ready_after[3]) < 0:
         faults.append("req_ready did not rise after each release of rst_n")
     if phases:
         print("cycles    " + ", ".join(f"{name} {value}" for name, value in phases.items()))
     if ready_after:
-        print(f"req_ready rose {ready_after[0]} cycles after the release of both resets and "
-              f"{ready_after[1]} after the core reset alone")
+        print(f"req_ready rose {ready_after[0]} cycles after the release of both resets, "
+              f"{ready_after[1]} after the core reset alone, and {ready_after[3]} after ring_rst_n "
+              f"released last, with the core out of reset for its sweep")
     print(f"rule      control outputs known and low from the second edge of their own clock after a reset "
           f"is asserted, and known after; data outputs are counted from edge {KNOWN_AFTER} after the release of "
           f"both but not judged, since their valid qualifies them")

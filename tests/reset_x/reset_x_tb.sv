@@ -66,16 +66,18 @@ module reset_x_tb;
   localparam int CONTROLS = 5;
 
   // phase: 0 before the resets, 1 both resets held, 2 after their release,
-  // 3 rst_n alone held, 4 after it, 5 ring_rst_n alone held, 6 after it
+  // 3 rst_n alone held, 4 after it, 5 ring_rst_n alone held, 6 after it,
+  // 7 both held again, 8 rst_n released first, 9 ring_rst_n released last
   int phase = 0;
   int cycle = 0;
-  int phase_start [7];
+  int phase_start [10];
   int last_unknown [OUTPUTS];
   int unknown_count [OUTPUTS];
   int active_in_reset [OUTPUTS];
   string first_fault;
-  // Cycles from each release of rst_n to the rise of req_ready
-  int ready_after [7] = '{default: -1};
+  // Cycles from each release of rst_n, and from the late release of
+  // ring_rst_n, to the rise of req_ready
+  int ready_after [10] = '{default: -1};
 
   function automatic bit output_unknown(int index);
     case (index)
@@ -117,7 +119,7 @@ module reset_x_tb;
   endfunction
 
   task automatic sample(string clock_name);
-    if ((phase == 2 || phase == 4) && req_ready === 1'b1 && ready_after[phase] < 0)
+    if ((phase == 2 || phase == 4 || phase == 8 || phase == 9) && req_ready === 1'b1 && ready_after[phase] < 0)
       ready_after[phase] = cycle - phase_start[phase];
     for (int index = 0; index < OUTPUTS; index++) begin
       bit unknown;
@@ -136,7 +138,8 @@ module reset_x_tb;
       end
       // The reset of a port's own domain holds its control output low
       if (index < CONTROLS && control_high(index) && reset_acted(index)
-          && (phase == 1 || (phase == 3 && index != 4) || (phase == 5 && index == 4))) begin
+          && (phase == 1 || phase == 7 || (phase == 3 && index != 4)
+              || ((phase == 5 || phase == 8) && index == 4))) begin
         active_in_reset[index]++;
         if (first_fault == "")
           first_fault = $sformatf("%s high in reset at cycle %0d", NAMES[index], cycle);
@@ -244,14 +247,35 @@ module reset_x_tb;
     enter(6);
     repeat (RUN_CYCLES) @(posedge clk);
 
+    // Both resets again, the core released first and the ring after the
+    // reset sweep, so that the load waits for the ring
+    @(posedge ring_clk);
+    #1.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    enter(7);
+    repeat (HOLD_CYCLES) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    enter(8);
+    repeat (RUN_CYCLES) @(posedge clk);
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b1;
+    enter(9);
+    repeat (RUN_CYCLES) @(posedge clk);
+
     // Verdict
     for (int index = 0; index < OUTPUTS; index++) begin
       $display("RESETX OUTPUT %s control %0d unknown %0d last_unknown %0d high_in_reset %0d", NAMES[index],
                index < CONTROLS, unknown_count[index], last_unknown[index], active_in_reset[index]);
     end
-    $display("RESETX PHASES reset %0d release %0d core_reset %0d core_release %0d ring_reset %0d ring_release %0d end %0d",
-             phase_start[1], phase_start[2], phase_start[3], phase_start[4], phase_start[5], phase_start[6], cycle);
-    $display("RESETX READY release %0d core_release %0d", ready_after[2], ready_after[4]);
+    $display("RESETX PHASES reset %0d release %0d core_reset %0d core_release %0d ring_reset %0d ring_release %0d %s %0d",
+             phase_start[1], phase_start[2], phase_start[3], phase_start[4], phase_start[5], phase_start[6],
+             $sformatf("both_reset %0d core_first %0d ring_last %0d end", phase_start[7], phase_start[8],
+                       phase_start[9]), cycle);
+    $display("RESETX READY release %0d core_release %0d core_first %0d ring_last %0d", ready_after[2],
+             ready_after[4], ready_after[8], ready_after[9]);
     if (first_fault != "") begin
       $display("RESETX FAIL %s", first_fault);
       $error("outputs unknown or active after reset");
