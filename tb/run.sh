@@ -34,6 +34,7 @@ runs=(
   "+test=fault_after_clear +seed=14"
   "+test=fault_resets +seed=15"
   "+test=fault_first_frame +seed=16"
+  "+test=snapshot_reset +seed=17"
 )
 period_ns=1.25
 

@@ -60,6 +60,7 @@ module tru_tb;
       tru_tb_model::flag_core_reset($realtime);
     end
     tru_tb_model::flag_clk_edge($realtime);
+    tru_tb_model::snapshot_clk_edge($realtime);
   end
 
   always @(negedge clk) begin
@@ -3958,6 +3959,394 @@ module tru_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // SNAPSHOT and a short core reset
+  // ---------------------------------------------------------------------------
+
+  // Where rst_n falls against the edge S that takes the SNAPSHOT: a delay
+  // after S, 0.3 ns before the clk edge that ends a given cycle after S, or a
+  // delay before S, so that the write is taken while the pin is low
+  typedef enum int { RESET_AFTER, RESET_ON_CYCLE, RESET_BEFORE } reset_place_t;
+
+  typedef struct {
+    reset_place_t place;
+    realtime      delay;
+    int           cycle;
+    int           edges;
+    int           gap;
+  } snapshot_try_t;
+
+  // New keys that miss, a nonresident level that replays for its reissue and
+  // four keys in one bank, then hits on the new keys, so that every counter moves
+  quad_t     count_quads [$];
+  quad_t     count_hits [$];
+  bit [31:0] count_reference [8];
+  bit        reference_known = 1'b0;
+  string     try_context = "";
+  string     try_result  = "";
+
+  // Figures of the run, by snapshot kind: 0 with rst_n, 1 without, 2 after a
+  // clear within the two edges before it
+  int        snapshot_tries  = 0;
+  int        snapshot_failed = 0;
+  int        phase_bins [10];
+  int        first_held_low  = 100;
+  int        first_held_high = -100;
+  realtime   fall_low        = 1.0e9;
+  realtime   fall_high       = -1.0e9;
+  int        counts_before   = 0;
+  int        counts_zero     = 0;
+  int        last_set [3]    = '{0, 0, 0};
+  int        bound_reads [3] = '{0, 0, 0};
+  localparam int CLEAR_BOUND [3] = '{4, 4, 6};
+
+  function automatic void burst_read(bit [6:0] address, int gap = 0);
+    burst_commands.push_back({1'b0, address});
+    burst_values.push_back(8'($urandom));
+    burst_gaps.push_back(gap);
+  endfunction
+
+  function automatic void burst_counts();
+    for (int index = 0; index < 32; index++)
+      burst_read(REG_COUNT + 7'(index));
+  endfunction
+
+  // The eight counters from the last 32 frames of the last burst
+  function automatic void burst_counters(output bit [31:0] counts [8]);
+    int first;
+    first = ring.burst_data.size() - 32;
+    for (int counter = 0; counter < 8; counter++)
+      counts[counter] = '0;
+    if (first < 0)
+      return;
+    for (int counter = 0; counter < 8; counter++)
+      for (int index = 0; index < 4; index++)
+        counts[counter][8*index +: 8] = ring.burst_data[first + 4 * counter + index];
+  endfunction
+
+  function automatic bit same_counts(bit [31:0] first [8], bit [31:0] second [8]);
+    for (int counter = 0; counter < 8; counter++)
+      if (first[counter] != second[counter])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string counts_text(bit [31:0] counts [8]);
+    string text;
+    text = "";
+    for (int counter = 0; counter < 8; counter++)
+      text = {text, $sformatf(" %0d", counts[counter])};
+    return text;
+  endfunction
+
+  // Time after the last clk edge, and clk edges from one time up to another
+  function automatic realtime clk_phase(realtime at);
+    realtime since;
+    since = at - clk_period / 2.0;
+    return since - $floor(since / clk_period) * clk_period;
+  endfunction
+
+  function automatic int clk_edges_between(realtime from, realtime to);
+    return $rtoi($floor((to - clk_period / 2.0) / clk_period)) - $rtoi($floor((from - clk_period / 2.0) / clk_period));
+  endfunction
+
+  // Two STATUS reads of the last burst after a SNAPSHOT. The model holds bit 1
+  // to the clear edge; here the other bits and the edges are recorded.
+  function automatic int judge_status(realtime taken, int first, int kind, bit [7:0] clear_bits, string what);
+    bit [7:0] value;
+    int       after;
+    int       set_until;
+    set_until = 0;
+    for (int index = first; index < first + 2 && index < ring.burst_data.size(); index++) begin
+      value = ring.burst_data[index];
+      after = tru_tb_model::ring_edges(taken, ring.burst_edges[index]);
+      if ((value & clear_bits) != 8'h00)
+        tru_tb_model::fail($sformatf("%s: STATUS reads %02h at ring_clk edge %0d after the SNAPSHOT%s", what, value,
+                                     after, tru_tb_model::snapshot_context));
+      if (value[STATUS_BIT_SNAPSHOT] && after > set_until)
+        set_until = after;
+      if (!value[STATUS_BIT_SNAPSHOT] && after == CLEAR_BOUND[kind])
+        bound_reads[kind]++;
+    end
+    if (set_until > last_set[kind])
+      last_set[kind] = set_until;
+    return set_until;
+  endfunction
+
+  // A SNAPSHOT without a reset and the counts it gives. Variant 1 takes a
+  // second SNAPSHOT after reads that find the first one clear, and variant 2
+  // writes the second one or two edges after the first clears, so that its
+  // clear may take until the fifth edge.
+  task automatic snapshot_plain(int variant, int close, int gap, output bit [31:0] counts [8]);
+    int written;
+    int first;
+    string what;
+    what = $sformatf("SNAPSHOT without a reset, variant %0d", variant);
+    tru_tb_model::snapshot_context = $sformatf(" (try %0d, %s)", snapshot_tries, what);
+    burst_start();
+    burst_control(CONTROL_SNAPSHOT);
+    written = 0;
+    if (variant == 1) begin
+      burst_status();
+      burst_status();
+      burst_control(CONTROL_SNAPSHOT);
+      written = 3;
+    end else if (variant == 2) begin
+      burst_control(CONTROL_SNAPSHOT, close);
+      written = 1;
+    end
+    burst_status(gap);
+    burst_status();
+    first = burst_commands.size() - 2;
+    burst_counts();
+    send_burst();
+    if (variant == 1)
+      void'(judge_status(ring.burst_edges[0], 1, 1, 8'h0d, what));
+    void'(judge_status(ring.burst_edges[written], first, (variant == 2) ? 2 : 1, 8'h0d, what));
+    burst_counters(counts);
+  endtask
+
+  // The hits once the new keys are filled, and the counts since the reset,
+  // which follow from the traffic and are the same after every reset. The
+  // counts returned are those after a further batch of hits, which leaves them
+  // apart from the COUNT registers.
+  task automatic count_traffic(output bit [31:0] later [8]);
+    bit [31:0] counts [8];
+    int        variant;
+    int        round;
+    int        gap;
+    wait_idle();
+    foreach (count_hits[index])
+      source.push(count_hits[index]);
+    wait_idle();
+
+    // first reads 3, 4 or 5 edges after the SNAPSHOT, and 3, 5 or 6 after a close one
+    variant = snapshot_tries % 3;
+    round   = snapshot_tries / 3;
+    gap     = round % 3;
+    if (variant == 2 && gap > 0)
+      gap++;
+    snapshot_plain(variant, 1 + round % 2, gap, counts);
+    check_exact_counters(counts, "snapshot without a reset");
+    if (!reference_known) begin
+      count_reference = counts;
+      reference_known = 1'b1;
+    end else if (!same_counts(counts, count_reference))
+      tru_tb_model::fail($sformatf("try %0d: counts after the traffic since the reset%s, after the first reset%s",
+                                   snapshot_tries, counts_text(counts), counts_text(count_reference)));
+
+    // one pass and four hits for each cached quad
+    foreach (count_hits[index])
+      source.push(count_hits[index]);
+    wait_idle();
+    later = counts;
+    later[COUNT_QUADS]  += 32'(count_hits.size());
+    later[COUNT_PASSES] += 32'(count_hits.size());
+    later[COUNT_HITS]   += 32'(4 * count_hits.size());
+  endtask
+
+  // A SNAPSHOT with rst_n placed as planned and held for its edges. The quads
+  // after the reset wait until both STATUS reads are taken.
+  task automatic snapshot_with_reset(snapshot_try_t plan, bit [31:0] previous [8]);
+    bit [31:0] counts [8];
+    bit [31:0] zero [8];
+    realtime   taken;
+    realtime   fall;
+    int        first_held;
+    int        set_until;
+    string     what;
+    what = $sformatf("try %0d", snapshot_tries);
+    burst_start();
+    burst_control(CONTROL_SNAPSHOT);
+    burst_status(plan.gap);
+    burst_status();
+    burst_counts();
+    wait_ring_idle();
+    fork
+      ring.send_burst(burst_commands, burst_values, burst_gaps);
+      begin
+        if (plan.place == RESET_BEFORE) begin
+          @(posedge ring_in_valid);
+          #(3.0 * ring_period - 1.0 + plan.delay);
+        end else begin
+          wait (ring.burst_taken >= 1);
+          if (plan.place == RESET_ON_CYCLE) begin
+            repeat (plan.cycle) @(posedge clk);
+            #(clk_period - RESET_LEAD);
+          end else begin
+            #(plan.delay);
+          end
+        end
+        fall = $realtime;
+        fork
+          begin
+            hold_core_reset(plan.edges);
+            release_core_reset();
+          end
+          begin
+            wait (ring.burst_taken >= 1);
+            taken      = ring.burst_edges[0];
+            first_held = clk_edges_between(taken, fall) + 1;
+            try_context = $sformatf(" (try %0d: SNAPSHOT edge %0.3f ns after a clk edge, rst_n %0.3f ns after it for %0d clk edges from clk edge %0d after it, first read %0d edges after the frame)",
+                                    snapshot_tries, clk_phase(taken), fall - taken, plan.edges, first_held, plan.gap);
+            tru_tb_model::snapshot_context = try_context;
+          end
+        join
+        wait_ready(4000);
+        if (tru_tb_model::cycle - core_release > 302)
+          tru_tb_model::fail($sformatf("%s: req_ready rose %0d cycles after rst_n was released, the limit is 302", what,
+                                       tru_tb_model::cycle - core_release));
+        wait (ring.burst_taken >= 3);
+        foreach (count_quads[index])
+          source.push(count_quads[index]);
+      end
+    join
+
+    // STATUS bit 1 by the model, bit 0 free while the core loads after the reset
+    set_until = judge_status(taken, 1, 0, 8'h0c, what);
+    try_result = (set_until > 0) ? $sformatf("bit 1 read set at edge %0d", set_until) : "bit 1 read clear";
+    burst_counters(counts);
+    foreach (zero[counter])
+      zero[counter] = '0;
+    if (same_counts(counts, previous)) begin
+      counts_before++;
+      try_result = {try_result, ", COUNT from before the reset"};
+    end else if (same_counts(counts, zero)) begin
+      counts_zero++;
+      try_result = {try_result, ", COUNT zero"};
+    end else begin
+      tru_tb_model::fail($sformatf("COUNT after the reset%s, neither the counts from before it%s nor zero%s",
+                                   counts_text(counts), counts_text(previous), tru_tb_model::snapshot_context));
+      try_result = {try_result, ", COUNT neither"};
+    end
+
+    phase_bins[$rtoi(clk_phase(taken) / clk_period * 10.0) % 10]++;
+    if (first_held < first_held_low)
+      first_held_low = first_held;
+    if (first_held > first_held_high)
+      first_held_high = first_held;
+    if (fall - taken < fall_low)
+      fall_low = fall - taken;
+    if (fall - taken > fall_high)
+      fall_high = fall - taken;
+  endtask
+
+  // Both resets, which return the node and the core to their reset state
+  task automatic snapshot_recover();
+    before_edge();
+    hold_core_reset(3);
+    before_ring_edge();
+    ring_reset_now(3);
+    tru_tb_model::ring_reset_registers();
+    release_core_reset();
+    wait_ready_after_reset();
+  endtask
+
+  // A SNAPSHOT, then one with rst_n asserted from 3 ns before to 4 ns after the
+  // edge that takes it, and one more without, over drifting phases of ring_clk
+  task automatic run_snapshot_reset();
+    snapshot_try_t plans [$];
+    snapshot_try_t plan;
+    bit [31:0]     previous [8];
+    int            errors_before;
+    longint        misses_before;
+    int            covered;
+    realtime       before_delays [5];
+    int            before_edges [5];
+    tru_tb_model::policy = tru_tb_model::POLICY_LEVELS;
+    tru_tb_model::tail_lod_of[12'd0]      = 4'd6;
+    tru_tb_model::resident_from_of[12'd0] = 0;
+    tru_tb_model::tail_lod_of[12'd1]      = 4'd6;
+    tru_tb_model::resident_from_of[12'd1] = 1;
+    bring_up(0);
+    mmu.round_trip       = 20;
+    source.valid_percent = 100;
+    sink.ready_percent   = 100;
+
+    for (int quad = 0; quad < 4; quad++)
+      count_quads.push_back(tile_quad(12'd0, 9'd1, 4'd0, quad, 2, 0));
+    count_quads.push_back(tile_quad(12'd1, 9'd1, 4'd1, 2, 6, 0));
+    count_quads.push_back(spread_quad(12'd0, 9'd2, 4'd0, 0, 0, 5, 4, 5, 8, 5, 12, 5));
+    for (int quad = 0; quad < 4; quad++)
+      count_hits.push_back(count_quads[quad]);
+
+    // rst_n 0 to 4 ns after S, then 0.3 ns before the edge that ends cycle 1, 2
+    // or 3 after S, then before S
+    for (int index = 0; index < 48; index++) begin
+      plan.place = RESET_AFTER;
+      plan.delay = 0.005 + 0.5 * (index % 9);
+      plan.cycle = 0;
+      plan.edges = 3;
+      plan.gap   = (index + index / 9) % 3;
+      plans.push_back(plan);
+    end
+    for (int index = 0; index < 6; index++) begin
+      plan.place = RESET_ON_CYCLE;
+      plan.delay = 0.0;
+      plan.cycle = 1 + index % 3;
+      plan.edges = 3;
+      plan.gap   = index / 3;
+      plans.push_back(plan);
+    end
+    before_delays = '{-0.505, -1.505, -2.505, -1.005, -3.005};
+    before_edges  = '{3, 3, 3, 8, 8};
+    for (int index = 0; index < 5; index++) begin
+      plan.place = RESET_BEFORE;
+      plan.delay = before_delays[index];
+      plan.cycle = 0;
+      plan.edges = before_edges[index];
+      plan.gap   = (index + 1) % 3;
+      plans.push_back(plan);
+    end
+
+    // the counts of the traffic after a reset, in every counter
+    foreach (count_quads[index])
+      source.push(count_quads[index]);
+    count_traffic(previous);
+    for (int counter = 0; counter < 8; counter++)
+      if (previous[counter] == 0)
+        tru_tb_model::fail($sformatf("bench error: counter %0d stays 0 over the traffic", counter));
+
+    foreach (plans[index]) begin
+      errors_before = tru_tb_model::errors;
+      snapshot_with_reset(plans[index], previous);
+      misses_before = tru_tb_model::snapshot_misses;
+      count_traffic(previous);
+      if (tru_tb_model::errors != errors_before) begin
+        snapshot_failed++;
+        if (tru_tb_model::snapshot_misses != misses_before)
+          try_result = {try_result, ", the next SNAPSHOT failed too"};
+        $display("snapshot_reset: try %0d failed%s: %s", snapshot_tries, try_context, try_result);
+        snapshot_recover();
+        foreach (count_quads[index])
+          source.push(count_quads[index]);
+        count_traffic(previous);
+      end
+      snapshot_tries++;
+    end
+
+    // summary
+    covered = 0;
+    foreach (phase_bins[index])
+      if (phase_bins[index] > 0)
+        covered++;
+    $display("snapshot_reset: %0d tries, %0d failed; SNAPSHOT edge in %0d of 10 phase bins of %0.3f ns after a clk edge",
+             snapshot_tries, snapshot_failed, covered, clk_period / 10.0);
+    $display("snapshot_reset: rst_n from %0.3f to %0.3f ns after the SNAPSHOT edge, first held clk edge %0d to %0d after it",
+             fall_low, fall_high, first_held_low, first_held_high);
+    $display("snapshot_reset: COUNT after the reset held the counts from before it in %0d tries and zero in %0d",
+             counts_before, counts_zero);
+    $display("snapshot_reset: STATUS bit 1 last read set at ring_clk edge %0d after a SNAPSHOT with rst_n, %0d without (limit 3), %0d after a clear within two edges (limit 5)",
+             last_set[0], last_set[1], last_set[2]);
+    $display("snapshot_reset: reads clear at the bound: %0d at edge 4 with rst_n, %0d at edge 4 without, %0d at edge 6 after a close clear",
+             bound_reads[0], bound_reads[1], bound_reads[2]);
+    if (snapshot_failed > 0)
+      tru_tb_model::fail($sformatf("%0d of %0d tries failed", snapshot_failed, snapshot_tries));
+    if (covered < 8 || bound_reads[0] == 0 || bound_reads[1] == 0 || bound_reads[2] == 0)
+      tru_tb_model::fail("bench error: the tries left a phase or a bound unread");
+    tru_tb_model::snapshot_context = "";
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
 
@@ -3986,7 +4375,7 @@ module tru_tb;
     if (!(test inside {"workload", "latency", "random", "reissue", "invalidate", "queue_full", "fill_race",
                        "ring", "core_reset", "ring_reset", "queue_head", "stale", "fault_set", "fault_clears",
                        "fault_clear_pair", "fault_after_clear", "fault_resets", "fault_first_frame",
-                       "tail_fault"})) begin
+                       "tail_fault", "snapshot_reset"})) begin
       tru_tb_model::fail($sformatf("unknown test %s", test));
       finish_run();
     end
@@ -4014,5 +4403,6 @@ module tru_tb;
   initial if (chosen("fault_resets"))      begin run_fault_resets();      end_run(); end
   initial if (chosen("fault_first_frame")) begin run_fault_first_frame(); end_run(); end
   initial if (chosen("tail_fault"))        begin run_tail_fault();        end_run(); end
+  initial if (chosen("snapshot_reset"))    begin run_snapshot_reset();    end_run(); end
 
 endmodule

@@ -690,6 +690,140 @@ package tru_tb_model;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Snapshot pending bit
+  // ---------------------------------------------------------------------------
+
+  // With clk at its functional period, STATUS bit 1 clears at the third
+  // ring_clk edge after the edge that takes a SNAPSHOT, or at the fifth when
+  // the snapshot before it cleared within the two edges before that edge, and
+  // a core reset delays neither. The fifth edge is held as the latest, because
+  // a snapshot whose predecessor cleared two edges before it clears earlier.
+  localparam realtime FUNCTIONAL_CLK = 1.25;
+
+  // A snapshot as the node should take it, with its earliest and latest clear
+  // edges. An open one has no known clear edge: a ring reset met it in flight,
+  // clk ran slower, or the write fell where the one before may have cleared.
+  // A read that finds bit 1 clear closes it.
+  typedef struct {
+    realtime taken;
+    realtime clear_first;
+    realtime clear_last;
+    bit      open;
+  } snapshot_t;
+
+  snapshot_t snapshots [$];
+  realtime   last_clk_edge      = -NEVER;
+  realtime   clk_spacing        = 0.0;
+  longint    snapshots_taken    = 0;
+  longint    snapshots_ignored  = 0;
+  longint    snapshot_reads [3];
+  longint    snapshot_misses    = 0;
+  string     snapshot_context   = "";
+
+  function automatic void snapshot_clk_edge(realtime at_edge);
+    clk_spacing   = at_edge - last_clk_edge;
+    last_clk_edge = at_edge;
+  endfunction
+
+  // Whole ring_clk periods from one edge to a later one, at most 100
+  function automatic int ring_edges(realtime from, realtime to);
+    if (to - from > 100.0 * ring_period)
+      return 100;
+    return $rtoi((to - from) / ring_period + 0.5);
+  endfunction
+
+  // The last snapshot taken before an edge, or -1
+  function automatic int snapshot_before(realtime at_edge);
+    for (int index = snapshots.size() - 1; index >= 0; index--)
+      if (snapshots[index].taken < at_edge - ring_period / 2.0)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic void add_snapshot(realtime taken, int first, int last, bit open);
+    snapshot_t entry;
+    entry.taken       = taken;
+    entry.clear_first = open ? NEVER : taken + first * ring_period;
+    entry.clear_last  = open ? NEVER : taken + last * ring_period;
+    entry.open        = open;
+    snapshots.push_back(entry);
+  endfunction
+
+  // A write of 1 to CONTROL bit 1 taken at a ring_clk edge
+  function automatic void snapshot_written(realtime at_edge);
+    int last;
+    last = snapshot_before(at_edge);
+    if (last >= 0 && !snapshots[last].open && at_edge < snapshots[last].clear_first - ring_period / 2.0) begin
+      snapshots_ignored++;
+      return;
+    end
+    if (clk_spacing > FUNCTIONAL_CLK + 0.001 ||
+        (last >= 0 && (snapshots[last].open || at_edge < snapshots[last].clear_last + ring_period / 2.0))) begin
+      add_snapshot(at_edge, 0, 0, 1'b1);
+      return;
+    end
+    if (last >= 0 && ring_edges(snapshots[last].clear_last, at_edge) <= 2)
+      add_snapshot(at_edge, 3, 5, 1'b0);
+    else
+      add_snapshot(at_edge, 3, 3, 1'b0);
+    snapshots_taken++;
+  endfunction
+
+  // ring_rst_n was low at this edge. The bit clears, and a snapshot in flight
+  // or just finished leaves the next one open.
+  function automatic void snapshot_ring_reset(realtime at_edge);
+    int last;
+    last = snapshot_before(at_edge + ring_period);
+    if (last >= 0 && (snapshots[last].open || at_edge < snapshots[last].clear_last + 2.5 * ring_period))
+      add_snapshot(at_edge, 0, 0, 1'b1);
+  endfunction
+
+  // A STATUS read returns bit 1 as it stood before the edge that took its data
+  // byte: set up to the earliest clear edge and clear after the latest
+  function automatic void check_snapshot_bit(bit value, realtime data_edge);
+    int last;
+    bit expected;
+    last = snapshot_before(data_edge);
+    if (last >= 0 && snapshots[last].open) begin
+      snapshot_reads[2]++;
+      if (!value) begin
+        snapshots[last].open        = 1'b0;
+        snapshots[last].clear_first = data_edge - ring_period;
+        snapshots[last].clear_last  = data_edge - ring_period;
+      end
+      return;
+    end
+    if (last < 0) begin
+      expected = 1'b0;
+    end else if (data_edge < snapshots[last].clear_first + ring_period / 2.0) begin
+      expected = 1'b1;
+      if (clk_spacing > FUNCTIONAL_CLK + 0.001) begin
+        snapshot_reads[2]++;
+        return;
+      end
+    end else if (data_edge > snapshots[last].clear_last + ring_period / 2.0) begin
+      expected = 1'b0;
+    end else begin
+      snapshot_reads[2]++;
+      return;
+    end
+    snapshot_reads[expected]++;
+    if (value == expected)
+      return;
+    snapshot_misses++;
+    if (last < 0)
+      fail($sformatf("STATUS bit 1 reads 1 at the ring_clk edge at %0.3f ns, and no SNAPSHOT was taken%s",
+                     data_edge, snapshot_context));
+    else
+      fail($sformatf("STATUS bit 1 reads %0d at ring_clk edge %0d after the SNAPSHOT taken at %0.3f ns, which clears it at edge %0d%s%s",
+                     value, ring_edges(snapshots[last].taken, data_edge), snapshots[last].taken,
+                     ring_edges(snapshots[last].taken, snapshots[last].clear_first),
+                     (snapshots[last].clear_last > snapshots[last].clear_first)
+                       ? $sformatf(" to %0d", ring_edges(snapshots[last].taken, snapshots[last].clear_last)) : "",
+                     snapshot_context));
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Scoreboard
   // ---------------------------------------------------------------------------
 
@@ -940,6 +1074,8 @@ package tru_tb_model;
              race_lanes, race_newer, race_older, config_either);
     $display("tail fault flag: %0d fault results, %0d CLEAR_FAULT writes, STATUS bit 4 held to 0 in %0d reads, to 1 in %0d, open in %0d",
              fault_results, clears_written, fault_reads[0], fault_reads[1], fault_reads[2]);
+    $display("snapshots: %0d taken, %0d ignored, STATUS bit 1 held to 0 in %0d reads, to 1 in %0d, open in %0d",
+             snapshots_taken, snapshots_ignored, snapshot_reads[0], snapshot_reads[1], snapshot_reads[2]);
   endfunction
 
 endpackage

@@ -59,8 +59,10 @@ module tru_tb_ring
 
   always @(posedge ring_clk) begin
     reset_edges = ring_rst_n ? 0 : reset_edges + 1;
-    if (reset_edges == 1)
+    if (reset_edges == 1) begin
       tru_tb_model::flag_ring_reset($realtime);
+      tru_tb_model::snapshot_ring_reset($realtime);
+    end
     if (watching_out && ring_out_valid)
       out_bytes.push_back(ring_out_data);
     if (judging && !watching_out) begin
@@ -106,6 +108,8 @@ module tru_tb_ring
     data_edge = $realtime;
     if (header == 8'h00 && command == {1'b1, REG_CONTROL} && data[3])
       tru_tb_model::clear_fault_written(data_edge);
+    if (header == 8'h00 && command == {1'b1, REG_CONTROL} && data[1])
+      tru_tb_model::snapshot_written(data_edge);
     #1;
     ring_in_valid = 1'b0;
     ring_in_data  = 8'($urandom);
@@ -156,11 +160,12 @@ module tru_tb_ring
       check_status(value, data_edge);
   endtask
 
-  // Bits 7:5 read 0, bits 0 and 2 are never set together, and bit 4 follows
-  // the tail fault flag
+  // Bits 7:5 read 0, bits 0 and 2 are never set together, bit 1 follows the
+  // snapshots taken and bit 4 the tail fault flag
   function automatic void check_status(bit [7:0] value, realtime at_edge);
     if (value[7:5] != 3'h0 || (value[STATUS_BIT_COMMIT] && value[STATUS_BIT_READBACK]))
       tru_tb_model::fail($sformatf("STATUS reads %02h", value));
+    tru_tb_model::check_snapshot_bit(value[STATUS_BIT_SNAPSHOT], at_edge);
     fault_allowed = tru_tb_model::check_fault_bit(value[STATUS_BIT_FAULT], at_edge);
   endfunction
 
@@ -383,6 +388,8 @@ module tru_tb_ring
       burst_edges.push_back(data_edge);
       if (commands[index] == {1'b1, REG_CONTROL} && values[index][3])
         tru_tb_model::clear_fault_written(data_edge);
+      if (commands[index] == {1'b1, REG_CONTROL} && values[index][1])
+        tru_tb_model::snapshot_written(data_edge);
       burst_taken++;
     end
     #1;
