@@ -656,9 +656,9 @@ module tru_tb;
     int        y;
   } place_t;
 
-  // The workload draws from its own generator, so its quads are the same in every simulator
-  // and under every seed; +workload_seed picks another sequence
-  bit [63:0] workload_state = 64'h2545_f491_4f6c_dd1d;
+  // The workload draws from its own generator, so its quads are the same in every
+  // simulator and under every seed. Draw N starts the generator from N.
+  bit [63:0] workload_state;
 
   function automatic int draw(int low, int high);
     bit [63:0] product;
@@ -682,30 +682,61 @@ module tru_tb;
       waiting_cycles++;
   end
 
-  // Design Review R5, R8: one quad a cycle with res_ready high at the specified round trip
-  task automatic run_workload();
-    localparam int QUADS = 8000;
+  localparam int WORKLOAD_QUADS = 8000;
+  localparam int WORKLOAD_DRAWS = 20;
+
+  typedef struct {
+    longint cycles;
+    int     tiles;
+    int     nonresident;
+    longint misses;
+    longint reissues;
+    longint refused;
+    longint waiting;
+  } draw_result_t;
+
+  // Both resets between draws, released as at power-up, so that each draw
+  // starts from the state in which a run of its own starts
+  task automatic restart_workload();
+    before_edge();
+    rst_n = 1'b0;
+    before_ring_edge();
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    tru_tb_model::ring_reset_registers();
+    #(ring_period * 0.37);
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    #(clk_period * 0.41);
+    rst_n = 1'b1;
+    core_release = tru_tb_model::cycle;
+    tru_tb_model::core_reset_config();
+    wait_ready_after_reset();
+    program_regions(0);
+    wait_idle();
+    cycles(20);
+  endtask
+
+  // One draw of the workload from an idle unit with an empty cache
+  task automatic play_draw(int seed, output draw_result_t result);
     place_t    used [$];
     place_t    place;
     bit        fresh;
-    longint    span;
-    int        nonresident;
     bit [13:0] u;
     bit [13:0] v;
-    int        seed;
-    if ($value$plusargs("workload_seed=%d", seed))
-      workload_state = 64'(seed) * 64'h9e37_79b9_7f4a_7c15 + 64'd1;
-    tru_tb_model::policy = tru_tb_model::POLICY_WORKLOAD;
-    for (int handle = 0; handle < 4; handle++)
-      tru_tb_model::tail_lod_of[12'(handle)] = 4'd8;
-    bring_up(0);
+    longint    misses_before;
+    workload_state = 64'(seed) * 64'h9e37_79b9_7f4a_7c15 + 64'd1;
     mmu.round_trip       = 100;
     sink.ready_percent   = 100;
     source.valid_percent = 100;
+    tru_tb_model::first_accept = -1;
+    refused_cycles = 0;
+    waiting_cycles = 0;
+    misses_before  = mmu.misses_seen;
 
-    nonresident = 0;
-    workload_counting = 1'b1;
-    for (int quad = 0; quad < QUADS; quad++) begin
+    result.nonresident = 0;
+    workload_counting  = 1'b1;
+    for (int quad = 0; quad < WORKLOAD_QUADS; quad++) begin
       if (quad % 256 == 0) begin
         if (used.size() == 0 || draw(0, 1) == 0) begin
           do begin
@@ -724,7 +755,7 @@ module tru_tb;
           place = used[draw(0, used.size() - 1)];
         end
         if ((place.x + place.y) % 32 == 31 && place.level < 2)
-          nonresident++;
+          result.nonresident++;
       end
       if (quad % 16 == 15) begin
         u = tile_corner(place.x, place.level, 7);
@@ -738,15 +769,72 @@ module tru_tb;
     wait_idle();
     workload_counting = 1'b0;
 
-    span = tru_tb_model::last_result - tru_tb_model::first_accept;
-    $display("workload: %0d quads, %0d footprint tiles, %0d of 32 footprints on a nonresident tile, %0d misses in %0d cycles",
-             QUADS, used.size(), nonresident, mmu.misses_seen, span);
-    $display("workload cycles: %0d with a quad refused, %0d with no result while quads wait, %0d reissues",
-             refused_cycles, waiting_cycles, tru_tb_model::reissues_since_reset);
-    $display("FIGURE quads_per_cycle %0.4f", real'(QUADS) / real'(span));
-    $display("FIGURE cycles %0d", span);
-    if (real'(QUADS) / real'(span) < 0.8)
-      tru_tb_model::fail($sformatf("workload throughput %0.4f quads a cycle, the limit is 0.8", real'(QUADS) / real'(span)));
+    result.cycles   = tru_tb_model::last_result - tru_tb_model::first_accept;
+    result.tiles    = used.size();
+    result.misses   = mmu.misses_seen - misses_before;
+    result.reissues = tru_tb_model::reissues_since_reset;
+    result.refused  = refused_cycles;
+    result.waiting  = waiting_cycles;
+  endtask
+
+  // Design Review R5, R8: one quad a cycle with res_ready high at the specified round trip.
+  // The figure is the mean of draws 1 to 20, and +workload_seed plays one draw alone.
+  task automatic run_workload();
+    draw_result_t results [WORKLOAD_DRAWS];
+    draw_result_t result;
+    real          figure;
+    real          total;
+    real          least;
+    longint       cycles_total;
+    int           seed;
+    tru_tb_model::policy = tru_tb_model::POLICY_WORKLOAD;
+    for (int handle = 0; handle < 4; handle++)
+      tru_tb_model::tail_lod_of[12'(handle)] = 4'd8;
+    bring_up(0);
+
+    // one draw
+    if ($value$plusargs("workload_seed=%d", seed)) begin
+      play_draw(seed, result);
+      figure = real'(WORKLOAD_QUADS) / real'(result.cycles);
+      $display("workload: %0d quads, %0d footprint tiles, %0d of 32 footprints on a nonresident tile, %0d misses in %0d cycles",
+               WORKLOAD_QUADS, result.tiles, result.nonresident, result.misses, result.cycles);
+      $display("workload cycles: %0d with a quad refused, %0d with no result while quads wait, %0d reissues",
+               result.refused, result.waiting, result.reissues);
+      $display("FIGURE quads_per_cycle %0.4f", figure);
+      $display("FIGURE cycles %0d", result.cycles);
+      if (figure < 0.8)
+        tru_tb_model::fail($sformatf("workload throughput %0.4f quads a cycle, the limit is 0.8", figure));
+      return;
+    end
+
+    // draws 1 to 20, each after both resets
+    for (int index = 1; index <= WORKLOAD_DRAWS; index++) begin
+      if (index > 1)
+        restart_workload();
+      play_draw(index, results[index - 1]);
+    end
+
+    total        = 0.0;
+    least        = 1.0e9;
+    cycles_total = 0;
+    $display("workload draw  quads/cycle  cycles  tiles  nonresident  misses  reissues  refused  waiting");
+    foreach (results[index]) begin
+      result = results[index];
+      figure = real'(WORKLOAD_QUADS) / real'(result.cycles);
+      total += figure;
+      if (figure < least)
+        least = figure;
+      cycles_total += result.cycles;
+      $display("workload draw %2d  %11.4f  %6d  %5d  %11d  %6d  %8d  %7d  %7d", index + 1, figure, result.cycles,
+               result.tiles, result.nonresident, result.misses, result.reissues, result.refused, result.waiting);
+    end
+    $display("FIGURE quads_per_cycle %0.4f", total / WORKLOAD_DRAWS);
+    $display("FIGURE least_quads_per_cycle %0.4f", least);
+    $display("FIGURE draws %0d", WORKLOAD_DRAWS);
+    $display("FIGURE cycles %0d", cycles_total);
+    if (total / WORKLOAD_DRAWS < 0.8)
+      tru_tb_model::fail($sformatf("workload throughput %0.4f quads a cycle over %0d draws, the limit is 0.8",
+                                   total / WORKLOAD_DRAWS, WORKLOAD_DRAWS));
   endtask
 
   // ---------------------------------------------------------------------------
