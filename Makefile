@@ -708,7 +708,16 @@ ci-ecos:
 	    done; \
 	done
 
-ci: ci-signoff ci-grades flow-ci equivalence early scan-shift reset-x
+# The testbench's directed runs that sign-off's bench leaves out, at the
+# default grade's period
+CI_BENCH_RUNS = snapshot_reset
+
+.PHONY: ci-bench
+
+ci-bench:
+	tb/run.sh $(CI_BENCH_RUNS)
+
+ci: ci-signoff ci-grades ci-bench flow-ci equivalence early scan-shift reset-x
 
 # ------------------------------------------------------------------------------
 # Floorplan picture

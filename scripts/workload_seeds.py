@@ -97,7 +97,7 @@ def main():
     print(f"mean {mean:.4f}  least {min(figures):.4f}  greatest {max(figures):.4f}  over {len(figures)} seeds")
     below = [seed for seed, run in runs.items() if run["figure"] < LIMIT]
     if below:
-        print(f"seeds below {LIMIT}: {' '.join(str(seed) for seed in below)}")
+        print(f"{len(below)} of {len(figures)} seeds below {LIMIT}: seed {', '.join(str(seed) for seed in below)}")
     if mean < LIMIT:
         print(f"workload_seeds: FAIL mean {mean:.4f} quads a cycle, the limit is {LIMIT}")
         return 1

@@ -173,3 +173,12 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
+# Power workload
+# ------------------------------------------------------------------------------
+
+# The workload run plays 20 draws, each after both resets. Power takes one draw
+# alone, so that the reset sweeps between draws do not dilute its activity.
+[power]
+workload = "test=workload +workload_seed=10"
