@@ -24,6 +24,9 @@ cases, a fault at the clear's own edge, the crossing bounds at 1.0 ns, the load 
 or the area. Findings R43 and R44 come from a reading of release 1.3 without a flow run, and R45 to
 R51 from a reading of the plan of revision B (specification sections 12 to 14) against the
 flow's scan, clock tree and check scripts, the equivalence job and the design descriptions.
+Findings R52 and R53 come from a reading of release 2.0: the counter snapshot's handshake against
+a core reset of the least length that the interface allows, and the throughput goal against the
+workload's definition.
 
 .. list-table::
    :header-rows: 1
@@ -634,3 +637,23 @@ flow's scan, clock tree and check scripts, the equivalence job and the design de
      - Open for the next ECO: a metal-only ECO stage of its own, which lifts the spares' marks
        before it rewires them.
      - That ECO's frozen check of the base layers. Not run: there is no metal-only ECO yet.
+   * - R52
+     - A SNAPSHOT followed within a few ns by a core reset of three ``clk`` edges. The reset
+       cleared the core's answer toggle, which the re-armed synchronizer toggled back within a
+       ``ring_clk`` period, so the ring saw no change: STATUS bit 1 stayed set until a ring reset
+       and later SNAPSHOTs were ignored.
+     - serious
+     - A level request and acknowledge whose core side runs through ``rst_n``, so a core reset
+       neither cancels nor repeats an answer, and the held counts stay still while the
+       acknowledge is high (Texture Residency Unit Interface, section 6.4; specification
+       section 6). Both grades laid out again as revision C.
+     - ``+test=snapshot_reset +seed=17``: 19 of 59 tries fail on release 2.0's RTL, none on the
+       repaired RTL (Run 60). Records of revision C (Runs 62 and 63).
+   * - R53
+     - Sign-off's throughput goal read one fixed sequence of footprint tiles (0.8766), one of the
+       better draws of a workload that the specification defines as a random draw.
+     - minor
+     - The figure is the mean over draws 1 to 20 of the testbench's generator (specification
+       section 10), which the workload run plays in turn and reports with the least draw.
+     - Run 61: mean 0.8370, least 0.6667 (draw 8), every draw equal to Run 16's; sign-off's goal
+       judged on the mean in Runs 62 and 63.

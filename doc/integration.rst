@@ -489,21 +489,26 @@ Reset                 Effect at the ports
 ``rst_n`` alone       Every quad in flight is dropped without a result. The miss queue, fill buffer and
                       counters are cleared, and each credit port returns to four credits. The cache and
                       the minimum-LOD map are cleared by a sweep of 256 cycles, and ``req_ready`` rises at
-                      most 300 cycles after the core leaves reset. Fill-port messages from edge 3 wait in
-                      the fill buffer until the sweep ends.
+                      most 300 cycles after the core leaves reset, plus the bubbles of each fill-port
+                      message taken before it rises (256 for an INVALIDATE_ALL, 3 for a FILL, MAP_WRITE or
+                      INVALIDATE, 1 for a REGION_WRITE). Fill-port messages from edge 3 wait in the fill
+                      buffer until the sweep ends.
 ``ring_rst_n`` alone  The core and its traffic carry on. The ring registers are reloaded from the core's
                       configuration, and a frame in the node is lost. Ring writes and COMMIT are refused
                       while the read-back is pending (STATUS bit 2), and a refused write or a commit
                       that the reset cancelled sets STATUS bit 3.
 both                  Both register sets take their reset values. The read-back lands during the ring
                       reset also while ``rst_n`` is low, so the ring can be configured before the core
-                      leaves reset.
+                      leaves reset. If ``ring_rst_n`` is released last, ``req_ready`` rises at most six
+                      ``ring_clk`` cycles after it, or at the bound above if that is later.
 ===================== =====================================================================================
 
-When both resets are asserted, ``rst_n`` must fall with ``ring_rst_n``, before it, or after the
-read-back of the ring reset has landed (STATUS bit 2 clear), because a core reset that starts
-during the read-back can leave the ring registers with a mix of two configurations.
-``ring_rst_n`` may be released first, and the ring configured while ``rst_n`` is still low.
+The read-back repeats at every ``ring_clk`` edge while ``ring_rst_n`` is held, so ``rst_n``
+asserted at any time before ``ring_rst_n`` is released is a reset of both domains. A core reset
+that must keep the configuration waits until ``ring_rst_n`` has been released and STATUS bit 2
+reads 0, because a core reset that starts during the last read-back can leave the ring registers
+with a mix of two configurations. ``ring_rst_n`` may be released first, and the ring configured
+while ``rst_n`` is still low.
 
 9 Neighbour Protocols
 =====================
@@ -842,10 +847,8 @@ The block therefore drops into a chip floorplan built on release 1.2 unchanged. 
 by comparing each grade's LEF with release 1.2's (``make compare-lef``). In Run 56: Hand-off
 Views of Revision B, LEF Compared, both grades' abstracts equal release 1.2's in every pin,
 pin shape, the outline and the blockages, and byte for byte. The read-back of section 2.2
-passes on revision B's views within 0.1 ps. The model comparison of section 2.4 fails on
-``fill_data`` input arcs, by up to 9.72 ps at 800 MHz and 6.99 ps at 1 GHz at SS against 5 ps,
-and the models are optimistic on ``fill_data`` hold by up to 4.7 ps at FF. A chip that closes
-hold on ``fill_data`` with the models must keep that much in hand until the miss is mended.
+passes on revision B's views within 0.1 ps, and with the pin nets of section 2.1 every model arc
+agrees with the flat block within 0.8 ps (Run 56).
 
 14.2 Register map
 -----------------
@@ -923,6 +926,18 @@ reset synchronizers, the 20 of the ten two-flop synchronizers between the domain
 among them) and the spare plain flop of every island. The worst sign-off slew of the scan enable
 tree must be at most 225 ps at both grades, 10% inside the limit of 250 ps, and the flow repairs
 the tree on the finish stage's extracted parasitics to meet it.
+
+14.5 Revision C
+---------------
+
+Revision C lays out both grades again from RTL whose counter snapshot survives a core reset
+(Texture Residency Unit Interface, section 6.4): a SNAPSHOT pending at a core reset, or written
+while the core is held in reset, completes within its usual bound, where release 2.0 could
+leave STATUS bit 1 set until a ring reset. Nothing else changes at the chip. Its abstracts equal
+release 1.2's byte for byte, its read-back passes within 0.3 ps and every model arc agrees within
+0.80 ps (Run 64: Hand-off Views of Revision C, LEF Compared), and its spares follow section 14.3
+with 63 islands at 800 MHz and 62 at 1 GHz. A chip that takes revision C replaces every view of
+the block, the pin nets included.
 
 15 Open Items
 =============

@@ -55,7 +55,8 @@ A quad transfers at a rising edge of ``clk`` at which ``req_valid`` and ``req_re
 high. ``req_ready`` is a flop and does not depend on ``req_valid`` in the same cycle.
 ``req_quad`` is sampled only at a transfer. ``req_ready`` is low during a reset and after it
 (section 7), during a commit (section 6.4), for the bubbles of each fill-port message, and while
-the unit has no free replay slot or no room in its input registers.
+the unit has no free replay slot or no room in its input registers. With ``res_ready`` held low,
+the unit accepts 65 quads: 64 in the replay slots and one in the result register.
 
 The fields of ``req_quad`` are listed below, with ``i`` the tap (0 to 3).
 
@@ -242,7 +243,8 @@ done         hops         Action
 1            any          forwarded unchanged
 0            not 0        forwarded with hops - 1
 0            0            for this node: a write updates the register, a read replaces the data byte
-                          with the register's value, and the frame leaves with done = 1
+                          with the register's value, and the frame leaves with done = 1 and
+                          hops 0 (header 0x80)
 ============ ============ =============================================================================
 
 A write takes effect at the edge that takes the data byte. A frame cut short by
@@ -266,7 +268,7 @@ Address        Name              Access Reset    Meaning
 0x10           REISSUE_LIMIT     rw     0x03     bits 2:0, 0 to 7; bits 7:3 read 0
 0x11           CONTROL           w      \-       bits 3:0 as listed below, bits 7:4 ignored, reads 0
 0x12           STATUS            r      0x00     bits 4:0 as listed below, bits 7:5 read 0
-0x20 to 0x3F   COUNT[k] byte b   r      0x00     byte b of the snapshot of counter k, at 0x20 + 4k + b
+0x20 to 0x3F   COUNT[k] byte b   r      0x00     bits 8b+7:8b of the snapshot of counter k, at 0x20 + 4k + b
 other          none              r      0x00     reads 0, writes ignored
 ============== ================= ====== ======== ========================================================
 
@@ -294,8 +296,8 @@ The STATUS bits are listed below. Writes to STATUS are ignored.
 === =================== ========================================================= ===============================================
 Bit Name                Set                                                       Cleared
 === =================== ========================================================= ===============================================
-0   commit pending      a COMMIT is taken, or the core asks for its load after    the core's acknowledge reaches the ring, or a
-                        ``rst_n``                                                 ring reset cancels the commit
+0   commit pending      a COMMIT is taken, and from the release of ``rst_n``      the core's acknowledge reaches the ring, or a
+                        until the core's load lands                               ring reset cancels the commit
 1   snapshot pending    a SNAPSHOT is taken                                       the COUNT registers are loaded, or a ring reset
 2   read-back pending   ``ring_rst_n`` is asserted                                the read-back from the core has landed
 3   configuration lost  a ring reset cancels a pending commit, or a write to      a write of 1 to CONTROL bit 2, or a read-back
@@ -344,16 +346,28 @@ other counters depend on the timing of fills and on the cache's contents.
 The core works from its own copy of the configuration. Writing 1 to CONTROL bit 0 copies SHAPE
 and REISSUE_LIMIT into the committed configuration at the edge that takes the write, sets STATUS
 bit 0 and sends a commit to the core. The core stops acceptance (``req_ready`` low), waits until
-no quad is in the unit, copies the committed configuration into its copy and acknowledges, and
-STATUS bit 0 clears when the acknowledge reaches the ring. While it is set, a write of 1 to
-CONTROL bit 0 is ignored, and writes to SHAPE and REISSUE_LIMIT change only the working
-registers, which take effect at the next commit. Because the commit waits for every result to be
-taken, it finishes only while ``res_ready`` is asserted and the MMU answers its misses.
+every accepted quad has left its replay slot, copies the committed configuration into its copy
+and acknowledges, and STATUS bit 0 clears when the acknowledge reaches the ring. The oldest
+quad's slot frees when its result loads the result register, so the commit can finish while the
+last result still waits at the port with ``res_ready`` low. That result is final, and every quad
+still sees one configuration. The commit finishes only once the MMU has answered the misses of
+the quads in the unit. While STATUS bit 0 is set, a write of 1 to CONTROL bit 0 is ignored, and
+writes to SHAPE and REISSUE_LIMIT change only the working registers, which take effect at the
+next commit.
 
 Writing 1 to CONTROL bit 1 sets STATUS bit 1 and sends a snapshot request to the core. The core
 copies all eight counters at one edge into held registers, and the ring copies them into the
 COUNT registers, after which STATUS bit 1 clears. A second SNAPSHOT while bit 1 is set is
-ignored.
+ignored. With ``clk`` at its functional period, bit 1 clears at the third ``ring_clk`` edge
+after the edge that takes the SNAPSHOT, or by the fifth when the previous snapshot completed
+within the two edges before it, so a read whose data byte is taken at the sixth edge or later
+finds it clear.
+
+A core reset neither cancels nor delays a snapshot, because the core answers the request also
+while it is held in reset. This holds for a SNAPSHOT pending when ``rst_n`` is asserted and for
+one written while the core is held in reset, and the bound above still holds. COUNT then holds
+all eight counters as they stood at one ``clk`` edge: the counts from before the reset, zero, or
+the counts since the reset, depending on the edge at which the request reaches the core.
 
 The bits of one CONTROL write act at the same edge. A COMMIT and a CLEAR in one write start the
 commit and clear STATUS bit 3. While STATUS bit 2 is set, a COMMIT is ignored and sets bit 3,
@@ -369,7 +383,10 @@ loads SHAPE and REISSUE_LIMIT and the committed configuration at one ``ring_clk`
 which bit 2 clears. A core that has not loaded a configuration since its own reset answers with the
 reset values, which it then holds. The read-back needs at most three ``ring_clk`` edges and four
 ``clk`` cycles, so with ``clk`` at its functional period it has landed before the first frame
-that the node takes after a reset of at least three edges. Software must nonetheless find bit 2
+that the node takes after a reset of at least three edges. It repeats at every ``ring_clk`` edge
+until ``ring_rst_n`` is released, so ``rst_n`` asserted at any time before that release is a
+reset of both domains. A core reset that must keep the configuration waits until ``ring_rst_n``
+has been released and STATUS bit 2 reads 0. Software must nonetheless find bit 2
 clear before it writes SHAPE, REISSUE_LIMIT or CONTROL bit 0 after a ring reset. Such writes
 while bit 2 is set are ignored and set STATUS bit 3, and a SNAPSHOT or a read is served as
 usual.
@@ -406,8 +423,12 @@ leaves reset at edge 2, and edge 3 is the first at which the unit takes a transf
      - low from edge 2
      - Low for at least the 256 cycles of the reset sweep, which clears every tag and data word
        of the cache and every word of the minimum-LOD map, and until the configuration load has
-       finished. It rises at most 300 cycles
-       after the core leaves reset (edge 2) while ``ring_rst_n`` is high.
+       finished. With ``ring_rst_n`` high, it rises at most 300 cycles after the core leaves reset
+       (edge 2), plus the bubbles of each fill-port message taken before it rises (section 8):
+       256 for an INVALIDATE_ALL, 3 for a FILL, MAP_WRITE or INVALIDATE and 1 for a REGION_WRITE.
+       If ``ring_rst_n`` is released after the core leaves reset, the load waits for the ring,
+       and ``req_ready`` rises at the later of that bound and six ``ring_clk`` cycles after
+       ``ring_rst_n`` rises.
    * - ``res_valid``
      - low from edge 2
      - Low until the first result.
@@ -463,8 +484,10 @@ its write-back slot, or of the first slot of the sweep for INVALIDATE_ALL.
    * - Case
      - Outcome
    * - Two lanes of a quad on one key
-     - One lookup, led by the lower-numbered lane. Both lanes get the same tile, status and
-       reissues, and each reports its own LOD. Both are counted as hits or misses.
+     - One lookup, led by the lower-numbered lane. Both lanes take that lookup's outcome, and
+       each reports its own LOD. Both are counted as hits or misses. Keys keep the low 8 tile
+       bits, so two lanes can share a key at one LOD and not one LOD coarser. Lanes that reissue
+       follow their own coarser keys, which differ when the shared key aliased.
    * - Two keys of a quad in one bank
      - Separate passes in consecutive cycles, the lower-numbered leader first. The results do not
        change, and the hit latency grows by one cycle for each extra pass.
@@ -480,8 +503,8 @@ its write-back slot, or of the first slot of the sweep for INVALIDATE_ALL.
    * - An INVALIDATE, then a FILL of the same key
      - The key ends cached with the fill's translation.
    * - A REGION_WRITE and a quad in the region stage
-     - Quads accepted before the write's bubble read the old word, and quads accepted after it
-       read the new word.
+     - Quads accepted before the write's ``fill_credit`` pulse read the old word, and quads
+       accepted with it or later read the new word.
    * - A ring write and a commit during traffic
      - Writes change only the ring registers. Each quad uses the configuration in force at its
        accepting edge. Quads accepted before ``req_ready`` falls for the commit use the old one,
@@ -566,7 +589,8 @@ W + 3 and the handshake ends at W + 5, after the acknowledge has fallen.
 
 A CLEAR_FAULT written while a handshake is in flight (W + 1 to W + 5, which the three-byte frames
 make W + 3 to W + 5) is held as one pending clear and sent at W + 6. Further writes while it is
-held merge into it, because its clear edge follows all of them. The bounds below hold at both
+held merge into it, because its clear edge follows all of them, and a CLEAR_FAULT taken at
+W + 6 joins the clear sent at that edge. The bounds below hold at both
 grades, for any ``clk`` period of at most 1.25 ns with ``ring_clk`` at 10 ns. Each assumes that
 no fault result is transferred at or after the clear edge.
 

@@ -290,7 +290,8 @@ reset sweep       The same sweep, started by ``rst_n`` (section 7.2). It also wr
 --------------------------------
 
 A region map write reaches all four copies in one cycle. It takes an accept-stage bubble, so
-quads accepted before it read the old word and quads accepted after it read the new one. The
+quads accepted before the write's ``fill_credit`` pulse read the old word and quads accepted with
+it or later read the new one. The
 reset sweep writes zero to every word of all four copies, one word a slot alongside the bank
 sets, so a region that the MMU has not written clamps no LOD after a reset. Fill-port messages
 stay in the fill buffer until the sweep has finished, so no REGION_WRITE is overwritten by it.
@@ -318,7 +319,10 @@ the same cycle.
 * With no free entry the lane waits without an entry and is replayed when any entry frees.
 
 The lowest-numbered entry in state miss to send is sent first. Sending needs a miss credit and
-moves the entry to miss sent. A lane that takes a filled entry's translation never becomes its
+moves the entry to miss sent. Misses therefore go out by entry and not by the age of their
+quads, so with an MMU that holds each miss credit for its walk, as Texture Residency Unit
+Interface, section 4 allows, the head quad can wait for the misses of younger quads in the
+window. A lane that takes a filled entry's translation never becomes its
 waiter. The waiter count rises at classify when a lane waits and falls when the drain merges the
 lane or the replay read takes it. An entry frees only when it is filled, no lane waits on it, and
 every pass issued before its install's write-back slot has passed classify. With the write-back
@@ -426,12 +430,12 @@ bit 4 (tail fault seen) and its clear, CONTROL bit 3, whose logic section 13.1 d
 
 The core works from its own copy of the shape table and the reissue limit. Software writes the
 ring registers, which are a working set, and a commit written over the ring copies them into a
-second ``ring_clk`` register set, the committed configuration, at the edge that takes the
-write. The commit then stops acceptance, waits until no quad is in the unit, copies the
-committed configuration into the core and acknowledges. The committed configuration changes
-only at a commit that is not already pending and at a ring reset, so the core never reads a
-register that is being written, and never takes a configuration that was not committed. Every
-quad therefore sees one configuration, the one in force at its accepting edge.
+second ``ring_clk`` register set, the committed configuration, at the edge that takes the write.
+The commit then stops acceptance, waits until every accepted quad has left its replay slot,
+copies the committed configuration into the core and acknowledges. The committed configuration
+changes only at a commit that is not already pending and at a ring reset, so the core never
+reads a register that is being written, and never takes a configuration that was not committed.
+Every quad therefore sees one configuration, the one in force at its accepting edge.
 
 A ring reset alone reads the core's copy back into both ring register sets. The core answers
 the read-back while it runs and also while it is held in reset, so firmware can release
@@ -442,11 +446,14 @@ frame after a ring reset until it has seen a gap in ``ring_in_valid``, because a
 way to find a header. The register rules are in Texture Residency Unit Interface, sections 6.1,
 6.2 and 6.5.
 
-The counters count in the ``clk`` domain. A snapshot request crosses to ``clk``, where all
-eight counters are copied at one edge into held registers and a flag toggles. The ring node
-synchronizes the toggle and copies the held data into its count registers. Every crossing
-between the two domains is a two-flop synchronizer on a toggle, request or acknowledge bit or
-on the tail fault flag, with the data held stable while it is read.
+The counters count in the ``clk`` domain. A snapshot is a level request and acknowledge. The
+request crosses to ``clk``, where all eight counters are copied at one edge into held registers
+and the acknowledge rises. The ring node synchronizes the acknowledge and copies the held data
+into its count registers, and the request and then the acknowledge fall. The core's request
+synchronizer and acknowledge run through ``rst_n``, as the read-back's do, so a core reset
+neither cancels nor repeats an answer, and the held data stay still while the acknowledge is
+high. Every crossing between the two domains is a two-flop synchronizer on a request or
+acknowledge bit or on the tail fault flag, with the data held stable while it is read.
 
 7 Clocks, Resets and Modes
 ==========================
@@ -500,13 +507,17 @@ both                  Both ring register sets take their reset values, and the c
 The macros are not cleared by any reset, and after power-up they hold random words. After
 ``rst_n`` the key stage therefore clears them by the reset sweep before ``req_ready`` rises. The
 sweep takes 256 issue slots, one set a slot, and in each it writes zero tag and data words to
-that set in all eight banks at once, and zero to the word of that address in the four region
-map copies. No stale tag can then hit, every victim bit is back at way 0, and no region clamps
-a LOD until the MMU writes it. Fill-port messages wait in the fill buffer until the sweep has
-finished. The limit on ``req_ready`` after a reset is
-given in Texture Residency Unit Interface, section 7. In the testbench, ``req_ready`` rose 259
-cycles after each release of ``rst_n`` in the ``+test=core_reset`` run and after the power-on
-reset of every run that releases ``rst_n`` last, in both simulators.
+that set in all eight banks at once, and zero to the word of that address in the four region map
+copies. No stale tag can then hit, every victim bit is back at way 0, and no region clamps a LOD
+until the MMU writes it. Fill-port messages wait in the fill buffer until the sweep has
+finished. The limit on ``req_ready`` after a reset is given in Texture Residency Unit Interface,
+section 7. In the testbench, ``req_ready`` rose 259 cycles after each release of ``rst_n`` in
+the ``+test=core_reset`` run and after the power-on reset of every run that releases ``rst_n``
+last, in both simulators. When ``ring_rst_n`` is released last, the load waits for the read-back
+and then for the copy handshake, about five ``ring_clk`` cycles and five ``clk`` cycles. In the
+four-state reset run of Run 62 (``make reset-x``), with ``ring_rst_n`` released 400 cycles after
+``rst_n``, ``req_ready`` rose 43 cycles (54 ns) after ``ring_rst_n``, within the six
+``ring_clk`` cycles that the interface allows.
 
 Because a core reset returns the core's copy to the reset values, a ring reset that reads the
 copy back before the core has loaded it gives both ring register sets their reset values, as a
@@ -516,10 +527,15 @@ reset of a running core may or may not take effect, and STATUS bit 3 is set in e
 software always learns that it must commit again. A commit pending when ``rst_n`` is
 asserted is completed by the load that follows the reset, which copies the same committed
 configuration. Writes to the working registers since the last commit never reach the core
-through a core reset. If ``rst_n`` is asserted during the few ``ring_clk`` cycles of a
-read-back, the core's copy changes while the ring may be sampling it, and the ring sets can
-take a mix of the old copy and the reset values. ``rst_n`` must therefore be asserted together
-with ``ring_rst_n`` or before it, as at power-on, or after the read-back has landed.
+through a core reset.
+
+While ``ring_rst_n`` is held, the read-back repeats at every ``ring_clk`` edge, and the last one
+lands at the third ``ring_clk`` edge after the pin rises. ``rst_n`` asserted at any time before
+``ring_rst_n`` is released is therefore a reset of both domains: the last read-back takes the
+core's reset values. If ``rst_n`` is asserted after the release but before that read-back has
+landed, the core's copy can change while the ring samples it, and the ring sets can take a mix
+of the old copy and the reset values. A core reset that must keep the configuration therefore
+waits until ``ring_rst_n`` has been released and STATUS bit 2 reads 0.
 
 7.3 Modes
 ---------
@@ -907,7 +923,8 @@ section 10. It is the least of three limits.
 * Read-port limit. Replays share the replay buffer's read port with the drain, and take it only
   when the drain is idle.
 * Window limit. A miss at the head of the 64-slot window holds it for the MMU round trip plus
-  about 20 cycles, while at most 64 quads are accepted behind it.
+  about 20 cycles, while at most 64 quads are accepted behind it. This assumes an MMU that
+  returns a miss credit for each miss it takes, as the workload's does (section 10).
 
 For the resident-heavy workload, with a 100-cycle MMU round trip, the three limits give the
 figures below.
@@ -924,7 +941,7 @@ The losses occur at different times, so they add. Each 512 quads lose 56 cycles 
 12 to fill bubbles, 13 to reissues on nonresident footprint tiles and 6 to reissues of corner
 lanes, which gives 512 / 599 = 0.85. The estimate for the workload run is therefore 0.85 quads
 a cycle. A nonresident footprint tile on a new tile costs about 375 cycles, so one more of them
-in a run lowers the figure by about 0.03. The workload run measures the figure.
+in a draw lowers its figure by about 0.03. The figure is measured as section 10 defines it.
 
 The window figure rests on the timing of one miss. A quad that misses allocates at edge 8 and
 its miss is sent at edge 10. The FILL arrives 100 cycles later, its write-back slot issues about
@@ -996,9 +1013,13 @@ tiles do not fill.
 10 Resident-Heavy Workload
 ==========================
 
-The resident-heavy workload is fixed here before the RTL is measured. The workload run uses it
-and reports ``quads_per_cycle`` as 8,000 divided by the cycles from the first accepted quad to
-the last result taken.
+The resident-heavy workload is fixed here before the RTL is measured. Its footprint tiles,
+moves, positions and LOD fractions are drawn at random, so its figure is defined over a fixed set
+of draws. Each draw gives 8,000 divided by the cycles from its first accepted quad to its last
+result taken. The throughput figure (``quads_per_cycle``) is the mean of the draws' figures over
+draws 1 to 20 of the testbench's generator (``+workload_seed`` 1 to 20). The workload run plays
+the 20 draws in turn, each from both resets, and reports each draw's figure, the mean and the
+least draw.
 
 * 8,000 quads, with ``req_valid`` high whenever the testbench has a quad and ``res_ready`` always
   high.
@@ -1513,12 +1534,14 @@ plain flops                     6               18           1              18
 
 The gates set the least number at 25 islands, whose ``buf4`` cells also cover three times the
 7 port buffers. The grid of section 14.3 gives about 1% of the logic cells, more than that
-least number. The number placed on each grade comes from the floorplan query and is reported by the
-placement stage. The counts of both grades and the distances from the registers to their
-nearest islands are given in Run 51: Spare Cell Islands, Revision B. Both grades place 60
-islands, 780 gates and 180 flops, whose 1,080 cells take 142.6 um2, 0.31% of the core, and 0.3
-to 0.4 points of the routed utilization (Run 51). With them and ECO 1's logic, the routed utilization
-must stay at most 54% at both grades (section 12.4).
+least number. The number placed on each grade comes from the floorplan query over the placed
+registers and is reported by the placement stage, so it moves with the placement. The layouts of
+revision C hold 63 islands at 800 MHz and 62 at 1 GHz (819 and 806 gates, 189 and 186 flops),
+whose 1,134 and 1,116 cells take about 150 um2, 0.33% of the core, and every register lies
+within 21.2 um (800 MHz) and 21.5 um (1 GHz) of an island (Runs 62 and 63). Run 51: Spare Cell
+Islands, Revision B gives the method's figures on revision B, with 60 islands on both grades.
+With the islands and ECO 1's logic, the routed utilization must stay at most 54% at both grades
+(section 12.4).
 
 14.3 Placement
 --------------
