@@ -9,90 +9,95 @@ misses wait in a 16-entry queue for the MMU; a 64-slot replay buffer returns the
 results in order. A tail fault flag on the register ring (STATUS bit 4, cleared by
 CONTROL bit 3) reports results that found the packed tail nonresident. The block is
 hardened flat as `tru` on ASAP7 in two speed grades from one RTL and one outline: the
-default grade at 800 MHz and a 1 GHz grade (`tru-1000`), each with about 69,600
-placed cells, 23 SRAM macros and 60 islands of spare cells for metal-only changes.
-This is revision B, released as release 2.0.
+default grade at 800 MHz and a 1 GHz grade (`tru-1000`), with about 69,100 and
+70,600 placed cells, 23 SRAM macros and 63 and 62 islands of spare cells for
+metal-only changes. This is revision C.
 
 ![Floorplan of the routed 800 MHz block](doc/layout.png)
 
-The picture is the floorplan of the routed 800 MHz block of revision B (Run 54,
-commit 33df336, the same layout as Run 51) on the frozen 264.06 x 176.04 um outline:
-bank units along the north and south edges, the region block at the west, the replay
-macros at the east, the miss and fill logic in the north gap, the monitor keep-out
-north of the hub, crossed only on M5 and above, and the spare islands in yellow.
-`doc/layout_1000.png` is the 1 GHz grade's, from Run 55 on the same floorplan. `make
-picture` (with `GRADE=1000` for the faster grade) draws it from the final DEF with
-the macro, island and pin groups of `blocks/tru/picture.toml`, and leaves out the
-signal routing and the supply grid.
+The picture is the floorplan of the routed 800 MHz block of revision C (Run 62,
+commit b0c41e0) on the frozen 264.06 x 176.04 um outline: bank units along the north
+and south edges, the region block at the west, the replay macros at the east, the
+miss and fill logic in the north gap, the monitor keep-out north of the hub, crossed
+only on M5 and above, and the spare islands in yellow. `doc/layout_1000.png` is the
+1 GHz grade's, from Run 63 on the same floorplan. `make picture` (with `GRADE=1000`
+for the faster grade) draws it from the final DEF with the macro, island and pin
+groups of `blocks/tru/picture.toml`, and leaves out the signal routing and the
+supply grid.
 
 ## Status
 
-Both grades of revision B are **signed off** as release 2.0, commit 1cd9376 (tag
-`release-2.0`): from a clean checkout of that commit, `make signoff` with
-`SIGNOFF_FLAGS=--release` printed SIGNOFF PASS for `tru` (Run 57, 29 checks) and
-`tru-1000` (Run 58, 29 checks), each rebuilding its record run's layout byte for byte
-(`runs/release_2_0.rst`). The record runs behind the release are Runs 54 and 55
-(commit 33df336), which renewed `runs/signoff.csv`. Release 1.3 (commit 15f735d)
-stays signed off from its own commit.
+Revision C repairs the counter snapshot of release 2.0, which a short core reset
+could leave pending for good (design review R52), and judges the throughput goal on
+the mean of 20 draws of the workload (R53). Both grades were laid out again from the
+repaired RTL, and their record runs at commit b0c41e0 (Runs 62 and 63, from a clean
+checkout) printed:
 
-Closed with revision B:
+    SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tru-1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- ECO 1 is in the RTL, testbench and model (its patches applied exactly); the lock
-  holds them, and sign-off's lock check passes for both grades. Both grades run the
-  six fault runs after the latency run, which sign-off's bench, gate-level
-  simulation, coverage and mutants checks exercise at both grades (design review
-  R48).
-- Spare cells: 60 islands of 13 gates, 3 flops and 2 ties on each grade (780 gates,
-  180 flops, 60 plain flops against a least pool of 315, 30 and 18), every register
-  within 21.3 um (800 MHz) and 23.3 um (1 GHz) of an island; the finish stage counts
-  them and fails on a shortfall (Run 51, R45, R46, R49).
-- Scan enable: the finish stage times the tree on its extracted parasitics with the
-  case analysis lifted and repairs it where it misses 220 ps (Run 52). On sign-off's
-  own SS extraction the tree's worst slew is 136.6 ps at 800 MHz and 203.6 ps at
-  1 GHz (`make scan-enable`, which `make signoff` runs), within the 225 ps target,
-  and sign-off's electrical check finds no pin over its limit (R41, R47).
-- Stage margins hold on three seeds of each grade, seed 3 of the 800 MHz grade
-  included, and on each grade's record run (Run 53).
-- Both grades' abstracts equal release 1.2's: pins, outline and blockages, so the
-  block drops into a floorplan built on release 1.2 (`make compare-lef`).
-- Views: the timing models had read `fill_data` input arcs up to 9.72 ps (800 MHz)
-  and 6.99 ps (1 GHz) off the flat block, against 5 ps, because a long pin net is
-  lumped into the model's pin. Two layout changes did not mend it; the views now
-  deliver each single-load input's pin net beside the models (`tru_pin_nets.spef`,
-  which the chip must read), and every arc agrees within 0.8 ps (Run 56).
+The figures below are from those runs unless a row names another. Revision C is not a
+release: release 2.0 (commit 1cd9376) stays signed off from its own commit and keeps
+the snapshot fault: a core reset asserted while a SNAPSHOT is pending can leave STATUS
+bit 1 set until a ring reset. Release 1.3 (commit 15f735d) stays signed off from its own commit.
+
+Closed with revision C:
+
+- Snapshot across a core reset: the snapshot is a level request and acknowledge
+  whose core side runs through `rst_n`, so a core reset neither cancels nor delays
+  it, and COUNT always holds the counters of one `clk` edge (Texture Residency Unit
+  Interface, section 6.4). `+test=snapshot_reset +seed=17` fails 19 of its 59 tries
+  on release 2.0's RTL and passes on revision C's (Run 60); CI runs it (`make
+  ci-bench`), since sign-off's bench has its twelve runs already.
+- Throughput: the workload run plays draws 1 to 20 of its generator and reports their
+  mean, 0.8370 quads a cycle, with the least draw, 0.6667 (draw 8, the only one
+  below 0.8); sign-off's goal judges the mean (Run 61, specification section 10).
+- Documents: the commit's wait for the replay slots, the read-back under a held ring
+  reset, `req_ready` after a reset with fill-port messages or a late ring reset, keys
+  shared by two lanes, the REGION_WRITE split at `fill_credit`, the 65 quads held
+  with `res_ready` low, the miss order with credits held, and the smaller register
+  rules (interface sections 2, 6 to 9; specification sections 4 to 7, 9.6 and 10).
+- Both abstracts equal release 1.2's byte for byte (`make compare-lef`), views read
+  back within 0.3 ps and every model arc agrees within 0.80 ps (Run 64).
 
 Open, each in `signoff/pending` with its figures where it is a check of `make
 signoff`:
 
-- RC correlation (both grades): 50.6, 66.5, 60.2, 44.9, 58.4 and 51.9% (800 MHz,
-  Run 54) and 51.8, 64.1, 57.7, 46.2, 51.0 and 52.4% (1 GHz, Run 55) of nets over 20 um on M2 to M7 come within 10%
-  of sign-off's extraction, against 90%. The spread of single nets' capacitance per
-  length sets the limit; per-layer values fitted to the block would reach at most
-  43%.
+- Stage margins at 800 MHz: one endpoint at each layout stage reads more slack than
+  sign-off gives, by more than its margin and the 15 ps allowed: 32.5 ps at
+  placement (the `res_ready` path to a result register's clock gate), 55.2 ps at the
+  clock tree stage and 16.7 ps at routing (a slot table head pointer to the drain's
+  head entry). A net of ten loads in a routing hot spot east of the hub (x 200 to 215
+  um, y 70 to 90 um, 76% local cell density) was routed 58 um for a 17 um span. Both
+  endpoints keep 118.6 and 224.0 ps of sign-off slack. The 1 GHz grade holds every
+  stage. Not mended: the layout change it needs would move both grades.
+- RC correlation (both grades): 56.8, 64.7, 59.0, 50.5, 55.3 and 57.0% (800 MHz) and
+  48.3, 64.5, 57.5, 41.8, 56.6 and 47.4% (1 GHz) of nets over 20 um on M2 to M7 come
+  within 10% of sign-off's extraction, against 90% (Runs 62 and 63). The spread of
+  single nets' capacitance per length sets the limit; per-layer values fitted to the
+  block would reach at most 43%.
 - Mutants 5 and 100 survive (29 of 30 caught, 19 of 20 in control logic). Mutant 100
-  is proved equal at the key stage's ports. Mutant 5 now has a decided proof at a
-  unit that holds classify, the slot table and the replay buffer's macros, which
-  differs in a lane field that the unit's output carries without its valid lane; it
-  is not proved harmless, and `make mutant-proofs` exits with both proofs of it.
+  is proved equal at the key stage's ports. Mutant 5 has a decided proof at a unit
+  that holds classify, the slot table and the replay buffer's macros, which differs
+  in a lane field that the unit's output carries without its valid lane; it is not
+  proved harmless, and `make mutant-proofs` exits with both proofs of it.
+- The monitor's supply and signal connections into the keep-out need a route agreed
+  with chip integration; the abstract blocks the square on every layer (integration
+  notes, sections 4 and 15).
 - Release 1.3 builds its ECO configurations from its own commit, but its lock check
-  fails against the lock of revision B, which holds the patched RTL and no ECO
-  limits, so it cannot be signed off again from the main line (R50).
+  fails against the current lock, so it cannot be signed off again from the main
+  line (R50).
 - For the next ECO: keep-clear obstructions on the track grid (R43), an exception
   list written by script (R44), and a metal-only ECO stage that lifts the spares'
   marks (R51).
 
 Also noted:
 
-- The least synchronizer MTBF is 9.4e20 years at 800 MHz and 9.5e12 years at 1 GHz
-  at SS, with the 35 ps uncertainty (Run 50), about three decades below release
-  1.3's (Run 43): placement sized the core reset synchronizer's first stage up to
-  DFFHQNx2 and, at 800 MHz, set it 90 um from its second stage.
-- Run 31's stage-margin miss at seed 3 of the 800 MHz grade was traced: the output
-  ports are timed against the register nearest the mean clock arrival, the signal
-  wires' coupling on the clock nets moved that reference to another branch of the
-  tree, and the path lost 21.5 ps of reconvergence pessimism credit. The flow of
-  revision B has the same mechanism and nothing guards it; its six seeds pass
-  (Run 53, section 5).
+- The least synchronizer MTBF is 2.2e23 years at 800 MHz and 3.4e14 years at 1 GHz
+  at SS, with the 35 ps uncertainty (Run 59).
+- Run 31's stage-margin miss at seed 3 of the 800 MHz grade was traced to the output
+  ports' reference register moving to another branch of the tree, which lost 21.5 ps
+  of reconvergence pessimism credit; nothing in the flow guards that mechanism.
 - The equivalence checker's own handling of unread spare flops needs every register
   to have a reset, which this design does not, so the flow's equivalence job leaves
   the spares out of its netlist copy (`tools/README.rst`).
@@ -102,51 +107,75 @@ Also noted:
 
 ## Targets and results
 
-The figures of the 800 MHz grade come from Run 54 and those of the 1 GHz grade from
-Run 55, both at commit 33df336, unless the row names another run; sign-off's figures
+The figures of the 800 MHz grade come from Run 62 and those of the 1 GHz grade from
+Run 63, both at commit b0c41e0, unless the row names another run; sign-off's figures
 are those of its record runs, the flow's those of the same layouts. `runs/README.rst`
 lists the runs and their records.
 
-| Target | Specification | 800 MHz (Run 54) | 1 GHz (Run 55) |
+| Target | Specification | 800 MHz (Run 62) | 1 GHz (Run 63) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +183.0 ps at SS, +330.7 at TT, +389.7 at FF | setup +5.7 ps at SS, +95.0 at TT, +145.8 at FF |
-| Hold | met at every corner | +7.3 ps at FF, +13.2 at TT, +15.8 at SS | +5.8 ps at FF, +10.8 at TT, +3.8 at SS |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +118.0 ps at SS, +285.6 at TT, +368.8 at FF | setup +16.4 ps at SS, +98.9 at TT, +143.6 at FF |
+| Hold | met at every corner | +6.8 ps at FF, +12.9 at TT, +14.0 at SS | +3.2 ps at FF, +10.1 at TT, +16.0 at SS |
 | Hit latency | at most 13 cycles | 13 cycles | 13 cycles |
-| Sustained throughput, resident-heavy workload | at least 0.8 quads a cycle | 0.8766 | 0.8766 (bench at 1.0 ns) |
-| Cells | about 50,000 (limit 100,000) | 59,502 logic (sign-off count), 69,566 placed with 1,080 spares, 60,213 synthesized | 59,485 logic (sign-off count), 70,286 placed with 1,080 spares, 60,167 synthesized |
-| SLVT share | at most 28% | 0.4% (297 cells) | 6.7% (4,694 cells) |
+| Sustained throughput, resident-heavy workload | at least 0.8 quads a cycle, mean of draws 1 to 20 | 0.8370 over 20 draws, least 0.6667 (draw 8) (Run 61) | 0.8370 over 20 draws at 1.0 ns, least 0.6667 |
+| Cells | about 50,000 (limit 100,000) | 59,348 logic (sign-off count), 69,097 placed with 1,134 spares, 60,032 synthesized | 59,438 logic (sign-off count), 70,601 placed with 1,116 spares, 60,194 synthesized |
+| SLVT share | at most 28% | 0.4% (273 cells) | 8.5% (6,002 cells) |
 | SRAM macros | 23 | 23 | 23 |
-| Outline, pins | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2; LEF equal to release 1.2's | the same |
-| Routed utilization | at most 54% | 53.4% | 53.6% |
-| Static IR drop | within 2% per rail | 1.15% VDD, 0.70% VSS | 1.05% VDD, 0.80% VSS |
-| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2120 ns, a scan input | no pin over; worst slew 0.2327 ns, a logic pin |
-| Scan enable slew | at most 225 ps at sign-off | 136.6 ps on sign-off's SS extraction (`make scan-enable`) | 203.6 ps on sign-off's SS extraction (`make scan-enable`) |
-| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (72,970 stock markers); 0; LVS passes | none beyond stock (73,159 stock markers); 0; LVS passes |
-| Power at TT on the workload | recorded | 138.1 mW | 154.6 mW |
-| Macro clock offset | at least -20 ps at FF | +0.4 ps at the least | -5.2 ps at the least |
-| Hold buffers, routing stage's share | at most a tenth | 2,823, 27 from routing (1.0%) | 2,555, 63 from routing and 5 from the finish stage's repair round (2.7%) |
-| Spare cells | the planned mix in every island | 60 islands complete, 1,080 cells | 60 islands complete, 1,080 cells |
-| Stage setup margins | within 15 ps of sign-off | every stage holds; worst +6.5 ps (routing) net of margin; seeds 2 and 3 hold (Run 53) | every stage holds; worst -1.7 ps (routing) net of margin; seeds 2 and 3 hold (Run 53) |
-| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 44.9 to 66.5%: open | 46.2 to 64.1%: open |
-| Views read-back and models | read-back within 1 ps; models within 5 ps | read-back within 0.1 ps; arcs within 0.79 ps with the pin nets (9.72 ps without, Run 56) | read-back within 0.1 ps; arcs within 0.62 ps with the pin nets (6.99 ps without) |
-| Synchronizer MTBF at SS | stated | 9.4e20 years with uncertainty (Run 50) | 9.5e12 years with uncertainty (Run 50) |
+| Outline, pins | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2; LEF equal to release 1.2's (Run 64) | the same |
+| Routed utilization | at most 54% | 53.3% | 53.6% |
+| Static IR drop | within 2% per rail | 0.90% VDD, 0.70% VSS | 1.14% VDD, 0.80% VSS |
+| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2294 ns, a logic pin | no pin over; worst slew 0.2427 ns, a macro clock buffer input |
+| Scan enable slew | at most 225 ps at sign-off | 193.3 ps on sign-off's SS extraction (`make scan-enable`) | 166.1 ps on sign-off's SS extraction (`make scan-enable`) |
+| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (75,291 stock markers); 0; LVS passes | none beyond stock (69,663 stock markers); 0; LVS passes |
+| Power at TT on the workload | recorded | 137.9 mW (draw 10) | 154.6 mW (draw 10) |
+| Macro clock offset | at least -20 ps at FF | -3.6 ps at the least | -18.1 ps at the least |
+| Hold buffers, routing stage's share | at most a tenth | 2,315, 65 from routing (2.8%) | 2,857, 23 from routing (0.8%) |
+| Spare cells | the planned mix in every island | 63 islands complete, 1,134 cells | 62 islands complete, 1,116 cells |
+| Stage setup margins | within 15 ps of sign-off | miss: one endpoint at each stage, up to 32.5 ps (placement), 55.2 ps (clock tree), 16.7 ps (routing) net of margin | every stage holds |
+| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 50.5 to 64.7%: open | 41.8 to 64.5%: open |
+| Views read-back and models | read-back within 1 ps; models within 5 ps | read-back within 0.3 ps; arcs within 0.67 ps with the pin nets (Run 64) | read-back within 0.1 ps; arcs within 0.80 ps with the pin nets (Run 64) |
+| Synchronizer MTBF at SS | stated | 2.2e23 years with uncertainty (Run 59) | 3.4e14 years with uncertainty (Run 59) |
 
-Revision B against releases 1.2 and 1.3, by class (the 800 MHz grade's Run 54 against
-Run 33, release 1.2's record run, whose layout release 1.3 kept under its ECO; the
-1 GHz grade's Run 55 against Run 32):
+Revision C against revision B by class (Runs 62 and 63 against Runs 54 and 55; the
+layouts differ because the netlist changed, not the flow):
 
-| Class | 800 MHz, release 1.2 (Run 33) / 1.3 ECO (Run 44) | 800 MHz, revision B | 1 GHz, release 1.2 (Run 32) / 1.3 ECO (Run 45) | 1 GHz, revision B |
+| Class | 800 MHz, revision B | 800 MHz, revision C | 1 GHz, revision B | 1 GHz, revision C |
 |---|---|---|---|---|
-| Setup at SS | +163.5 ps / +156.9 (ECO) | +183.0 ps | +6.3 ps / +5.4 (ECO) | +5.7 ps |
-| Hold at FF | +3.6 ps / +3.5 | +7.3 ps | +5.4 ps / +6.4 | +5.8 ps |
-| Routed utilization | 53.3% / 53.3% | 53.4% | 53.4% / 53.4% | 53.6% |
-| Sign-off cells | 59,330 / 59,502 | 59,502 | 59,482 / 59,485 | 59,485 |
-| Worst slew | 0.2494 ns (scan enable) / 0.2479 | 0.2120 ns (scan input) | 0.2218 ns / 0.2218 | 0.2327 ns (logic) |
-| IR drop, VDD | 0.87% / 0.87% | 1.15% | 1.24% / 1.24% | 1.05% |
-| Power at TT | 138.1 mW / 138.2 | 138.1 mW | 154.4 mW / 154.4 | 154.6 mW |
-| Synchronizer MTBF at SS | 1.7e25 years (Run 30, no uncertainty) / 2.4e23 | 9.4e20 years | 7.5e16 (Run 30) / 1.0e15 | 9.5e12 years |
-| RC correlation, worst layer | 48.5% / 48.6% | 44.9% | 49.3% / 49.4% | 46.2% |
-| Models, worst arc | 3.40 ps / 3.39 | 0.79 ps (9.72 without the pin nets) | 4.61 ps / 4.61 | 0.62 ps (6.99 without) |
+| Setup at SS | +183.0 ps | +118.0 ps | +5.7 ps | +16.4 ps |
+| Hold at FF | +7.3 ps | +6.8 ps | +5.8 ps | +3.2 ps |
+| Routed utilization | 53.4% | 53.3% | 53.6% | 53.6% |
+| Sign-off cells | 59,502 | 59,348 | 59,485 | 59,438 |
+| Worst slew | 0.2120 ns (scan input) | 0.2294 ns, a logic pin | 0.2327 ns (logic) | 0.2427 ns, a macro clock buffer input |
+| IR drop, VDD | 1.15% | 0.90% | 1.05% | 1.14% |
+| Power at TT | 138.1 mW (fixed sequence) | 137.9 mW (draw 10) | 154.6 mW | 154.6 mW (draw 10) |
+| Spare islands | 60 | 63 | 60 | 62 |
+| Synchronizer MTBF at SS | 9.4e20 years | 2.2e23 years | 9.5e12 years | 3.4e14 years |
+| RC correlation, worst layer | 44.9% | 50.5% | 46.2% | 41.8% |
+| Models, worst arc | 0.79 ps | 0.67 ps | 0.62 ps | 0.80 ps |
+
+## Revision C
+
+Revision C is a new layout of both grades from the repaired RTL, on the frozen
+outline, pins, macro placement, keep-out, layers and grid, with the flow of revision
+B unchanged. What changed from release 2.0:
+
+- RTL: the counter snapshot's level handshake (`rtl/tru_counters.sv`,
+  `rtl/tru_registers.sv`); the crossing entries name its acknowledge and give the
+  held counts' reason for it; the MTBF script follows the renamed synchronizer.
+- Testbench: STATUS bit 1 held to its clear edge in every run, the directed run
+  `snapshot_reset`, and the workload run over draws 1 to 20; power takes draw 10
+  alone (the grades' common sign-off entries); CI runs `snapshot_reset`.
+- The four-state reset run releases `rst_n` before `ring_rst_n` as well and reports
+  `req_ready` after the late ring release (43 cycles at 1.25 ns, specification
+  section 7.2).
+- Documents: the interface's register, reset and ordering rules, the
+  specification's sections 4 to 7, 9.6, 10 and 14, the integration notes' reset
+  section, and review rows R52 and R53.
+- Records: Run 59 (MTBF), Run 60 (snapshot test), Run 61 (workload draws), Runs 62
+  and 63 (record runs), Run 64 (views and abstracts).
+
+No ECO script or patch was made for this change, so nothing is left outside the
+build; the functional ECO stage of ECO 1 stays in the flow for later changes.
 
 ## Release 2.0
 
@@ -327,18 +356,18 @@ The test command, which CI runs, is:
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` of
 the 800 MHz grade, `lock`, `design` and `bench` of the 1 GHz grade (its bench at
-1.0 ns), the flow from synthesis through placement with its checks (constraints,
-cells, supply grid, floorplan and scan targets), the equivalence of the placed
-netlist with the RTL, the early sign-off run on the placed design, the scan shift
-through every chain and the four-state reset run. A clean checkout of the release
-commit 1cd9376 passed it in 19 min 55 s beside the release's 800 MHz sign-off run;
-alone, the release 1.3 record commit ee60cb4 took 23 min 4 s.
+1.0 ns), the testbench's directed run `snapshot_reset` (`make ci-bench`), the flow
+from synthesis through placement with its checks (constraints, cells, supply grid,
+floorplan and scan targets), the equivalence of the placed netlist with the RTL, the
+early sign-off run on the placed design, the scan shift through every chain and the
+four-state reset run. A clean checkout of commit f574e97 passed it in 19 min 26 s beside the 1 GHz
+record run (Run 63).
 
 Every target takes `GRADE=1000` for the 1 GHz grade, and `ECO=NAME` builds an ECO
 whose patches stand in `eco/NAME` on the grade's released layout (none at revision
-B). Other targets: `make model`
-(Murphi models and the reference model's self-test), `make bench` (every testbench
-run), `make workload-seeds` (the workload on 20 draws), `make finish` (the layout to
+C). Other targets: `make model` (Murphi models and the reference model's self-test),
+`make bench` (every testbench run), `make workload-seeds` (the workload's 20 draws,
+one simulation each, side by side), `make finish` (the layout to
 GDS; `PLACE_SEED=n` draws another placement), `make views` (the hand-off views, their
 read-back and `make compare-models`), `make compare-lef LEF_REFERENCE=path`, `make picture`, `make hold-buffers`, `make
 path-classes`, `make mutant-proofs` (unit proofs of the surviving mutants), `make
