@@ -85,7 +85,10 @@ set power_cut_pitch      0.114
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density        0.60
+# The cells take 36% of the rows at placement. At a target of 0.60 they
+# packed beside the replay macros until global routing overflowed there and
+# nets detoured, which the estimates of the earlier stages cannot see.
+set place_density        0.50
 # Seed of the global placer. Another seed draws another layout of the same
 # netlist, which the stage margins are judged over.
 set place_seed           [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
