@@ -26,7 +26,8 @@ R51 from a reading of the plan of revision B (specification sections 12 to 14) a
 flow's scan, clock tree and check scripts, the equivalence job and the design descriptions.
 Findings R52 and R53 come from a reading of release 2.0: the counter snapshot's handshake against
 a core reset of the least length that the interface allows, and the throughput goal against the
-workload's definition.
+workload's definition. Finding R54 comes from the stage margin check of revision C's 800 MHz
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -657,3 +658,15 @@ workload's definition.
        section 10), which the workload run plays in turn and reports with the least draw.
      - Run 61: mean 0.8370, least 0.6667 (draw 8), every draw equal to Run 16's; sign-off's goal
        judged on the mean in Runs 62 and 63.
+   * - R54
+     - Revision C's 800 MHz layout read one endpoint at placement, the clock tree stage and
+       routing more than 15 ps above sign-off beyond its margin (32.5, 55.2 and 16.7 ps). At a
+       placement target density of 0.60 the cells crowded beside the replay macros, global
+       routing overflowed there, and a net of ten loads routed 58 um for a 17 um span, which no
+       stage before routing can see.
+     - minor
+     - The placement target density is 0.50 in the common settings (Texture Residency Unit
+       Stage Margins, section 4). Both grades laid out again as revision D. The margins are
+       unchanged.
+     - Run 65: three placement seeds of each grade, five of six holding every stage; the stage
+       margin check of the record runs of revision D (Runs 68 and 69).

@@ -675,8 +675,15 @@ buffer trees of signals with eight or more data loads and times the planned lead
 repairs after placement change only the cells of failing paths, so what placement times is what
 ships. A partition whose paths are shorter may find the margins pessimistic but must not lower
 them without its own correlation record, drawn over several placement seeds (``make finish
-PLACE_SEED=n``). Note that one seed of this block still missed at the clock tree stage, on macro
-write enables that the routing stage's hold repair lengthened.
+PLACE_SEED=n``). Note that one of six seeds of this block's current flow still misses at the
+routing stage, at one output port whose extracted wires are slower than the global-route
+estimate (Run 65: Stage Margins 7, Placement Density of 0.50).
+
+The placement targets a density of 0.50, also in the common settings. This block's cells take
+36% of the rows at placement, and at a target of 0.60 they crowded beside the replay macros
+until global routing overflowed there, and the detours broke the stage margins. A partition
+whose cells take a larger share of its rows must raise the target and judge its stage margins
+again.
 
 The per-layer RC values of M2 to M7 are written into the technology set-up by its generator at
 build time, derived from the kit's extraction rules at the minimum width and spacing of each
@@ -689,10 +696,10 @@ sign-off does, so the routed timing and the hand-off SPEF equal sign-off's paras
 A partition makes its own correlation figures on its routed block with ``make rc-correlation`` and
 ``make stage-margins``, both against sign-off's SS parasitics of the final layout. The
 correlation records of this block are kept with the run that made them, in the run table, and
-their tables in Texture Residency Unit Stage Margins. In Run 33: Sixth Whole Sign-Off the stage
-margins held at every stage. The RC correlation did not. Only 48.5 to 65.5% of the nets over
-20 um on M2 to M7 came within 10% of sign-off's extraction against 90%, with median errors
-of +2.6 to +6.7%. A partition must read the RC correlation as open until a run of this block
+their tables in Texture Residency Unit Stage Margins. In the record runs of revision D (Runs 68
+and 69) the stage margins held at every stage of both grades. The RC correlation did not. Only
+41.9 to 62.0% of the nets over 20 um on M2 to M7 came within 10% of sign-off's extraction
+against 90%. A partition must read the RC correlation as open until a run of this block
 closes it.
 
 12 The 1 GHz Grade
@@ -935,9 +942,20 @@ Revision C lays out both grades again from RTL whose counter snapshot survives a
 while the core is held in reset, completes within its usual bound, where release 2.0 could
 leave STATUS bit 1 set until a ring reset. Nothing else changes at the chip. Its abstracts equal
 release 1.2's byte for byte, its read-back passes within 0.3 ps and every model arc agrees within
-0.80 ps (Run 64: Hand-off Views of Revision C, LEF Compared), and its spares follow section 14.3
-with 63 islands at 800 MHz and 62 at 1 GHz. A chip that takes revision C replaces every view of
-the block, the pin nets included.
+0.80 ps (Run 64: Hand-off Views of Revision C, LEF Compared). A chip that takes revision C
+replaces every view of the block, the pin nets included.
+
+14.6 Revision D
+---------------
+
+Revision D lays out both grades of revision C's RTL again with the placement target density of
+section 11.3. The ports, their behaviour and the abstracts do not change: both abstracts equal
+release 1.2's byte for byte. The timing views do, since every cell and wire moved. The read-back
+passes within 0.1 ps and every model arc agrees within 0.72 ps at 800 MHz and 0.70 ps at 1 GHz
+(Run 67: Hand-off Views of Revision D, LEF Compared). The 1 GHz grade's views carry 8.6 ps of
+setup slack at SS inside the block, against 16.4 ps for revision C. The spares follow section
+14.3 with 61 islands at 800 MHz and 68 at 1 GHz. A chip that takes revision D replaces every
+view of the block, the pin nets included.
 
 15 Open Items
 =============

@@ -175,6 +175,10 @@ clock tree  Single nets' capacitance once routed, 20 to  up to 105 ps on the dra
 clock tree  Hold buffers that the routing stage added    160 ps on two replay macro write          fixed
             on the global route's clock wires, until     enables, seed 2 of Run 22
             Run 28.
+clock tree, Nets that detoured around cells crowded      55 ps beyond the clock tree margin and    fixed
+routing     beside the replay macros, where global       17 ps beyond the routing margin, at a
+            routing overflowed, at a placement target    slot table head pointer path of Run 62
+            density of 0.60.
 ==========  ===========================================  ========================================  ========
 
 The first two are modelled in synthesis, which builds the buffer tree of every signal that
@@ -492,9 +496,11 @@ the margin, where the extraction moved the register that output ports are timed 
 the path's skew by 22 ps; that port has 193.9 ps of setup slack, and the miss is listed
 (Run 31: Stage Margins 5).
 
-Revision B was judged again the same way, on three placement seeds of each grade with the
-spare cells and ECO 1's logic in (Run 53: Stage Margins 6, Revision B over Three Seeds). Every
-stage holds on all six layouts. The worst error less the 15 ps allowed is 338.5 ps at
-synthesis, 131.5 at placement, 66.0 at the clock tree and 8.4 at routing, each under the
-margin above, so the margins stay. Routing keeps 1.6 ps in hand (800 MHz, seed 2), and seed
-3 of the 800 MHz grade now passes with 10.8 ps to spare.
+Revision D, whose placement targets a density of 0.50, was judged the same way on three
+placement seeds of each grade (Run 65: Stage Margins 7, Placement Density of 0.50). Five of the
+six layouts hold every stage. Seed 2 of the 1 GHz grade misses at the routing stage at one
+output port, 18.3 ps net of the margin, where the extracted wires from the launch register to
+the port are 28.1 ps slower than the global-route estimate. The worst error less the 15 ps
+allowed is 352.5 ps at synthesis, 155.0 at placement and 64.0 at the clock tree, each under its
+margin. At routing it is 13.3 ps from that one port and 9.9 ps without it, and the margin stays
+10 ps, the repair target on which the record layouts of both grades hold.

@@ -1536,9 +1536,9 @@ The gates set the least number at 25 islands, whose ``buf4`` cells also cover th
 7 port buffers. The grid of section 14.3 gives about 1% of the logic cells, more than that
 least number. The number placed on each grade comes from the floorplan query over the placed
 registers and is reported by the placement stage, so it moves with the placement. The layouts of
-revision C hold 63 islands at 800 MHz and 62 at 1 GHz (819 and 806 gates, 189 and 186 flops),
-whose 1,134 and 1,116 cells take about 150 um2, 0.33% of the core, and every register lies
-within 21.2 um (800 MHz) and 21.5 um (1 GHz) of an island (Runs 62 and 63). Run 51: Spare Cell
+revision D hold 61 islands at 800 MHz and 68 at 1 GHz (793 and 884 gates, 183 and 204 flops),
+whose 1,098 and 1,224 cells take 145 and 162 um2, 0.32 and 0.36% of the core, and every register
+lies within 21.2 um (800 MHz) and 21.8 um (1 GHz) of an island (Runs 68 and 69). Run 51: Spare Cell
 Islands, Revision B gives the method's figures on revision B, with 60 islands on both grades.
 With the islands and ECO 1's logic, the routed utilization must stay at most 54% at both grades
 (section 12.4).

@@ -4,39 +4,39 @@ tru,bench_draws,20
 tru,bench_hit_latency_cycles,13
 tru,bench_least_quads_per_cycle,0.6667
 tru,bench_quads_per_cycle,0.837
-tru,cell_area_um2,10640.8
+tru,cell_area_um2,10687.8
 tru,core_area_um2,45351.4
 tru,die_area_um2,46485.1
 tru,die_aspect,1.5
 tru,excepted_endpoints,2648
 tru,exceptions,14
-tru,hold_slack_ns,0.006844
+tru,hold_slack_ns,0.003291
 tru,max_delays_ns,1.25
 tru,period_ns,1.25
-tru,power_mw,137.882
-tru,setup_slack_ns,0.118029
+tru,power_mw,138.143
+tru,setup_slack_ns,0.179055
 tru,synth_cells,60032
-tru,timed_endpoints,58872
-tru,wire_length_um,734380
+tru,timed_endpoints,58864
+tru,wire_length_um,762781
 tru-1000,bench_cycles,191774
 tru-1000,bench_draws,20
 tru-1000,bench_hit_latency_cycles,13
 tru-1000,bench_least_quads_per_cycle,0.6667
 tru-1000,bench_quads_per_cycle,0.837
-tru-1000,cell_area_um2,10759.6
+tru-1000,cell_area_um2,10773.1
 tru-1000,core_area_um2,45351.4
 tru-1000,die_area_um2,46485.1
 tru-1000,die_aspect,1.5
 tru-1000,excepted_endpoints,2648
 tru-1000,exceptions,14
-tru-1000,hold_slack_ns,0.003184
+tru-1000,hold_slack_ns,0.000599
 tru-1000,max_delays_ns,1
 tru-1000,period_ns,1
-tru-1000,power_mw,154.638
-tru-1000,setup_slack_ns,0.016359
+tru-1000,power_mw,155.151
+tru-1000,setup_slack_ns,0.008595
 tru-1000,synth_cells,60194
-tru-1000,timed_endpoints,58868
-tru-1000,wire_length_um,707129
+tru-1000,timed_endpoints,58892
+tru-1000,wire_length_um,759453
 tru-1000-eco1,bench_cycles,9126
 tru-1000-eco1,bench_hit_latency_cycles,13
 tru-1000-eco1,bench_quads_per_cycle,0.8766

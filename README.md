@@ -9,71 +9,62 @@ misses wait in a 16-entry queue for the MMU; a 64-slot replay buffer returns the
 results in order. A tail fault flag on the register ring (STATUS bit 4, cleared by
 CONTROL bit 3) reports results that found the packed tail nonresident. The block is
 hardened flat as `tru` on ASAP7 in two speed grades from one RTL and one outline: the
-default grade at 800 MHz and a 1 GHz grade (`tru-1000`), with about 69,100 and
-70,600 placed cells, 23 SRAM macros and 63 and 62 islands of spare cells for
-metal-only changes. This is revision C.
+default grade at 800 MHz and a 1 GHz grade (`tru-1000`), with about 69,500 and
+70,300 placed cells, 23 SRAM macros and 61 and 68 islands of spare cells for
+metal-only changes. This is revision D.
 
 ![Floorplan of the routed 800 MHz block](doc/layout.png)
 
-The picture is the floorplan of the routed 800 MHz block of revision C (Run 62,
-commit b0c41e0) on the frozen 264.06 x 176.04 um outline: bank units along the north
+The picture is the floorplan of the routed 800 MHz block of revision D (Run 68,
+commit c416379) on the frozen 264.06 x 176.04 um outline: bank units along the north
 and south edges, the region block at the west, the replay macros at the east, the
 miss and fill logic in the north gap, the monitor keep-out north of the hub, crossed
 only on M5 and above, and the spare islands in yellow. `doc/layout_1000.png` is the
-1 GHz grade's, from Run 63 on the same floorplan. `make picture` (with `GRADE=1000`
+1 GHz grade's, from Run 69 on the same floorplan. `make picture` (with `GRADE=1000`
 for the faster grade) draws it from the final DEF with the macro, island and pin
 groups of `blocks/tru/picture.toml`, and leaves out the signal routing and the
 supply grid.
 
 ## Status
 
-Revision C repairs the counter snapshot of release 2.0, which a short core reset
-could leave pending for good (design review R52), and judges the throughput goal on
-the mean of 20 draws of the workload (R53). Both grades were laid out again from the
-repaired RTL, and their record runs at commit b0c41e0 (Runs 62 and 63, from a clean
-checkout) printed:
+Revision D is revision C's RTL laid out again with a placement target density of
+0.50 (design review R54), so that no stage of either grade reads more than 15 ps
+above sign-off beyond its margin. The record runs at commit c416379 (Runs 68 and 69,
+each from a clean checkout) printed:
 
     SIGNOFF PASS tru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tru-1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The figures below are from those runs unless a row names another. Revision C is not a
+The figures below are from those runs unless a row names another. Revision D is not a
 release: release 2.0 (commit 1cd9376) stays signed off from its own commit and keeps
 the snapshot fault: a core reset asserted while a SNAPSHOT is pending can leave STATUS
 bit 1 set until a ring reset. Release 1.3 (commit 15f735d) stays signed off from its own commit.
 
-Closed with revision C:
+Closed:
 
-- Snapshot across a core reset: the snapshot is a level request and acknowledge
-  whose core side runs through `rst_n`, so a core reset neither cancels nor delays
-  it, and COUNT always holds the counters of one `clk` edge (Texture Residency Unit
-  Interface, section 6.4). `+test=snapshot_reset +seed=17` fails 19 of its 59 tries
-  on release 2.0's RTL and passes on revision C's (Run 60); CI runs it (`make
-  ci-bench`), since sign-off's bench has its twelve runs already.
-- Throughput: the workload run plays draws 1 to 20 of its generator and reports their
-  mean, 0.8370 quads a cycle, with the least draw, 0.6667 (draw 8, the only one
-  below 0.8); sign-off's goal judges the mean (Run 61, specification section 10).
-- Documents: the commit's wait for the replay slots, the read-back under a held ring
-  reset, `req_ready` after a reset with fill-port messages or a late ring reset, keys
-  shared by two lanes, the REGION_WRITE split at `fill_credit`, the 65 quads held
-  with `res_ready` low, the miss order with credits held, and the smaller register
-  rules (interface sections 2, 6 to 9; specification sections 4 to 7, 9.6 and 10).
+- Stage margins at both grades: every stage holds on sign-off's extraction, the
+  worst endpoint 5.5 ps (800 MHz) and -2.9 ps (1 GHz) net of its margin against the
+  15 ps allowed, with the margins unchanged (Runs 68 and 69; Texture Residency Unit
+  Stage Margins, section 8).
+- Snapshot across a core reset (revision C): the snapshot is a level request and
+  acknowledge whose core side runs through `rst_n`, so a core reset neither cancels
+  nor delays it, and COUNT always holds the counters of one `clk` edge (Texture
+  Residency Unit Interface, section 6.4). `+test=snapshot_reset +seed=17` fails 19 of
+  its 59 tries on release 2.0's RTL and passes on revision C's (Run 60); CI runs it
+  (`make ci-bench`), since sign-off's bench has its twelve runs already.
+- Throughput (revision C): the workload run plays draws 1 to 20 of its generator and
+  reports their mean, 0.8370 quads a cycle, with the least draw, 0.6667 (draw 8, the
+  only one below 0.8); sign-off's goal judges the mean (Run 61, specification section
+  10).
 - Both abstracts equal release 1.2's byte for byte (`make compare-lef`), views read
-  back within 0.3 ps and every model arc agrees within 0.80 ps (Run 64).
+  back within 0.1 ps and every model arc agrees within 0.72 ps (Run 67).
 
 Open, each in `signoff/pending` with its figures where it is a check of `make
 signoff`:
 
-- Stage margins at 800 MHz: one endpoint at each layout stage reads more slack than
-  sign-off gives, by more than its margin and the 15 ps allowed: 32.5 ps at
-  placement (the `res_ready` path to a result register's clock gate), 55.2 ps at the
-  clock tree stage and 16.7 ps at routing (a slot table head pointer to the drain's
-  head entry). A net of ten loads in a routing hot spot east of the hub (x 200 to 215
-  um, y 70 to 90 um, 76% local cell density) was routed 58 um for a 17 um span. Both
-  endpoints keep 118.6 and 224.0 ps of sign-off slack. The 1 GHz grade holds every
-  stage. Not mended: the layout change it needs would move both grades.
-- RC correlation (both grades): 56.8, 64.7, 59.0, 50.5, 55.3 and 57.0% (800 MHz) and
-  48.3, 64.5, 57.5, 41.8, 56.6 and 47.4% (1 GHz) of nets over 20 um on M2 to M7 come
-  within 10% of sign-off's extraction, against 90% (Runs 62 and 63). The spread of
+- RC correlation (both grades): 51.7, 58.6, 57.2, 42.3, 55.0 and 51.0% (800 MHz) and
+  48.8, 62.0, 57.5, 41.9, 52.6 and 47.5% (1 GHz) of nets over 20 um on M2 to M7 come
+  within 10% of sign-off's extraction, against 90% (Runs 68 and 69). The spread of
   single nets' capacitance per length sets the limit; per-layer values fitted to the
   block would reach at most 43%.
 - Mutants 5 and 100 survive (29 of 30 caught, 19 of 20 in control logic). Mutant 100
@@ -93,8 +84,15 @@ signoff`:
 
 Also noted:
 
-- The least synchronizer MTBF is 2.2e23 years at 800 MHz and 3.4e14 years at 1 GHz
-  at SS, with the 35 ps uncertainty (Run 59).
+- Over three placement seeds of each grade, five of six layouts hold every stage.
+  Seed 2 of the 1 GHz grade misses at the routing stage by 3.3 ps at one output port
+  (`res_quad[163]`), whose extracted wires are 28.1 ps slower than the global-route
+  estimate (Run 65). The record layouts are seed 1.
+- The 1 GHz grade's least margins are setup +8.6 ps at SS (replay macro 2's read
+  address) and hold +0.6 ps at SS (a bank data macro's output into a result
+  register).
+- The least synchronizer MTBF is 2.1e23 years at 800 MHz and 1.7e14 years at 1 GHz
+  at SS, with the 35 ps uncertainty (Run 66).
 - Run 31's stage-margin miss at seed 3 of the 800 MHz grade was traced to the output
   ports' reference register moving to another branch of the tree, which lost 21.5 ps
   of reconvergence pessimism credit; nothing in the flow guards that mechanism.
@@ -107,51 +105,53 @@ Also noted:
 
 ## Targets and results
 
-The figures of the 800 MHz grade come from Run 62 and those of the 1 GHz grade from
-Run 63, both at commit b0c41e0, unless the row names another run; sign-off's figures
+The figures of the 800 MHz grade come from Run 68 and those of the 1 GHz grade from
+Run 69, both at commit c416379, unless the row names another run; sign-off's figures
 are those of its record runs, the flow's those of the same layouts. `runs/README.rst`
-lists the runs and their records.
+lists the runs and their records, and `runs/revd_records.rst` sets these figures
+beside revision C's.
 
-| Target | Specification | 800 MHz (Run 62) | 1 GHz (Run 63) |
+| Target | Specification | 800 MHz (Run 68) | 1 GHz (Run 69) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +118.0 ps at SS, +285.6 at TT, +368.8 at FF | setup +16.4 ps at SS, +98.9 at TT, +143.6 at FF |
-| Hold | met at every corner | +6.8 ps at FF, +12.9 at TT, +14.0 at SS | +3.2 ps at FF, +10.1 at TT, +16.0 at SS |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz; 1 GHz | setup +179.1 ps at SS, +315.3 at TT, +388.3 at FF | setup +8.6 ps at SS, +100.9 at TT, +150.3 at FF |
+| Hold | met at every corner | +3.3 ps at FF, +10.7 at TT, +20.5 at SS | +6.6 ps at FF, +9.9 at TT, +0.6 at SS |
 | Hit latency | at most 13 cycles | 13 cycles | 13 cycles |
 | Sustained throughput, resident-heavy workload | at least 0.8 quads a cycle, mean of draws 1 to 20 | 0.8370 over 20 draws, least 0.6667 (draw 8) (Run 61) | 0.8370 over 20 draws at 1.0 ns, least 0.6667 |
-| Cells | about 50,000 (limit 100,000) | 59,348 logic (sign-off count), 69,097 placed with 1,134 spares, 60,032 synthesized | 59,438 logic (sign-off count), 70,601 placed with 1,116 spares, 60,194 synthesized |
-| SLVT share | at most 28% | 0.4% (273 cells) | 8.5% (6,002 cells) |
+| Cells | about 50,000 (limit 100,000) | 59,348 logic (sign-off count), 69,512 placed with 1,098 spares, 60,032 synthesized | 59,438 logic (sign-off count), 70,304 placed with 1,224 spares, 60,194 synthesized |
+| SLVT share | at most 28% | 0.3% (218 cells) | 8.1% (5,727 cells) |
 | SRAM macros | 23 | 23 | 23 |
-| Outline, pins | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2; LEF equal to release 1.2's (Run 64) | the same |
-| Routed utilization | at most 54% | 53.3% | 53.6% |
-| Static IR drop | within 2% per rail | 0.90% VDD, 0.70% VSS | 1.14% VDD, 0.80% VSS |
-| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.2294 ns, a logic pin | no pin over; worst slew 0.2427 ns, a macro clock buffer input |
-| Scan enable slew | at most 225 ps at sign-off | 193.3 ps on sign-off's SS extraction (`make scan-enable`) | 166.1 ps on sign-off's SS extraction (`make scan-enable`) |
-| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (75,291 stock markers); 0; LVS passes | none beyond stock (69,663 stock markers); 0; LVS passes |
-| Power at TT on the workload | recorded | 137.9 mW (draw 10) | 154.6 mW (draw 10) |
-| Macro clock offset | at least -20 ps at FF | -3.6 ps at the least | -18.1 ps at the least |
-| Hold buffers, routing stage's share | at most a tenth | 2,315, 65 from routing (2.8%) | 2,857, 23 from routing (0.8%) |
-| Spare cells | the planned mix in every island | 63 islands complete, 1,134 cells | 62 islands complete, 1,116 cells |
-| Stage setup margins | within 15 ps of sign-off | miss: one endpoint at each stage, up to 32.5 ps (placement), 55.2 ps (clock tree), 16.7 ps (routing) net of margin | every stage holds |
-| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 50.5 to 64.7%: open | 41.8 to 64.5%: open |
-| Views read-back and models | read-back within 1 ps; models within 5 ps | read-back within 0.3 ps; arcs within 0.67 ps with the pin nets (Run 64) | read-back within 0.1 ps; arcs within 0.80 ps with the pin nets (Run 64) |
-| Synchronizer MTBF at SS | stated | 2.2e23 years with uncertainty (Run 59) | 3.4e14 years with uncertainty (Run 59) |
+| Outline, pins | 1.5:1, die at most 46,486 um2 | 264.06 x 176.04 um, 46,485 um2; LEF equal to release 1.2's (Run 67) | the same |
+| Routed utilization | at most 54% | 53.4% | 53.6% |
+| Static IR drop | within 2% per rail | 0.84% VDD, 0.70% VSS | 1.58% VDD, 1.03% VSS |
+| Slew, capacitance, fanout | sign-off limits | no pin over; worst slew 0.1945 ns, a logic pin | no pin over; worst slew 0.1941 ns, a logic pin |
+| Scan enable slew | at most 225 ps at sign-off | 174.5 ps on sign-off's SS extraction (`make scan-enable`) | 157.3 ps on sign-off's SS extraction (`make scan-enable`) |
+| DRC, router markers, LVS | no class beyond a stock block's; none | none beyond stock (64,620 stock markers); 0; LVS passes | none beyond stock (64,045 stock markers); 0; LVS passes |
+| Power at TT on the workload | recorded | 138.1 mW (draw 10) | 155.2 mW (draw 10) |
+| Macro clock offset | at least -20 ps at FF | -5.4 ps at the least | +6.7 ps at the least |
+| Hold buffers, routing stage's share | at most a tenth | 2,545, 35 from routing (1.4%) | 1,989, 36 from routing (1.8%) |
+| Spare cells | the planned mix in every island | 61 islands complete, 1,098 cells | 68 islands complete, 1,224 cells |
+| Stage setup margins | within 15 ps of sign-off | every stage holds; worst +5.5 ps net of margin (routing) | every stage holds; worst -2.9 ps net of margin (routing) |
+| RC correlation, M2 to M7 | 10% for 90% of nets over 20 um | 42.3 to 58.6%: open | 41.9 to 62.0%: open |
+| Views read-back and models | read-back within 1 ps; models within 5 ps | read-back within 0.1 ps; arcs within 0.72 ps with the pin nets (Run 67) | read-back within 0.1 ps; arcs within 0.70 ps with the pin nets (Run 67) |
+| Synchronizer MTBF at SS | stated | 2.1e23 years with uncertainty (Run 66) | 1.7e14 years with uncertainty (Run 66) |
 
-Revision C against revision B by class (Runs 62 and 63 against Runs 54 and 55; the
-layouts differ because the netlist changed, not the flow):
+## Revision D
 
-| Class | 800 MHz, revision B | 800 MHz, revision C | 1 GHz, revision B | 1 GHz, revision C |
-|---|---|---|---|---|
-| Setup at SS | +183.0 ps | +118.0 ps | +5.7 ps | +16.4 ps |
-| Hold at FF | +7.3 ps | +6.8 ps | +5.8 ps | +3.2 ps |
-| Routed utilization | 53.4% | 53.3% | 53.6% | 53.6% |
-| Sign-off cells | 59,502 | 59,348 | 59,485 | 59,438 |
-| Worst slew | 0.2120 ns (scan input) | 0.2294 ns, a logic pin | 0.2327 ns (logic) | 0.2427 ns, a macro clock buffer input |
-| IR drop, VDD | 1.15% | 0.90% | 1.05% | 1.14% |
-| Power at TT | 138.1 mW (fixed sequence) | 137.9 mW (draw 10) | 154.6 mW | 154.6 mW (draw 10) |
-| Spare islands | 60 | 63 | 60 | 62 |
-| Synchronizer MTBF at SS | 9.4e20 years | 2.2e23 years | 9.5e12 years | 3.4e14 years |
-| RC correlation, worst layer | 44.9% | 50.5% | 46.2% | 41.8% |
-| Models, worst arc | 0.79 ps | 0.67 ps | 0.62 ps | 0.80 ps |
+Revision D is a new layout of both grades from revision C's RTL and netlists, on the
+frozen outline, pins, macro placement, keep-out, layers and grid. What changed from
+revision C:
+
+- Flow: the placement's target density is 0.50, down from 0.60, in the common
+  settings (`flow/settings.tcl`), so every partition that takes the flow inherits
+  it (integration notes, section 11.3). The stage margins are unchanged.
+- Documents: the stage margin causes and results (Texture Residency Unit Stage
+  Margins, sections 4 and 8), the integration notes' sections 11.3 and 14.6, the
+  spare islands of the specification's section 14, and review row R54.
+- Records: Run 65 (placement trials and seeds), Run 66 (MTBF), Run 67 (views and
+  abstracts), Runs 68 and 69 (record runs).
+
+No ECO or metal change was made for the stage margins, so no script or patch is
+left outside the build.
 
 ## Revision C
 
