@@ -360,12 +360,11 @@ the 800 MHz grade, `lock`, `design` and `bench` of the 1 GHz grade (its bench at
 from synthesis through placement with its checks (constraints, cells, supply grid,
 floorplan and scan targets), the equivalence of the placed netlist with the RTL, the
 early sign-off run on the placed design, the scan shift through every chain and the
-four-state reset run. A clean checkout of commit f574e97 passed it in 19 min 26 s beside the 1 GHz
-record run (Run 63).
+four-state reset run. A clean checkout of commit b04fe0b passed it in 15 min 27 s.
 
 Every target takes `GRADE=1000` for the 1 GHz grade, and `ECO=NAME` builds an ECO
 whose patches stand in `eco/NAME` on the grade's released layout (none at revision
-C). Other targets: `make model` (Murphi models and the reference model's self-test),
+D). Other targets: `make model` (Murphi models and the reference model's self-test),
 `make bench` (every testbench run), `make workload-seeds` (the workload's 20 draws,
 one simulation each, side by side), `make finish` (the layout to
 GDS; `PLACE_SEED=n` draws another placement), `make views` (the hand-off views, their
